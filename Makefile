@@ -27,8 +27,8 @@ NUM_TILES ?=
 TEST ?= workload
 SEED ?= 1
 
-.PHONY: FORCE synth synth-tile synth-top equiv equiv-tile equiv-top lint sim bench xcheck \
-	early early-tile early-top floorplan-check floorplan-check-tile floorplan-check-top slvt ci signoff \
+.PHONY: FORCE synth synth-tile synth-top equiv equiv-tile equiv-top equiv-final equiv-final-tile equiv-final-top lint sim bench xcheck \
+	early early-tile early-top floorplan-check floorplan-check-tile floorplan-check-top slvt ci ci-bench ci-build ci-top-layout-checks ci-other-checks signoff handoff \
 	scan-shift scan-shift-tile scan-shift-top flat-timing
 
 # LINT
@@ -93,6 +93,17 @@ equiv-tile: synth-tile
 
 equiv-top: synth-top
 	$(call equivalence,isp_top,build/isp_top/synth/isp_top.v,build/isp_top/synth/equiv,build/isp_top/synth/stages,$(TOP_SOURCES))
+
+# The routed, scan-stitched netlists against the RTL. The scan outputs, which the
+# RTL ties low and the chains drive, are left out, and so are the tiles' scan
+# inputs at the top, which the tile's own proof shows unread with scan_en low.
+equiv-final: equiv-final-tile equiv-final-top
+
+equiv-final-tile: build/flat/inputs/isp_tile.v
+	$(call equivalence,isp_tile,$<,build/isp_tile/pnr/equiv,build/isp_tile/synth/stages,$(TILE_SOURCES),scan_out)
+
+equiv-final-top: build/flat/inputs/isp_top.v
+	$(call equivalence,isp_top,$<,build/isp_top/pnr/equiv,build/isp_top/synth/stages,$(TOP_SOURCES),scan_out,isp_tile/scan_in)
 
 # LAYOUT
 -include flow/isp_tile.mk
@@ -197,37 +208,69 @@ $(addprefix runs/reports/,$(FLAT_REPORTS)) &: $(foreach run,$(FLAT_RUNS),$(FLAT)
 
 # CONTINUOUS INTEGRATION
 CI_CHECKS := lock,design,bench
-# Mutants run once, at the top, whose bench tests every tile copy
-CI_TOP_CHECKS := $(CI_CHECKS),mutants
+# Mutants and coverage run once, at the top, whose bench tests every tile copy
+CI_TOP_CHECKS := $(CI_CHECKS),mutants,coverage
 # The routed layout of each level: unconstrained endpoints, constraints that match
 # nothing, illegal macros, unconnected supplies, unrouted nets, router violations
 # and negative slack fail CI unless signoff/pending lists them
 CI_LAYOUT_CHECKS := placement,macros,grid,routing,sdc,constrained,exceptions,slack
 
+# The bench lane runs beside the build, and the top's layout checks, the longest
+# step, beside the other checks of the built layouts
 ci:
 	scripts/ci_step --start
+	$(MAKE) --no-print-directory --output-sync=target -j 3 ci-bench ci-top-layout-checks ci-other-checks
+	scripts/ci_step --summary
+
+ci-bench:
 	scripts/ci_step signoff-tile -- signoff run signoff/isp_tile.toml --only $(CI_CHECKS) --out build/signoff-work/ci-isp_tile
 	scripts/ci_step signoff-top -- signoff run signoff/isp_top.toml --only $(CI_TOP_CHECKS) --out build/signoff-work/ci-isp_top
+	scripts/ci_step xcheck -- $(MAKE) --no-print-directory xcheck
+
+ci-build:
 	scripts/ci_step synth-tile -- $(MAKE) --no-print-directory synth-tile
 	scripts/ci_step equiv-tile -- $(MAKE) --no-print-directory equiv-tile
 	scripts/ci_step layout-tile -- $(MAKE) --no-print-directory layout-tile
+	scripts/ci_step equiv-final-tile -- $(MAKE) --no-print-directory equiv-final-tile
 	scripts/ci_step synth-top -- $(MAKE) --no-print-directory synth-top
 	scripts/ci_step equiv-top -- $(MAKE) --no-print-directory equiv-top
 	scripts/ci_step layout-top -- $(MAKE) --no-print-directory layout-top
-	scripts/ci_step layout-signoff-tile -- signoff run signoff/isp_tile.toml --only $(CI_LAYOUT_CHECKS) --out build/signoff-work/ci-layout-isp_tile
+	scripts/ci_step equiv-final-top -- $(MAKE) --no-print-directory equiv-final-top
+
+ci-top-layout-checks: ci-build
 	scripts/ci_step layout-signoff-top -- signoff run signoff/isp_top.toml --only $(CI_LAYOUT_CHECKS) --out build/signoff-work/ci-layout-isp_top
+
+ci-other-checks: ci-build
+	scripts/ci_step layout-signoff-tile -- signoff run signoff/isp_tile.toml --only $(CI_LAYOUT_CHECKS) --out build/signoff-work/ci-layout-isp_tile
 	scripts/ci_step early-tile -- $(MAKE) --no-print-directory early-tile
 	scripts/ci_step early-top -- $(MAKE) --no-print-directory early-top
 	scripts/ci_step floorplan-check-tile -- $(MAKE) --no-print-directory floorplan-check-tile
 	scripts/ci_step floorplan-check-top -- $(MAKE) --no-print-directory floorplan-check-top
 	scripts/ci_step slvt -- $(MAKE) --no-print-directory slvt
-	scripts/ci_step xcheck -- $(MAKE) --no-print-directory xcheck
-	scripts/ci_step --summary
 
 # SIGN-OFF
-# Whole runs, outside CI; the top's check of levels reads the tile's run
-signoff: layout-tile layout-top
-	signoff run signoff/isp_tile.toml
-	signoff run signoff/isp_top.toml
-	$(MAKE) --no-print-directory scan-shift
-	$(MAKE) --no-print-directory flat-timing
+# Whole runs, outside CI; the top's check of levels reads the tile's run. Every
+# part runs, and the target fails at the end if any part failed.
+signoff: layout-tile layout-top top-gds
+	failed=""; \
+	signoff run signoff/isp_tile.toml --out build/signoff/isp_tile || failed="$$failed isp_tile"; \
+	signoff run signoff/isp_top.toml --out build/signoff/isp_top || failed="$$failed isp_top"; \
+	$(MAKE) --no-print-directory equiv-final || failed="$$failed equiv-final"; \
+	$(MAKE) --no-print-directory scan-shift || failed="$$failed scan-shift"; \
+	$(MAKE) --no-print-directory flat-timing || failed="$$failed flat-timing"; \
+	if [[ -n $$failed ]]; then echo "signoff: failed:$$failed"; exit 1; fi
+
+# HAND-OFF
+# GDS, netlist and SPEF of both levels, the tile's abstract and timing views, and
+# the constraints by mode, in build/handoff/LEVEL
+HANDOFF := build/handoff
+
+handoff: layout-tile layout-top top-gds build/flat/inputs/isp_tile.v build/flat/inputs/isp_top.v
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/isp_tile $(HANDOFF)/isp_top
+	cp build/isp_tile/views/isp_tile.gds build/isp_tile/views/isp_tile.lef build/isp_tile/views/isp_tile_*.lib $(HANDOFF)/isp_tile/
+	cp build/flat/inputs/isp_tile.v build/flat/inputs/isp_tile.spef $(HANDOFF)/isp_tile/
+	cp constraints/isp_tile.sdc constraints/isp_tile_func.sdc constraints/isp_tile_shift.sdc $(HANDOFF)/isp_tile/
+	cp build/isp_top/views/isp_top.gds build/flat/inputs/isp_top.v build/flat/inputs/isp_top.spef $(HANDOFF)/isp_top/
+	cp constraints/isp_top.sdc constraints/isp_top_func.sdc constraints/isp_top_shift.sdc $(HANDOFF)/isp_top/
+	cp runs/reports/crossbar_pairs.tsv runs/reports/flat_timing.rst $(HANDOFF)/

@@ -33,7 +33,11 @@ tile_stage = mkdir -p $(TILE_PNR) $(TILE_VIEWS) \
 	|| { tail -n 30 $(TILE_PNR)/$(2).log; exit 1; }
 
 # STAGES
-$(TILE_PNR)/1_floorplan.odb: build/isp_tile/synth/isp_tile.v constraints/isp_tile.sdc \
+# The layout starts again on a new netlist, not on a new date of the same one
+build/isp_tile/synth/netlist.sha: build/isp_tile/synth/isp_tile.v FORCE
+	scripts/stamp $@ $<
+
+$(TILE_PNR)/1_floorplan.odb: build/isp_tile/synth/netlist.sha constraints/isp_tile.sdc \
 		$(TILE_FLOW)/floorplan.tcl $(TILE_FLOW_COMMON)
 	$(call tile_stage,floorplan,1_floorplan)
 

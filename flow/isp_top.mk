@@ -31,7 +31,11 @@ top_stage = mkdir -p $(TOP_PNR) \
 	|| { tail -n 30 $(TOP_PNR)/$(2).log; exit 1; }
 
 # STAGES
-$(TOP_PNR)/1_floorplan.odb: build/isp_top/synth/isp_top.v constraints/isp_top.sdc $(TOP_TILE_VIEWS) \
+# The layout starts again on a new netlist, not on a new date of the same one
+build/isp_top/synth/netlist.sha: build/isp_top/synth/isp_top.v FORCE
+	scripts/stamp $@ $<
+
+$(TOP_PNR)/1_floorplan.odb: build/isp_top/synth/netlist.sha constraints/isp_top.sdc $(TOP_TILE_VIEWS) \
 		$(TOP_FLOW)/floorplan.tcl $(TOP_FLOW_COMMON)
 	$(call top_stage,floorplan,1_floorplan)
 
