@@ -93,12 +93,23 @@ module isp_tile (
   end
 
   // A valid pixel must arrive in its own stream's slot. Registers start at random
-  // in simulation, so the check waits for the first reset; the qualifier feeds only
-  // the assertion, and synthesis drops it.
-  logic checking = 1'b0;
+  // in simulation, and the seven registers of the reset pipeline can start low
+  // without a reset of the units that feed the link. The check therefore waits for
+  // eight cycles of reset in a row, which only the stretched reset gives. The
+  // qualifier feeds only the assertion, and synthesis drops it.
+  logic [3:0] reset_cycles = 4'd0;
+  logic       checking = 1'b0;
 
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
+    if (reset_n) begin
+      reset_cycles <= 4'd0;
+    end else if (reset_cycles != 4'd8) begin
+      reset_cycles <= reset_cycles + 4'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_cycles == 4'd8) begin
       checking <= 1'b1;
     end
   end

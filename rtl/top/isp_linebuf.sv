@@ -166,12 +166,24 @@ module isp_linebuf (
     in_tag <= link_in_tag;
   end
 
-  // Registers start at random in simulation, so the slot check waits for the first
-  // reset. The qualifier feeds only the assertion, and synthesis drops it.
-  logic checking = 1'b0;
+  // Registers start at random in simulation, and the registers of the reset
+  // pipeline can start in reset without a reset of the units that feed the link.
+  // The slot check therefore waits for eight cycles of reset in a row, which only
+  // the stretched reset gives. The qualifier feeds only the assertion, and
+  // synthesis drops it.
+  logic [3:0] reset_cycles = 4'd0;
+  logic       checking = 1'b0;
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (!reset) begin
+      reset_cycles <= 4'd0;
+    end else if (reset_cycles != 4'd8) begin
+      reset_cycles <= reset_cycles + 4'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_cycles == 4'd8) begin
       checking <= 1'b1;
     end
   end
