@@ -21,6 +21,7 @@ R08    d42a083     both      flat timing         +15.9     0        +7.6     -- 
 R09    705862b     isp_tile  sign-off PASS       +20.5     0        +5.1     0         0      5,731        `r09_tile_signoff.rst`_
 R10    994504f     both      CI, fresh clone     --        --       --       --        --     --           `r10_ci_fresh_clone.rst`_
 R11    4c2454f     isp_top   routed, flat        +6.5      0        +7.6     0         0      8,019        `r11_top_clock_nets_flat.rst`_
+R12    679b718     isp_top   sign-off FAIL, 6    +14.9     0        +9.7     0         0      8,019        `r12_top_signoff_first.rst`_
 =====  ==========  ========  ==================  ========  =======  =======  ========  =====  ===========  ==============================
 
 R03's -5.8 ps is a scan path from the west to the east end timed at 667 ps, and its
@@ -39,5 +40,6 @@ parasitics, so their WNS and hold are the block's. R09's figures are sign-off's 
 .. _r09_tile_signoff.rst: r09_tile_signoff.rst
 .. _r10_ci_fresh_clone.rst: r10_ci_fresh_clone.rst
 .. _r11_top_clock_nets_flat.rst: r11_top_clock_nets_flat.rst
+.. _r12_top_signoff_first.rst: r12_top_signoff_first.rst
 
 The project's own checks have their records in ``checks/``.

@@ -41,3 +41,15 @@ reason = "the layout swaps the flip-flops for scan flip-flops and stitches the c
 what = "unread_input"
 names = ["link_in_tag"]
 reason = "only the RTL's slot assertion reads the tag, and synthesis drops assertions; the pin keeps the link whole at the top"
+
+# OUTLINE
+# Frozen with the RTL, to half a database unit; the top's floorplan is built from it
+[[goal]]
+figure = "die_width_um"
+min = 81.2155
+max = 81.2165
+
+[[goal]]
+figure = "die_height_um"
+min = 96.6595
+max = 96.6605

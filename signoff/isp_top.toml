@@ -1,5 +1,7 @@
 include = ["signoff/isp_top.limits.toml", "flow/isp_top/power_sources.toml"]
 design = "design.json"
+# The top's DRC and LVS read all twelve tiles flat
+patience = 4
 
 [files]
 synth = "build/isp_top/synth/isp_top.v"
@@ -70,15 +72,21 @@ from = ["rst_n"]
 modes = ["func"]
 reason = "the block reset enters a two-flop synchronizer"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_n"]
-modes = ["shift"]
-reason = "in shift mode the synchronizer's flip-flops are links of a scan chain, so the first stage also feeds the chain; rst_n is held inactive while shifting"
-
 # SCAN
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "isp_tile/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the layout swaps the flip-flops for scan flip-flops and stitches the chains; the RTL leaves scan_in unread and drives scan_out low"
+reason = "the layout swaps the flip-flops for scan flip-flops and stitches the chains through the tiles; the RTL leaves scan_in unread, drives scan_out low and ties each tile's scan_in low. The tile's own run proves its scan_in unread with scan_en low, so the tiles' scan_in pins are held low here as in the RTL"
+
+# OUTLINE
+# Frozen with the RTL, to half a database unit
+[[goal]]
+figure = "die_width_um"
+min = 555.5515
+max = 555.5525
+
+[[goal]]
+figure = "die_height_um"
+min = 348.5695
+max = 348.5705
