@@ -643,19 +643,41 @@ drops add. We give the tile 1% and the top 2%. At the typical supply of 0.7 V th
 7 mV inside a tile, measured from its M6 pins, and 14 mV in the top grid from the M9
 straps to the tile pins, SRAM pins and top cells. For the analysis each SRAM draws
 3 mW (about 4.3 mA), 48 mW for the sixteen. Tile and top power come from the workload
-run. The workload gives 7.8 mW for one tile at TT (run R05). The top's IR analysis in
-run R06 is vectorless, at 82 mW a tile and 1,156 mW for the block, and bounds the
-drop for a busier mapping.
+run. The workload gives 7.8 mW for one tile at TT (run R05) and 225 mW for the block,
+208 mW of it in the tiles and SRAMs (run R12). On that workload the top's drop is
+1.12% (run R12). The vectorless analysis of run R06, at 82 mW a tile and 1,156 mW for
+the block, gave 1.74% and bounds the drop for a busier mapping.
 
 SLVT cells may be at most 35% of the cells of each level, and LVT is unrestricted. We
 synthesize with LVT only and replace cells by SLVT after routing, by slack, starting
 with the tile multipliers. The crossbar and clock figures above close with LVT.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit 5e8ca2d. Its last change made the slot assertions wait
+for eight cycles of reset in a row (run R12), and synthesis gave both netlists
+unchanged. A later RTL change needs a reason from a report, a review or a failing
+test.
+
+The outline is frozen with it. The tile's core holds 5,094.6 um2 of cells after the
+scan swap at 67.8%, the 68% start rounded to whole columns and rows. Six tiles a row
+with 11.664 um channels, a 144.99 um spine and 5 um margins give the top:
+
+=========  ==========  ===========  ============
+level      width (um)  height (um)  area (um2)
+=========  ==========  ===========  ============
+isp_tile   81.216      96.660       7,850.3
+isp_top    555.552     348.570      193,648.8
+=========  ==========  ===========  ============
+
+Each outline is a goal in its level's sign-off configuration, so a run fails if it
+moves.
+
 What rests on estimates
 -----------------------
 
-- Cell and flop counts, tile size and outline come from the first estimate and our
-  recount until the first synthesis.
-- Hop and clock figures come from the model paths above, not from a placed design.
-- SRAM timing rests on a typical-only model with a 10% derate.
-- Power and IR drop have not been run.
+- Paths into and out of the SRAMs rest on a typical-only model with a 10% derate.
+- SRAM power is the 3 mW a macro given for IR analysis and what the model's Liberty
+  states, so the block's power and IR figures are estimates.
+- The flat skew of 118.9 ps (run R11) meets its 120 ps cap by 1.1 ps.
