@@ -79,6 +79,21 @@
     return setting;
   endfunction
 
+  // 5x5 kernel on link rows 0 and 4 alone, one lane for each output
+  function automatic tile_setting outer_rows_setting();
+    tile_setting setting = new();
+    setting.window = WINDOW_5X5;
+    setting.mac = MAC_KERNEL;
+    setting.clear_lanes();
+    setting.set_shifts(10);
+    for (int b = 0; b < 4; b++) begin
+      setting.set_lane(b, 6, 1024, 0);
+      setting.set_lane(b, 7, 512, 1);
+      setting.set_lane(b, 8, 256, 2);
+    end
+    return setting;
+  endfunction
+
   task automatic check_format_flag(int s, bit expected, string when);
     expect_flag($sformatf("err_format[%0d]", s), err_format[s], expected, when);
     if (model.format_error(s) != expected)
@@ -123,6 +138,7 @@
   // RESET
   task automatic test_reset();
     stream_chain chain [2];
+    tile_setting setting;
     int base [2];
 
     chain[0] = camera_chain(0, 0, 1, 2, 0);
@@ -221,8 +237,41 @@
       if (format_seen[s] || overflow_seen[s])
         fail($sformatf("stream %0d: error flag after the pulse", s));
     end
-    if (reset_count != 3)
-      fail($sformatf("%0d resets seen, expected 3", reset_count));
+
+    // FORMAT from reset, with tile 0's s1 in position 4 before the reset and zero after it
+    for (int s = 0; s < 2; s++) begin
+      chain[s] = new();
+      setting = alu_setting(ALU_ADD, 1000 + 500 * s, 0);
+      setting.format = 10'h1E4;
+      chain[s].add_tile(0, setting);
+      chain[s].add_tile(10 + s, outer_rows_setting());
+      send_setup(s, chain[s], 12, 5);
+      send_frame(s, noise(12, 5, 12));
+    end
+    wait_quiet();
+    apply_reset(12);
+    wait_reset_done();
+    clear_flags_seen();
+    for (int s = 0; s < 2; s++) begin
+      base[s] = output_frames[s];
+      setting = chain[s].setting[0];
+      send_geometry(s, 12, 5, chain[s].drain_slots(12));
+      send_selects(s, chain[s]);
+      send_tile(s, 10 + s, chain[s].setting[10 + s]);
+      // every control word of tile 0 but FORMAT
+      send_packet(s, 0, REG_MODE, '{setting.mode_word(), 16'(setting.shift[0]), 16'(setting.shift[1]),
+                                    16'(setting.shift[2]), setting.alu_a, setting.alu_b});
+      send_frame(s, noise(12, 5, 12));
+    end
+    wait_quiet();
+    for (int s = 0; s < 2; s++) begin
+      if (output_frames[s] != base[s] + 1)
+        fail($sformatf("stream %0d: %0d frames with FORMAT from reset, expected 1", s, output_frames[s] - base[s]));
+      if (format_seen[s] || overflow_seen[s])
+        fail($sformatf("stream %0d: error flag with FORMAT from reset", s));
+    end
+    if (reset_count != 4)
+      fail($sformatf("%0d resets seen, expected 4", reset_count));
   endtask
 
   // BACK-TO-BACK FRAMES AND CONFIGURATION ORDER
@@ -370,6 +419,7 @@
     stream_chain chain [2];
     int kind [2];
     int width [2];
+    int base [2];
     int height;
     height = 6;
     for (int s = 0; s < 2; s++) begin
@@ -420,6 +470,25 @@
         end
       end
     end
+
+    // widths whose only bit from bit 3 up is bit 9 are in range
+    clear_flags_seen();
+    for (int s = 0; s < 2; s++) begin
+      base[s] = output_frames[s];
+      width[s] = s == 0 ? 519 : 512;
+      chain[s] = tile_chain(s, outer_rows_setting());
+      send_setup(s, chain[s], width[s], 4);
+      send_frame(s, scene(width[s], 4, 200 + s));
+    end
+    wait_quiet();
+    for (int s = 0; s < 2; s++) begin
+      if (format_seen[s])
+        fail($sformatf("err_format[%0d] set by WIDTH %0d", s, width[s]));
+      check_format_flag(s, 0, $sformatf("after a frame of WIDTH %0d", width[s]));
+      if (output_frames[s] != base[s] + 1)
+        fail($sformatf("stream %0d: %0d frames of WIDTH %0d out, expected 1", s, output_frames[s] - base[s], width[s]));
+    end
+
     for (int s = 0; s < 2; s++)
       if (overflow_seen[s])
         fail($sformatf("err_overflow[%0d] set", s));
