@@ -42,6 +42,14 @@ what = "unread_input"
 names = ["link_in_tag"]
 reason = "only the RTL's slot assertion reads the tag, and synthesis drops assertions; the pin keeps the link whole at the top"
 
+# BENCHES
+# Link output tag in every cycle after reset, valid or not
+[[extra_bench]]
+top = "isp_tile_tag_tb"
+files = ["tb/isp_tile_tag_tb.sv"]
+plusargs = ["+test=tag"]
+timescale = "1ns/1ps"
+
 # OUTLINE
 # Frozen with the RTL, to half a database unit; the top's floorplan is built from it
 [[goal]]
