@@ -93,6 +93,11 @@ channel, tile) holds stream 0 in even cycles and stream 1 in odd cycles, a cross
 register holds stream 0 in odd cycles, and every unit input register holds stream 0
 in even cycles. Each unit keeps its own cycle parity from the common reset.
 
+At a tile's pins, where ``rst_n`` is registered once more inside the tile, cycle 0 is
+the second cycle after the first rising edge that samples ``rst_n`` high. In cycle 0
+the tile's input and output registers hold stream 0 and ``link_out_tag`` is 0. The
+tag is not defined while the tile is in reset.
+
 A link is 82 bits:
 
 =========  =====  ===================================================
