@@ -23,6 +23,7 @@ R10    994504f     both      CI, fresh clone     --        --       --       -- 
 R11    4c2454f     isp_top   routed, flat        +6.5      0        +7.6     0         0      8,019        `r11_top_clock_nets_flat.rst`_
 R12    679b718     isp_top   sign-off FAIL, 6    +14.9     0        +9.7     0         0      8,019        `r12_top_signoff_first.rst`_
 R13    5e8ca2d     isp_tile  sign-off PASS       +20.5     0        +5.1     0         0      5,733        `r13_tile_signoff_freeze.rst`_
+R14    80c5a68     isp_top   sign-off, no DRC    +14.9     0        +9.7     0         0      8,019        `r14_top_signoff_second.rst`_
 =====  ==========  ========  ==================  ========  =======  =======  ========  =====  ===========  ==============================
 
 R03's -5.8 ps is a scan path from the west to the east end timed at 667 ps, and its
@@ -43,5 +44,6 @@ parasitics, so their WNS and hold are the block's. R09's figures are sign-off's 
 .. _r11_top_clock_nets_flat.rst: r11_top_clock_nets_flat.rst
 .. _r12_top_signoff_first.rst: r12_top_signoff_first.rst
 .. _r13_tile_signoff_freeze.rst: r13_tile_signoff_freeze.rst
+.. _r14_top_signoff_second.rst: r14_top_signoff_second.rst
 
 The project's own checks have their records in ``checks/``.
