@@ -249,8 +249,10 @@ ci-other-checks: ci-build
 	scripts/ci_step slvt -- $(MAKE) --no-print-directory slvt
 
 # SIGN-OFF
-# Whole runs, outside CI; the top's check of levels reads the tile's run. Every
-# part runs, and the target fails at the end if any part failed.
+# Whole runs, outside CI, then the project's own scripts: equivalence of the routed
+# netlists, scan shift, flat timing, four-state reset, SLVT share and floorplan. The
+# top's check of levels reads the tile's run. Every part runs, and the target fails
+# at the end if any part failed.
 signoff: layout-tile layout-top top-gds
 	failed=""; \
 	signoff run signoff/isp_tile.toml --out build/signoff/isp_tile || failed="$$failed isp_tile"; \
@@ -258,6 +260,9 @@ signoff: layout-tile layout-top top-gds
 	$(MAKE) --no-print-directory equiv-final || failed="$$failed equiv-final"; \
 	$(MAKE) --no-print-directory scan-shift || failed="$$failed scan-shift"; \
 	$(MAKE) --no-print-directory flat-timing || failed="$$failed flat-timing"; \
+	$(MAKE) --no-print-directory xcheck || failed="$$failed xcheck"; \
+	$(MAKE) --no-print-directory slvt || failed="$$failed slvt"; \
+	$(MAKE) --no-print-directory floorplan-check || failed="$$failed floorplan-check"; \
 	if [[ -n $$failed ]]; then echo "signoff: failed:$$failed"; exit 1; fi
 
 # HAND-OFF

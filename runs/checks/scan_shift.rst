@@ -47,8 +47,7 @@ with the same result, but that takes 13 times as long.
 Commands
 --------
 
-The make targets below are proposed for the Makefile. Until they land, the same rules
-were run from a scratch make file that includes ``tools/tools.mk``.
+The Makefile's targets; ``make signoff`` runs ``scan-shift``, both levels.
 
 .. code-block:: sh
 
@@ -80,6 +79,11 @@ top 1, 3, ... 15           6,569     561 + 6,008  inverted  cycle 6,569
 
 Every chain's first known output came exactly one chain length after the start, the
 four-state view of the same length.
+
+Run R15 repeated both levels with ``make scan-shift`` in a fresh clone at commit
+75332a4, on the layouts that its CI run (R16) had rebuilt from the committed files,
+in 257 seconds beside the whole sign-off runs. Every chain gave the lengths and
+polarities of the table above, and both levels ended ``SCAN PASS``.
 
 Run times on the shared machine at a load of about 10, in seconds:
 
@@ -153,5 +157,6 @@ Not checked
 - The clock gate model is written by hand from the kit's description of the cell, not
   generated. Latches and the flop with asynchronous set and clear are not modelled, and
   the netlists place none of them.
-- The top's chain report is from its placement of 08:05 and the tile's from 08:23, so a
-  top chain's expected length adds today's tile chains to the top's own count.
+- In the first runs the top's chain report came from an earlier placement than the
+  tile's, so a top chain's expected length added the newer tile chains to the top's
+  own count. In R15 both reports came from the same build.
