@@ -131,9 +131,12 @@ floorplan-check-tile:
 floorplan-check-top:
 	CHECK_LEVEL=isp_top openroad -exit -no_init -no_splash scripts/check_floorplan.tcl
 
+# Each level placed, and routed, where repair has swapped cells to SLVT by slack
 slvt:
 	scripts/slvt_share.tcl $(call PLACED_DEF,isp_tile)
 	scripts/slvt_share.tcl $(call PLACED_DEF,isp_top)
+	scripts/slvt_share.tcl build/isp_tile/pnr/6_final.def
+	scripts/slvt_share.tcl build/isp_top/pnr/6_final.def
 
 # SCAN SHIFT
 # Every chain of the routed netlists in four states: the tile whole, and the top with
@@ -266,16 +269,17 @@ signoff: layout-tile layout-top top-gds
 	if [[ -n $$failed ]]; then echo "signoff: failed:$$failed"; exit 1; fi
 
 # HAND-OFF
-# GDS, netlist and SPEF of both levels, the tile's abstract and timing views, and
-# the constraints by mode, in build/handoff/LEVEL
+# GDS, netlist, SPEF, abstract and timing views of both levels, and the constraints
+# by mode, in build/handoff/LEVEL; both reports beside them
 HANDOFF := build/handoff
 
-handoff: layout-tile layout-top top-gds build/flat/inputs/isp_tile.v build/flat/inputs/isp_top.v
+handoff: layout-tile layout-top top-gds top-views build/flat/inputs/isp_tile.v build/flat/inputs/isp_top.v
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/isp_tile $(HANDOFF)/isp_top
 	cp build/isp_tile/views/isp_tile.gds build/isp_tile/views/isp_tile.lef build/isp_tile/views/isp_tile_*.lib $(HANDOFF)/isp_tile/
 	cp build/flat/inputs/isp_tile.v build/flat/inputs/isp_tile.spef $(HANDOFF)/isp_tile/
 	cp constraints/isp_tile.sdc constraints/isp_tile_func.sdc constraints/isp_tile_shift.sdc $(HANDOFF)/isp_tile/
-	cp build/isp_top/views/isp_top.gds build/flat/inputs/isp_top.v build/flat/inputs/isp_top.spef $(HANDOFF)/isp_top/
+	cp build/isp_top/views/isp_top.gds build/isp_top/views/isp_top.lef build/isp_top/views/isp_top_*.lib $(HANDOFF)/isp_top/
+	cp build/flat/inputs/isp_top.v build/flat/inputs/isp_top.spef $(HANDOFF)/isp_top/
 	cp constraints/isp_top.sdc constraints/isp_top_func.sdc constraints/isp_top_shift.sdc $(HANDOFF)/isp_top/
 	cp runs/reports/crossbar_pairs.tsv runs/reports/flat_timing.rst $(HANDOFF)/

@@ -3,7 +3,7 @@ source /opt/signoff/sdc.tcl
 # MODE
 # The flow reads this file alone and leaves scan_en free, so that it closes
 # functional and shift paths at once. The mode files set sdc_mode first: func
-# and shift for sign-off and synthesis.
+# and shift for sign-off and synthesis, views for the timing models.
 if {![info exists sdc_mode]} {
     set sdc_mode flow
 }
@@ -37,8 +37,12 @@ set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x128]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x128]
 
 # DRIVERS AND LOADS
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
-set_load 4 [all_outputs]
+# The SoC's drivers and loads. Timing views leave both out, because a model would
+# count them into every arc.
+if {$sdc_mode ne "views"} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+    set_load 4 [all_outputs]
+}
 
 set outside [at_mean_arrival clk]
 

@@ -5,11 +5,12 @@ TOP_FLOW := flow/isp_top
 TOP_FLOW_COMMON := $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/scan.tcl $(TOP_FLOW)/reports.tcl $(wildcard flow/common/*.tcl)
 TOP_TILE_VIEWS := build/isp_tile/views/isp_tile.lef build/isp_tile/views/isp_tile_SS.lib build/isp_tile/views/isp_tile_FF.lib
 TOP_VIEWS := build/isp_top/views
+TOP_VIEW_CORNERS := SS TT FF
 TOP_PICTURE := doc/images/isp_top_placed.png
 TOP_ROUTED_PICTURE := doc/images/isp_top_routed.png
 
 .PHONY: layout-top top-floorplan top-pdn top-place top-congestion top-clock top-clock-report top-route \
-	top-final top-final-clock-report top-ir top-gds top-picture
+	top-final top-final-clock-report top-ir top-gds top-views top-picture
 
 layout-top: top-congestion top-clock-report top-final top-final-clock-report
 top-floorplan: $(TOP_PNR)/1_floorplan.odb
@@ -23,6 +24,7 @@ top-final: $(TOP_PNR)/6_final.odb
 top-final-clock-report: $(foreach corner,SS FF,$(TOP_PNR)/6_final_insertion_$(corner).rpt)
 top-ir: $(TOP_PNR)/ir/drop.txt flow/isp_top/power_sources.toml
 top-gds: $(TOP_VIEWS)/isp_top.gds
+top-views: $(TOP_VIEWS)/isp_top.lef $(foreach corner,$(TOP_VIEW_CORNERS),$(TOP_VIEWS)/isp_top_$(corner).lib)
 top-picture: $(TOP_PICTURE) $(TOP_ROUTED_PICTURE)
 
 # $(call top_stage,SCRIPT,LOG,ENVIRONMENT)
@@ -86,6 +88,16 @@ $(TOP_VIEWS)/isp_top.gds: $(TOP_PNR)/6_final.odb $(TOP_FLOW)/gds.py build/isp_ti
 	klayout -zz -rd def_file=$(TOP_PNR)/6_final.def -rd gds_file=$@ \
 		-rd tile_lef=build/isp_tile/views/isp_tile.lef -rd tile_gds=build/isp_tile/views/isp_tile.gds \
 		-r $(TOP_FLOW)/gds.py >$(TOP_PNR)/gds.log 2>&1 || { tail -n 30 $(TOP_PNR)/gds.log; exit 1; }
+
+# VIEWS
+# The block's timing model for each corner and its abstract, for the SoC, from the
+# final database on its extracted wires. One session a corner; the slow session also
+# writes the abstract.
+$(TOP_VIEWS)/isp_top_%.lib: $(TOP_PNR)/6_final.odb constraints/isp_top_views.sdc constraints/isp_top.sdc \
+		$(TOP_TILE_VIEWS) build/isp_tile/views/isp_tile_TT.lib $(TOP_FLOW)/views.tcl $(TOP_FLOW_COMMON)
+	$(call top_stage,views,views_$*,VIEW_CORNER=$*)
+
+$(TOP_VIEWS)/isp_top.lef: $(TOP_VIEWS)/isp_top_SS.lib ;
 
 # PICTURE
 # Generated file, committed: the placed top as the open viewer draws it

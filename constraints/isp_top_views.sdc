@@ -1,0 +1,2 @@
+set sdc_mode views
+source constraints/isp_top.sdc
