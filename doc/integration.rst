@@ -143,49 +143,70 @@ M9, so SoC signals route around it.
 The static IR drop inside the block is held to 3% of the supply, of which 2% is the
 top grid and 1% the tiles, counted from the block's M9 pins with every strap held at
 the supply. The drop from the SoC's bumps to those pins is the SoC's own and adds to
-it. In the IR analysis each of the sixteen SRAMs draws 3 mW.
+it. In sign-off's IR analysis each of the sixteen SRAMs draws the 3 mW that the
+specification gives for it on top of what its model's Liberty states, about 7.2 mW in
+all, so the top's figure is pessimistic.
 
-The workload power of the whole block is not measured yet. The vectorless analysis
-of run R06 gives 1,156 mW at the typical corner, 82 mW a tile, and the workload gives
-7.8 mW for one tile (run R05).
+On the bench's workload the block draws 225.0 mW at the typical corner and a tile
+7.82 mW (run R15). The vectorless analysis of run R06 gave 1,156 mW, 82 mW a tile,
+far above what the workload draws.
 
 Hand-off views
 --------------
 
-The repository's Makefile builds these views from a clean checkout:
+``make handoff`` builds these views from a clean checkout into ``build/handoff/``:
 
 ==========  ==============================================  ============================
 view        content                                         per
 ==========  ==============================================  ============================
-GDS         ``isp_top`` with ``isp_tile`` merged, SRAMs as  one
+GDS         ``isp_top`` with ``isp_tile`` merged, SRAMs as  level
             the kit provides them
 LEF         abstract with pins, obstructions and supply     ``isp_top``, ``isp_tile``
             straps
-Liberty     timing model, clock insertion included          corner (SS 0.63 V 100 C,
-                                                            FF 0.77 V 0 C)
+Liberty     timing model, clock insertion included,         level and corner (SS 0.63 V
+            written without driving cells or loads          100 C, TT, FF 0.77 V 0 C)
 netlist     routed Verilog                                  ``isp_top``, ``isp_tile``
 SPEF        extracted parasitics                            level (ASAP7 has one
                                                             extraction set)
-SDC         constraints                                     mode (``func``, ``shift``)
+SDC         constraints                                     level and mode (``func``,
+                                                            ``shift``)
 ==========  ==============================================  ============================
+
+Each timing model is written in a session with its corner alone, since with several
+corners loaded every model takes the slow clock-to-output. The block's model was
+first written on the layout of run R15: clock to ``m_axis0_tdata[0]`` is 615 ps at SS
+and 369 ps at FF at the smallest slew and load, clock insertion included.
 
 Two reports come with them, each at SS and FF:
 
 - the setup and hold slack of every crossbar source-destination pair, from flat
-  timing across both levels (256 pairs with 12 tiles),
+  timing across both levels (256 pairs with 12 tiles), in ``crossbar_pairs.tsv``,
 - the clock insertion delay of each tile, from the block's ``clk`` port and from the
-  tile's clock pin, against the tile's 380 ps cap and the block's 640 ps cap.
+  tile's clock pin, against the tile's 380 ps cap and the block's 640 ps cap, in
+  ``flat_timing.rst``.
 
-What is not yet measured
-------------------------
+Measured figures and estimates
+------------------------------
 
-These figures are not measured yet, or rest on estimates:
+Run R15, the whole sign-off of both levels with flat timing beside it, gave:
 
-- the crossbar pair slacks and the port timing across both levels, which need flat
-  timing of the routed design at both corners,
-- the block's power on the workload, and the static IR drop at that power,
-- SRAM timing, which rests on a typical-only model with a 10% derate in every SRAM
-  path, so the block's SS and FF views are estimates wherever an SRAM path sets them.
+- every crossbar pair closes, worst setup +45.4 ps at SS and worst hold +32.4 ps at
+  FF, and the block's clock reaches any flop within 520.3 ps at SS with 118.9 ps of
+  skew (flat timing);
+- the block draws 225.0 mW on the bench's workload at TT, 208.4 mW of it counted in
+  the tiles and SRAMs, with a static drop of 1.12% on VDD.
+
+These rest on estimates:
+
+- SRAM timing rests on a typical-only model with a 10% derate in every SRAM path, so
+  the block's SS and FF views are estimates wherever an SRAM path sets them;
+- SRAM power is what the model's Liberty states plus the 3 mW a macro that the
+  specification gives for IR analysis, which sign-off adds to it: about 7.2 mW a
+  macro, more than the 3 mW alone;
+- every tile copy counts at the power of the tile's own sign-off run, 7.82 mW, which
+  is tile 0's activity in the block's workload, so copies that the workload uses more
+  or less than tile 0 are counted at tile 0's figure;
+- activity comes from a simulation without cell delays, so glitch power is left out.
 
 The first synthesis set NUM_TILES = 12 (run R01), and the first layout an outline
 of 555.6 x 348.6 um (run R06).

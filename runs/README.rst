@@ -24,6 +24,8 @@ R11    4c2454f     isp_top   routed, flat        +6.5      0        +7.6     0  
 R12    679b718     isp_top   sign-off FAIL, 6    +14.9     0        +9.7     0         0      8,019        `r12_top_signoff_first.rst`_
 R13    5e8ca2d     isp_tile  sign-off PASS       +20.5     0        +5.1     0         0      5,733        `r13_tile_signoff_freeze.rst`_
 R14    80c5a68     isp_top   sign-off, no DRC    +14.9     0        +9.7     0         0      8,019        `r14_top_signoff_second.rst`_
+R15    75332a4     both      sign-off PASS       +14.9     0        +5.1     0         0      5,733 tile,  `r15_signoff_both.rst`_
+                                                                                               8,019 top
 R16    75332a4     both      CI, fresh clone     +14.9     0        +9.7     --        0      8,019        `r16_ci_fresh_clone.rst`_
 =====  ==========  ========  ==================  ========  =======  =======  ========  =====  ===========  ==============================
 
@@ -31,7 +33,8 @@ R03's -5.8 ps is a scan path from the west to the east end timed at 667 ps, and 
 hold figure is with an ideal clock. R04 kept nothing. R05 and R06 are the layouts of
 the current outline. R08 and R11 time both levels flat, with every tile copy on its own
 parasitics, so their WNS and hold are the block's. R09's figures are sign-off's own.
-R16's are the top's layout as CI rebuilt it from a fresh clone.
+R16's are the top's layout as CI rebuilt it from a fresh clone. R15's are the worse of
+the two levels (setup the top's, hold the tile's).
 
 .. _r01_first_synthesis.rst: r01_first_synthesis.rst
 .. _r02_tile_layout_first.rst: r02_tile_layout_first.rst
@@ -47,6 +50,7 @@ R16's are the top's layout as CI rebuilt it from a fresh clone.
 .. _r12_top_signoff_first.rst: r12_top_signoff_first.rst
 .. _r13_tile_signoff_freeze.rst: r13_tile_signoff_freeze.rst
 .. _r14_top_signoff_second.rst: r14_top_signoff_second.rst
+.. _r15_signoff_both.rst: r15_signoff_both.rst
 .. _r16_ci_fresh_clone.rst: r16_ci_fresh_clone.rst
 
 The project's own checks have their records in ``checks/``.

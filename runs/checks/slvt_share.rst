@@ -13,7 +13,8 @@ master that no LEF holds).
 
    scripts/slvt_share.tcl build/isp_tile/pnr/3_place.def
 
-``make slvt`` runs it on the placed DEF of each level, and so does CI.
+``make slvt`` runs it on the placed and the final DEF of each level, and so do CI and
+``make signoff``.
 
 Results on 21 December, first on the layout of about 06:00 and then on that of 06:23
 (the tile synthesized again, and the tile routed through ``6_final.def``):
@@ -36,6 +37,20 @@ isp_top, placed DEF                 2,151 of 37,492,    3,919 of 38,894,
 Every figure is under the cap. The figures follow the flow as it changes, and the
 top is to be counted again once it is routed, since SLVT is placed by slack after
 routing.
+
+Run R15, on the layouts that CI rebuilt from a fresh clone at commit 75332a4 (R16):
+
+==================================  ====================
+input                               R15
+==================================  ====================
+isp_tile, placed DEF                798 of 28,716, 2.8%
+isp_tile, final DEF                 784 of 32,326, 2.4%
+isp_top, placed DEF                 0 of 39,079, 0.0%
+isp_top, final DEF                  873 of 54,908, 1.6%
+==================================  ====================
+
+Over the block, twelve tile copies and the top's own cells, the final share is
+10,281 of 442,820 cells, 2.3%.
 
 Failing inputs, each a copy in ``build/checks/``:
 
