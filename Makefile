@@ -62,9 +62,11 @@ xcheck:
 	$(call simulate,tb/isp_xcheck_tb.f,isp_xcheck_tb,,1,$(TOP_SOURCES))
 
 # SYNTHESIS
-# The top is timed with the tile's slow view once the layout has written it
-SYNTH_TILE_VIEW_FILES := $(wildcard build/isp_tile/views/isp_tile_SS.lib build/isp_tile/views/isp_tile.lef)
-SYNTH_TILE_VIEWS := $(if $(word 2,$(SYNTH_TILE_VIEW_FILES)),build/isp_tile/views,-)
+# The top is timed with the tile's slow view and abstract, so the tile's layout
+# comes first. (These were once taken only where they existed when make started,
+# so one make from an empty build synthesized the top without them, unlike CI.)
+SYNTH_TILE_VIEW_FILES := build/isp_tile/views/isp_tile_SS.lib build/isp_tile/views/isp_tile.lef
+SYNTH_TILE_VIEWS := build/isp_tile/views
 
 synth: synth-tile synth-top
 synth-tile: build/isp_tile/synth/isp_tile.v
@@ -77,7 +79,7 @@ build/isp_tile/synth/inputs.sha: FORCE
 build/isp_tile/synth/isp_tile.v: build/isp_tile/synth/inputs.sha
 	$(call synthesize,isp_tile,build/isp_tile/synth,-,-,$(TILE_SOURCES))
 
-build/isp_top/synth/inputs.sha: FORCE
+build/isp_top/synth/inputs.sha: $(SYNTH_TILE_VIEW_FILES) FORCE
 	scripts/stamp $@ --text "$(SYNTH_VERSION) NUM_TILES=$(NUM_TILES)" tools/synth.tcl /opt/signoff/sdc.tcl \
 		constraints/isp_top.sdc constraints/isp_top_func.sdc $(SYNTH_TILE_VIEW_FILES) $(TOP_SOURCES)
 
