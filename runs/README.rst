@@ -27,14 +27,18 @@ R14    80c5a68     isp_top   sign-off, no DRC    +14.9     0        +9.7     0  
 R15    75332a4     both      sign-off PASS       +14.9     0        +5.1     0         0      5,733 tile,  `r15_signoff_both.rst`_
                                                                                                8,019 top
 R16    75332a4     both      CI, fresh clone     +14.9     0        +9.7     --        0      8,019        `r16_ci_fresh_clone.rst`_
+R17    886098c     both      make signoff, PASS  +14.9     0        +5.1     0         0      5,733 tile,  `r17_make_signoff.rst`_
+                                                                                               8,019 top
+R18    886098c     both      CI, fresh clone     +14.9     0        +9.7     --        0      8,019        `r18_ci_fresh_clone.rst`_
 =====  ==========  ========  ==================  ========  =======  =======  ========  =====  ===========  ==============================
 
 R03's -5.8 ps is a scan path from the west to the east end timed at 667 ps, and its
 hold figure is with an ideal clock. R04 kept nothing. R05 and R06 are the layouts of
 the current outline. R08 and R11 time both levels flat, with every tile copy on its own
 parasitics, so their WNS and hold are the block's. R09's figures are sign-off's own.
-R16's are the top's layout as CI rebuilt it from a fresh clone. R15's are the worse of
-the two levels (setup the top's, hold the tile's).
+R16's and R18's are the top's layout as CI rebuilt it from a fresh clone. R15's and
+R17's are the worse of the two levels (setup the top's, hold the tile's); R17 is the
+sign-off of the block.
 
 .. _r01_first_synthesis.rst: r01_first_synthesis.rst
 .. _r02_tile_layout_first.rst: r02_tile_layout_first.rst
@@ -52,5 +56,7 @@ the two levels (setup the top's, hold the tile's).
 .. _r14_top_signoff_second.rst: r14_top_signoff_second.rst
 .. _r15_signoff_both.rst: r15_signoff_both.rst
 .. _r16_ci_fresh_clone.rst: r16_ci_fresh_clone.rst
+.. _r17_make_signoff.rst: r17_make_signoff.rst
+.. _r18_ci_fresh_clone.rst: r18_ci_fresh_clone.rst
 
 The project's own checks have their records in ``checks/``.
