@@ -91,9 +91,9 @@ Open or thin, each written down where it belongs:
 - One kind of mutant survives at both levels: an inverted clock on a coefficient
   clock gate, which loads the same value half a cycle early and which no output can
   show. The prover left it undecided, so it is counted as a survivor.
-- The SDC files source the sign-off command's own helper for the mean clock arrival
-  at the port registers from its install path, so an SoC team that reads them needs
-  that helper or the arrival written in.
+- The SDC files source the sign-off command's own Tcl procedures for the mean clock
+  arrival at the port registers from its install path, so an SoC team that reads them
+  needs those procedures or the arrival written in.
 - The locked plan sizes, 50,000 cells a tile and 66,000 at the top, are twice the
   requirements' estimates of 25,000 and 33,000. Synthesis gives 26,450 and 27,541,
   and the size check passes; the item stays in [signoff/pending](signoff/pending).
