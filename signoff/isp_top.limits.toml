@@ -39,3 +39,7 @@ output_ns = [0.0, 0.300]
 [[goal]]
 figure = "bench_cycles_per_pixel"
 max = 2.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 193649.0

@@ -94,9 +94,9 @@ Open or thin, each written down where it belongs:
 - The SDC files source the sign-off command's own Tcl procedures for the mean clock
   arrival at the port registers from its install path, so an SoC team that reads them
   needs those procedures or the arrival written in.
-- The locked plan sizes, 50,000 cells a tile and 66,000 at the top, are twice the
-  requirements' estimates of 25,000 and 33,000. Synthesis gives 26,450 and 27,541,
-  and the size check passes; the item stays in [signoff/pending](signoff/pending).
+- Cell counts: the requirements estimate 25,000 cells a tile and 33,000 at the top;
+  synthesis gives 26,450 and 27,541 (R01). The locked sizes, 50,000 and 66,000, are
+  ceilings set at twice each estimate, and the size check passes against them.
 
 ## Using it
 
