@@ -6,7 +6,8 @@ and pin counts against the floorplan, timing budgets across boundaries and corne
 the clock and power plans, and the design's own hazards. Each fault below is shown by
 its failing case. The fix is now in the plan or in the interface note, and the last
 column names the bench run (``+test=NAME``) or the implementation run that covers it.
-Cases 14 and 15 come from a second review.
+Cases 14 and 15 come from a second review, and case 16 from a mutant that survived
+the tile's sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -162,6 +163,20 @@ Cases 14 and 15 come from a second review.
        untouched and sets the requester's ``err_format``, which survives the clear at
        that frame start.
      - binding
+   * - 16
+     - The clock pin of one pending word's clock gate is inverted, so the word loads
+       at the falling edge of ``clk``, half a cycle early. An apply in the cycle of a
+       write to that word then copies the new value, where the register-transfer
+       meaning is that it takes the pending set as it stood before that write.
+     - low
+     - None in the RTL, which is correct. At the top level the case cannot arise,
+       because in the input stage a configuration beat and an apply request
+       are exclusive branches and the decoder carries one stream's command a cycle.
+       No top-level bench within the bench rules can show it, so the tile bench
+       drives the tile's own bus, where a write and an apply can share a cycle.
+     - apply (tile bench, every pending word of both streams written in the cycle
+       of an apply with the frame required unchanged, then seen to change the
+       frame after the next apply)
 
 Results of the runs
 -------------------
@@ -180,4 +195,5 @@ DR-13  27,541 cells of the top's own logic before the layout's repeaters, and   
        NUM_TILES kept at 12
 =====  =========================================================================  =====
 
-The bench runs named in the table all pass (run R07).
+The bench runs named in the table for cases DR-1 to 15 all pass (run R07). The
+tile bench run of case 16 came later and has no run record yet.

@@ -50,6 +50,13 @@ files = ["tb/isp_tile_tag_tb.sv"]
 plusargs = ["+test=tag"]
 timescale = "1ns/1ps"
 
+# An apply in the cycle of a write takes the pending word from before it, for every pending word of both streams
+[[extra_bench]]
+top = "isp_tile_apply_tb"
+files = ["tb/isp_tile_apply_tb.sv"]
+plusargs = ["+test=apply"]
+timescale = "1ns/1ps"
+
 # OUTLINE
 # Frozen with the RTL, to half a database unit; the top's floorplan is built from it
 [[goal]]
