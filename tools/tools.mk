@@ -12,6 +12,10 @@ PNR_VERSION := $(shell laypnr --version)
 PNR_THREADS := 8
 PNR := $(PNR_EXE) -threads $(PNR_THREADS) -no_splash -exit
 
+# Procedures that hold laypnr's own options, sourced by the flow's common procedures
+PNR_HOOKS := tools/layout_hooks.tcl
+export LAYOUT_TOOL_HOOKS := $(CURDIR)/$(PNR_HOOKS)
+
 # SIMULATION
 SIM_VERSION := $(shell poppy --version)
 SIM_THREADS := 4
