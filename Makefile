@@ -272,16 +272,61 @@ signoff: layout-tile layout-top top-gds
 
 # HAND-OFF
 # GDS, netlist, SPEF, abstract and timing views of both levels, and the constraints
-# by mode, in build/handoff/LEVEL; both reports beside them
+# by mode, in build/handoff/LEVEL; the reports and the hand-off note beside them
 HANDOFF := build/handoff
+HANDOFF_WORK := build/handoff_work
+HANDOFF_LEVELS := isp_tile isp_top
+HANDOFF_MODES := func shift
+HANDOFF_CORNERS := SS TT FF
+HANDOFF_SDC := $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_WORK)/$(level)/$(level)_$(mode).sdc))
+HANDOFF_REPORTS := $(addprefix runs/reports/,$(FLAT_REPORTS))
+HANDOFF_NOTE := doc/handoff.rst
+HANDOFF_PYTHON := $(or $(PYTHON_EXE),python3)
 
-handoff: layout-tile layout-top top-gds top-views build/flat/inputs/isp_tile.v build/flat/inputs/isp_top.v
+.PHONY: handoff-check
+
+# The hand-off SDC gives the port budgets against the clock at the port, with the mean
+# clock arrival that the project's SDC measures written in for each corner. Each
+# level, mode and corner is measured in a session of its own on the final layout and
+# its SPEF; the target's stem is MODE_CORNER.
+handoff_arrival = mkdir -p $(dir $@) && HANDOFF_LEVEL=$(1) HANDOFF_MODE=$(word 1,$(subst _, ,$*)) \
+	HANDOFF_CORNER=$(word 2,$(subst _, ,$*)) HANDOFF_ARRIVAL=$@ $(PNR) scripts/handoff_arrival.tcl \
+	>$(basename $@).log 2>&1 || { tail -n 30 $(basename $@).log; exit 1; }
+handoff_arrival_inputs = build/$(1)/pnr/6_final.odb constraints/$(1).sdc $(foreach mode,$(HANDOFF_MODES),constraints/$(1)_$(mode).sdc) \
+	/opt/signoff/sdc.tcl scripts/handoff_arrival.tcl
+handoff_arrivals = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/$(1)/arrival_%_$(corner).tsv)
+.SECONDARY: $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(subst %,$(mode),$(call handoff_arrivals,$(level)))))
+
+$(HANDOFF_WORK)/isp_tile/arrival_%.tsv: $(call handoff_arrival_inputs,isp_tile)
+	$(call handoff_arrival,isp_tile)
+
+$(HANDOFF_WORK)/isp_top/arrival_%.tsv: $(call handoff_arrival_inputs,isp_top) \
+		$(foreach corner,$(HANDOFF_CORNERS),build/isp_tile/views/isp_tile_$(corner).lib)
+	$(call handoff_arrival,isp_top)
+
+$(HANDOFF_WORK)/isp_tile/isp_tile_%.sdc: $(call handoff_arrivals,isp_tile) constraints/isp_tile_%.sdc constraints/isp_tile.sdc \
+		build/isp_tile/pnr/6_final.odb scripts/handoff_sdc.tcl
+	tclsh scripts/handoff_sdc.tcl isp_tile $* build/isp_tile/pnr/6_final.def $@ $(filter %.tsv,$^)
+
+$(HANDOFF_WORK)/isp_top/isp_top_%.sdc: $(call handoff_arrivals,isp_top) constraints/isp_top_%.sdc constraints/isp_top.sdc \
+		build/isp_top/pnr/6_final.odb scripts/handoff_sdc.tcl
+	tclsh scripts/handoff_sdc.tcl isp_top $* build/isp_top/pnr/6_final.def $@ $(filter %.tsv,$^)
+
+handoff: layout-tile layout-top top-gds top-views build/flat/inputs/isp_tile.v build/flat/inputs/isp_top.v \
+		$(HANDOFF_SDC) $(HANDOFF_REPORTS) $(HANDOFF_NOTE)
 	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)/isp_tile $(HANDOFF)/isp_top
-	cp build/isp_tile/views/isp_tile.gds build/isp_tile/views/isp_tile.lef build/isp_tile/views/isp_tile_*.lib $(HANDOFF)/isp_tile/
-	cp build/flat/inputs/isp_tile.v build/flat/inputs/isp_tile.spef $(HANDOFF)/isp_tile/
-	cp constraints/isp_tile.sdc constraints/isp_tile_func.sdc constraints/isp_tile_shift.sdc $(HANDOFF)/isp_tile/
-	cp build/isp_top/views/isp_top.gds build/isp_top/views/isp_top.lef build/isp_top/views/isp_top_*.lib $(HANDOFF)/isp_top/
-	cp build/flat/inputs/isp_top.v build/flat/inputs/isp_top.spef $(HANDOFF)/isp_top/
-	cp constraints/isp_top.sdc constraints/isp_top_func.sdc constraints/isp_top_shift.sdc $(HANDOFF)/isp_top/
-	cp runs/reports/crossbar_pairs.tsv runs/reports/flat_timing.rst $(HANDOFF)/
+	mkdir -p $(addprefix $(HANDOFF)/,$(HANDOFF_LEVELS))
+	for level in $(HANDOFF_LEVELS); do \
+		cp build/$$level/views/$$level.gds build/$$level/views/$$level.lef $(HANDOFF)/$$level/; \
+		for corner in $(HANDOFF_CORNERS); do cp build/$$level/views/$${level}_$$corner.lib $(HANDOFF)/$$level/; done; \
+		cp build/flat/inputs/$$level.v build/flat/inputs/$$level.spef $(HANDOFF)/$$level/; \
+		for mode in $(HANDOFF_MODES); do cp $(HANDOFF_WORK)/$$level/$${level}_$$mode.sdc $(HANDOFF)/$$level/; done; \
+	done
+	cp $(HANDOFF_REPORTS) $(HANDOFF)/
+	cp $(HANDOFF_NOTE) $(HANDOFF)/handoff.rst
+	cd $(HANDOFF) && find . -type f ! -name sha256sums.txt | LC_ALL=C sort | xargs sha256sum >sha256sums.txt
+
+# Each view read back as the SoC team reads it, one session a level, mode and corner;
+# the record goes to build/handoff/readback/summary.txt
+handoff-check:
+	HANDOFF_PYTHON=$(HANDOFF_PYTHON) scripts/handoff_check $(HANDOFF)

@@ -1,0 +1,121 @@
+Lyskamm-ISP hand-off
+====================
+
+Lyskamm-ISP is delivered as the hard macro ``isp_top``, which holds twelve copies of
+the hardened partition ``isp_tile`` and sixteen ``fakeram_256x128`` SRAMs. The SoC
+team gets the views of both levels, so that the top can be timed flat as well as
+through its own model. ``make handoff`` collects them from the final layouts into
+``build/handoff/``, and ``make handoff-check`` reads them back.
+
+Files
+-----
+
+Each level has its own folder, ``isp_tile/`` and ``isp_top/``, with the same files.
+
+======================  ====================================  ============================================
+file                    content                               made by
+======================  ====================================  ============================================
+``LEVEL.gds``           layout with the kit's cells merged;   ``flow/common/stream_gds.py`` (tile) and
+                        at the top also the tile's GDS, and   ``flow/isp_top/gds.py`` (top), from the
+                        the SRAMs as empty cells              final DEF
+``LEVEL.lef``           abstract with pins, obstructions and  ``flow/LEVEL/views.tcl``, slow session
+                        supply straps
+``LEVEL_SS.lib``,       timing model at each corner, clock    ``flow/LEVEL/views.tcl``, one corner a
+``LEVEL_TT.lib``,       insertion included                    session, on the final layout and its
+``LEVEL_FF.lib``                                              extracted wires, without driving cells or
+                                                              loads
+``LEVEL.v``             routed netlist without taps, fill     ``scripts/flat_inputs.tcl``, from the final
+                        and decaps                            DEF
+``LEVEL.spef``          extracted parasitics, net names as    the final stage's extraction, copied by
+                        in the netlist                        ``scripts/flat_inputs.tcl``
+``LEVEL_func.sdc``,     constraints of each mode,             ``scripts/handoff_sdc.tcl``, from the mode
+``LEVEL_shift.sdc``     self-contained                        files and the arrivals that
+                                                              ``scripts/handoff_arrival.tcl`` measures
+======================  ====================================  ============================================
+
+Beside the two folders:
+
+======================  ====================================  ============================================
+file                    content                               made by
+======================  ====================================  ============================================
+``crossbar_pairs.tsv``  setup and hold slack of every         ``scripts/flat_timing.tcl`` and
+                        crossbar source-destination pair      ``scripts/flat_report.tcl``, both levels
+                                                              flat at SS and FF in both modes
+``crossbar_legs.tsv``   crossbar register to each             the same runs
+                        destination's input registers
+``flat_timing.rst``     clock insertion of each tile copy     the same runs
+                        and of the whole block
+``handoff.rst``         this note                             copied from the repository
+``sha256sums.txt``      checksum of every file above          ``make handoff``
+``readback/``           read-back records                     ``make handoff-check``
+======================  ====================================  ============================================
+
+The kit has one set of extraction rules, so each level has one SPEF, and the same file
+serves the slow and the fast RC corner. It must be read at every corner. In the top's
+netlist each tile is an instance of ``isp_tile``; the top is timed flat by linking the
+tile's netlist and reading the tile's SPEF under each instance path, or as a whole
+through the tile's Liberty.
+
+Constraints
+-----------
+
+The hand-off SDC is written from the project's own mode files by reading them, so
+the clock, uncertainty, case analysis, derates, drivers and loads and every exception
+of the mode are those that the block was signed off with. The project's files give
+each port budget after the mean clock arrival at the block's registers, which the
+sign-off command measures on the layout. The hand-off files carry that arrival as a
+number for each corner instead, so they need nothing outside themselves:
+
+- the reader sets ``corner`` to ``SS``, ``TT`` or ``FF`` before ``read_sdc``, and the
+  file stops with an error otherwise;
+- an input budget of B ps after the mean arrival M is written B + M against the clock
+  at the port, and an output budget of B ps B - M;
+- times are in ps and loads in fF, which the file states with ``set_units``;
+- the clock is propagated at the end of the file, because the budgets count the
+  block's own clock insertion. With an ideal clock the timer drops the insertion that
+  the Liberty models carry, and every port budget comes out short by M.
+
+The first lines of each file name the script, the final DEF with its checksum and the
+commit it was generated at. The arrivals themselves, with the register that the
+sign-off command takes as reference, are kept in ``build/handoff_work/LEVEL/``.
+
+Sign-off times each budget from that reference register, whose clock path is derated
+like any other: its late arrival counts for setup at an input and its early arrival
+for hold. The hand-off counts from the mean, midway between the two, and leaves the
+derate of the launching and capturing clock paths outside the block to the SoC's own
+timing. A port's slack in the hand-off form therefore differs from sign-off's by up to
+about half the spread between the early and late arrival at the reference register,
+and at the inputs it reads better. The SoC's own derate on its clock branches must
+cover that.
+
+Estimates
+---------
+
+The SRAM has a typical view only, and the constraints derate its arcs by 10% at every
+corner. These views rest on it and are estimates:
+
+- every timing path into, out of or through an SRAM, at any corner, in the top's
+  netlist and SPEF as much as in its models;
+- the top's Liberty at SS, TT and FF, which is written with the SRAM's typical view at
+  each corner.
+
+The tile contains no SRAM, so its views are measured at every corner. The top's GDS
+holds the SRAMs as empty cells, which the SoC fills with the SRAM's own layout.
+
+Read-back
+---------
+
+``make handoff-check`` reads the views in ``build/handoff/`` as the SoC team would, each
+in a session of its own, and writes ``readback/summary.txt``:
+
+- every file of the tables above is present and not empty;
+- each GDS has the LEF's macro as its only top cell and a die equal to the LEF's size,
+  and every LEF pin shape is drawn on the pin layer with the pin's label inside it;
+- each SDC has no ``source`` and names none of the sign-off command's procedures;
+- for each level, mode and corner, a wrapper netlist holds the block as one cell from
+  its LEF and Liberty and is timed with the hand-off SDC in a session that has no
+  sign-off procedures. The LEF and the Liberty must give the same pins, the session
+  log must hold no warning after the kit is read, no endpoint may be unconstrained,
+  and the worst setup and hold slack must not be negative.
+
+The check fails on any of these. It does not read the netlists and SPEF back.
