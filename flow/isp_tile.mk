@@ -3,7 +3,7 @@
 TILE_PNR := build/isp_tile/pnr
 TILE_VIEWS := build/isp_tile/views
 TILE_FLOW := flow/isp_tile
-TILE_FLOW_COMMON := $(TILE_FLOW)/setup.tcl $(wildcard flow/common/*.tcl)
+TILE_FLOW_COMMON := $(TILE_FLOW)/setup.tcl $(wildcard flow/common/*.tcl) $(PNR_HOOKS)
 TILE_VIEW_STAGE := 6_final
 TILE_VIEW_CORNERS := SS TT FF
 TILE_PICTURE := doc/images/isp_tile_placed.png
@@ -12,7 +12,7 @@ TILE_KIT := $(FLOW_HOME)/platforms/asap7
 TILE_VT_FLAVORS := L SL
 GDS_PYTHON := $(or $(PYTHON_EXE),python3)
 
-.PHONY: layout-tile tile-floorplan tile-pdn tile-place tile-clock tile-route tile-final tile-views tile-gds \
+.PHONY: tile-clock-census layout-tile tile-floorplan tile-pdn tile-place tile-clock tile-route tile-final tile-views tile-gds \
 	tile-ir tile-picture
 
 layout-tile: tile-final tile-views tile-gds
@@ -91,3 +91,12 @@ $(TILE_PICTURE): $(TILE_PNR)/3_place.odb scripts/layout_picture.tcl
 		QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit scripts/layout_picture.tcl \
 		>$(TILE_PNR)/picture.log 2>&1 || { tail -n 30 $(TILE_PNR)/picture.log; exit 1; }
 	convert $(TILE_PNR)/picture.png -colors 16 -strip PNG8:$@
+
+# CLOCK CENSUS
+# Every clock sink at SS, grouped by its chain of clock cells from the port
+tile-clock-census: $(TILE_PNR)/clock_census.tsv
+
+$(TILE_PNR)/clock_census.tsv: $(TILE_PNR)/6_final.odb scripts/clock_census.tcl
+	CENSUS_LEVEL=isp_tile CENSUS_OUT=$@ $(PNR) scripts/clock_census.tcl >$(TILE_PNR)/clock_census.log 2>&1 \
+		|| { tail -n 30 $(TILE_PNR)/clock_census.log; exit 1; }
+

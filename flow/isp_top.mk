@@ -2,14 +2,14 @@
 # Each stage reads the one before and writes build/isp_top/pnr/N_stage.odb and .def
 TOP_PNR := build/isp_top/pnr
 TOP_FLOW := flow/isp_top
-TOP_FLOW_COMMON := $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/scan.tcl $(TOP_FLOW)/reports.tcl $(wildcard flow/common/*.tcl)
+TOP_FLOW_COMMON := $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/scan.tcl $(TOP_FLOW)/reports.tcl $(wildcard flow/common/*.tcl) $(PNR_HOOKS)
 TOP_TILE_VIEWS := build/isp_tile/views/isp_tile.lef build/isp_tile/views/isp_tile_SS.lib build/isp_tile/views/isp_tile_FF.lib
 TOP_VIEWS := build/isp_top/views
 TOP_VIEW_CORNERS := SS TT FF
 TOP_PICTURE := doc/images/isp_top_placed.png
 TOP_ROUTED_PICTURE := doc/images/isp_top_routed.png
 
-.PHONY: layout-top top-floorplan top-pdn top-place top-congestion top-clock top-clock-report top-route \
+.PHONY: top-clock-census layout-top top-floorplan top-pdn top-place top-congestion top-clock top-clock-report top-route \
 	top-final top-final-clock-report top-ir top-gds top-views top-picture
 
 layout-top: top-congestion top-clock-report top-final top-final-clock-report
@@ -59,14 +59,14 @@ $(TOP_PNR)/5_route.odb: $(TOP_PNR)/4_clock.odb $(TOP_FLOW)/route.tcl $(TOP_FLOW_
 
 # The last stage repairs on extracted wires and routes the changed nets again; its
 # script is the ECO file
-$(TOP_PNR)/6_final.odb: $(TOP_PNR)/5_route.odb $(TOP_FLOW)/eco.tcl $(TOP_FLOW_COMMON)
+$(TOP_PNR)/6_final.odb: $(TOP_PNR)/5_route.odb $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/clocking.tcl $(TOP_FLOW_COMMON)
 	$(call top_stage,eco,6_final)
 
 # CLOCK INSERTION
 # Port to every flop, the tiles' own flops included, one corner a session; the final
 # stage, on extracted wires, fails over a limit
 insertion_limits = $(if $(filter 6_final,$(1)),1,0)
-$(TOP_PNR)/%_insertion_SS.rpt $(TOP_PNR)/%_insertion_FF.rpt: $(TOP_PNR)/%.odb $(TOP_FLOW)/clock_insertion.tcl $(TOP_FLOW_COMMON)
+$(TOP_PNR)/%_insertion_SS.rpt $(TOP_PNR)/%_insertion_FF.rpt: $(TOP_PNR)/%.odb $(TOP_FLOW)/clock_insertion.tcl $(TOP_FLOW)/clocking.tcl $(TOP_FLOW_COMMON)
 	$(call top_stage,clock_insertion,$*_insertion_SS,REPORT_STAGE=$* REPORT_CORNER=SS REPORT_ENFORCE=$(call insertion_limits,$*))
 	$(call top_stage,clock_insertion,$*_insertion_FF,REPORT_STAGE=$* REPORT_CORNER=FF REPORT_ENFORCE=$(call insertion_limits,$*))
 
@@ -116,3 +116,12 @@ $(TOP_ROUTED_PICTURE): $(TOP_PNR)/6_final.odb scripts/isp_top_picture.tcl
 		openroad -no_init -no_splash -exit scripts/isp_top_picture.tcl >$(TOP_PNR)/picture_routed.log 2>&1 \
 		|| { tail -n 30 $(TOP_PNR)/picture_routed.log; exit 1; }
 	convert $(TOP_PNR)/picture_routed.png -colors 16 -strip PNG8:$@
+
+# CLOCK CENSUS
+# Every clock sink at SS, grouped by its chain of clock cells from the port
+top-clock-census: $(TOP_PNR)/clock_census.tsv
+
+$(TOP_PNR)/clock_census.tsv: $(TOP_PNR)/6_final.odb scripts/clock_census.tcl
+	CENSUS_LEVEL=isp_top CENSUS_OUT=$@ $(PNR) scripts/clock_census.tcl >$(TOP_PNR)/clock_census.log 2>&1 \
+		|| { tail -n 30 $(TOP_PNR)/clock_census.log; exit 1; }
+

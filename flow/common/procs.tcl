@@ -12,6 +12,18 @@ proc setting {name default} {
   return $default
 }
 
+# TOOL HOOKS
+# Options that only the installed router has come from the tools folder; without
+# them the tree is built with the commands' own defaults.
+proc clock_tree_tool_options {skew_ps} {
+  return {}
+}
+
+set tool_hooks [setting LAYOUT_TOOL_HOOKS ""]
+if {$tool_hooks ne ""} {
+  source $tool_hooks
+}
+
 # KIT VIEWS
 proc liberty_files {corner} {
   lassign [dict get $::corner_libs $corner] seq_date invbuf_date logic_date

@@ -25,6 +25,16 @@ proc output_slack {inst_name} {
   return $worst
 }
 
+proc clock_gates_of_flavor {flavor} {
+  set gates {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match ICG*_ASAP7_75t_$flavor [[$inst getMaster] getName]]} {
+      lappend gates $inst
+    }
+  }
+  return $gates
+}
+
 proc swap_flavor {insts from to} {
   set db [ord::get_db]
   foreach inst $insts {

@@ -8,9 +8,18 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # the tree is routed; with it the builder adds levels that the wires do not need.
 set_wire_rc -clock -layer $clock_wire_layer
 
+# CLOCK GATES
+# The gates sit in the tree, so they take its SLVT flavor. As LVT cells they were the
+# slowest stage on every gated branch, and the latest registers of both levels lay
+# behind them.
+swap_flavor [clock_gates_of_flavor L] L SL
+
 # TREE
+set_max_transition -clock_path $clock_slew_target_ps [all_clocks]
+unset_dont_use [concat $clock_buffers $clock_root_buffer]
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
-  -sink_clustering_enable -balance_levels
+  -sink_clustering_enable -balance_levels {*}[clock_tree_tool_options $clock_skew_target_ps]
+set_dont_use $slvt_cells
 set_propagated_clock [all_clocks]
 
 # Port budgets count from the mean clock arrival, which the SDC reads off the built tree

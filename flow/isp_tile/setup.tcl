@@ -99,10 +99,16 @@ set scan_band_height 4.32
 set synchronizer_pattern {*sync*}
 
 # CLOCK
+# The tree is built of SLVT buffers: the 5% derates spread early and late arrivals
+# by about 15% of the insertion delay, so a faster tree has less skew. Leaves aim
+# at 50 ps at SS (about 35 ps at TT, under the 60 ps limit), which lets each drive
+# more registers. Where the builder takes a limit on skew, it is held to 10 ps.
 set clock_port clk
-set clock_buffers {BUFx12_ASAP7_75t_L}
-set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_buffers {BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set clock_root_buffer BUFx16f_ASAP7_75t_SL
 set clock_wire_layer M5
+set clock_slew_target_ps 50
+set clock_skew_target_ps 10
 set hold_margin_ps 5
 
 # ROUTING

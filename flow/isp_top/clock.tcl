@@ -77,11 +77,20 @@ foreach net $trunk_nets {
 # they join, and its width tables have no double width, so a wide rule was routed as
 # a taper of minimum width.
 
+# CLOCK GATES
+# The gates sit in the tree, so they take its SLVT flavor. As LVT cells they were the
+# slowest stage on every gated branch, and the latest registers of both levels lay
+# behind them.
+swap_flavor [clock_gates_of_flavor L] L SL
+
 # TREE
 # The builder balances the tiles by the insertion delay that their timing views give
 # at the clock pin, so tile pins come that much ahead of the top's registers.
+set_max_transition -clock_path $clock_slew_target_ps [all_clocks]
+unset_dont_use [concat $clock_buffers $clock_root_buffer]
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
-  -sink_clustering_enable -balance_levels
+  -sink_clustering_enable -balance_levels {*}[clock_tree_tool_options $clock_skew_target_ps]
+set_dont_use $slvt_cells
 set_propagated_clock [all_clocks]
 
 # A tile's clock pin lies in one narrow gcell at the tile's edge, where the builder's

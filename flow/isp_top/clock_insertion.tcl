@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] clocking.tcl]
 
 # One corner a session, so that every arrival read below is that corner's. The limits
 # are held on the routed layout timed on extracted wires; a stage timed on estimated
@@ -19,43 +20,6 @@ if {[file exists $pnr_dir/$stage.spef]} {
 } else {
   set_wire_rc -clock -layer $clock_wire_layer
   estimate_parasitics -placement
-}
-
-# TILE INSERTION FROM ITS VIEW
-# The tile's clock pin carries min_clock_tree_path and max_clock_tree_path tables,
-# indexed by the slew at the pin: the earliest and latest of the tile's own flops.
-proc clock_tree_path_table {lib_file pin kind} {
-  set channel [open $lib_file r]
-  set text [read $channel]
-  close $channel
-  set start [string first "pin(\"$pin\")" $text]
-  if {$start < 0} {
-    set start [string first "pin($pin)" $text]
-  }
-  if {$start < 0} {
-    error "$lib_file has no pin $pin"
-  }
-  if {![regexp -start $start -indices "timing_type : ${kind}_clock_tree_path;" $text at]} {
-    error "$lib_file gives pin $pin no ${kind}_clock_tree_path"
-  }
-  if {![regexp -start [lindex $at 1] {cell_rise\((\w+)\)\s*\{\s*values\("([^"]*)"\)} $text -> template values]} {
-    error "$lib_file: no rise table for ${kind}_clock_tree_path of pin $pin"
-  }
-  set pattern [string map [list TEMPLATE $template] {lu_table_template\(TEMPLATE\)\s*\{[^\}]*index_1\("([^"]*)"\)}]
-  if {![regexp $pattern $text -> index]} {
-    error "$lib_file: no template $template"
-  }
-  return [list [split $index ,] [split $values ,]]
-}
-
-# Linear in the slew, and straight on past either end as the timer does
-proc table_value {table slew} {
-  lassign $table index values
-  set last [expr {[llength $index] - 2}]
-  for {set i 0} {$i < $last && $slew > [lindex $index [expr {$i + 1}]]} {incr i} {}
-  lassign [lrange $index $i [expr {$i + 1}]] x0 x1
-  lassign [lrange $values $i [expr {$i + 1}]] y0 y1
-  return [expr {$y0 + ($y1 - $y0) * ($slew - $x0) / ($x1 - $x0)}]
 }
 
 proc clock_arrival {pin side} {

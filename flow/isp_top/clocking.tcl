@@ -146,3 +146,125 @@ proc drive_from_above_leaf {iterm leaf_net levels name} {
   $inst setPlacementStatus PLACED
   return [list $inst $source_net]
 }
+
+# TILE INSERTION FROM ITS VIEW
+# The tile's clock pin carries min_clock_tree_path and max_clock_tree_path tables,
+# indexed by the slew at the pin: the earliest and latest of the tile's own flops.
+proc clock_tree_path_table {lib_file pin kind} {
+  set channel [open $lib_file r]
+  set text [read $channel]
+  close $channel
+  set start [string first "pin(\"$pin\")" $text]
+  if {$start < 0} {
+    set start [string first "pin($pin)" $text]
+  }
+  if {$start < 0} {
+    error "$lib_file has no pin $pin"
+  }
+  if {![regexp -start $start -indices "timing_type : ${kind}_clock_tree_path;" $text at]} {
+    error "$lib_file gives pin $pin no ${kind}_clock_tree_path"
+  }
+  if {![regexp -start [lindex $at 1] {cell_rise\((\w+)\)\s*\{\s*values\("([^"]*)"\)} $text -> template values]} {
+    error "$lib_file: no rise table for ${kind}_clock_tree_path of pin $pin"
+  }
+  set pattern [string map [list TEMPLATE $template] {lu_table_template\(TEMPLATE\)\s*\{[^\}]*index_1\("([^"]*)"\)}]
+  if {![regexp $pattern $text -> index]} {
+    error "$lib_file: no template $template"
+  }
+  return [list [split $index ,] [split $values ,]]
+}
+
+# Linear in the slew, and straight on past either end as the timer does
+proc table_value {table slew} {
+  lassign $table index values
+  set last [expr {[llength $index] - 2}]
+  for {set i 0} {$i < $last && $slew > [lindex $index [expr {$i + 1}]]} {incr i} {}
+  lassign [lrange $index $i [expr {$i + 1}]] x0 x1
+  lassign [lrange $values $i [expr {$i + 1}]] y0 y1
+  return [expr {$y0 + ($y1 - $y0) * ($slew - $x0) / ($x1 - $x0)}]
+}
+
+# TILE PIN BALANCE
+# Latest late arrival of a tile's flops: its pin's and the view's insertion at the
+# pin's slew. Read with the slow corner's late arrivals only, which two loaded
+# corners leave whole.
+proc tile_flops_late {pin table} {
+  return [expr {[get_property $pin arrival_max_rise] + [table_value $table [get_property $pin slew_max_rise]]}]
+}
+
+proc top_registers_late {} {
+  set latest ""
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![is_register $inst] || [[$inst getMaster] findMTerm GCLK] ne "NULL"} {
+      continue
+    }
+    set late [get_property [get_pins "[$inst getName]/CLK"] arrival_max_rise]
+    if {$late eq "" || ![string is double -strict $late]} {
+      error "no clock arrival at [$inst getName]/CLK"
+    }
+    if {$latest eq "" || $late > $latest} {
+      set latest $late
+    }
+  }
+  if {$latest eq ""} {
+    error "no top register found"
+  }
+  return $latest
+}
+
+# Sizes the leaf buffer of each tile's clock pin, from the masters given, so that the
+# tile's latest flop comes closest to the target; where even the slowest leaves the
+# tile more than the given shortfall early, a spare buffer goes in ahead of the leaf
+# and the sizing is tried again. Returns the rows of a short report.
+proc balance_tile_pins {table target shortfall max_slew masters spare_master} {
+  set block [ord::get_db_block]
+  set rows {}
+  foreach tile [lsort -command by_index [instances_of $::tile_master]] {
+    set iterm [$tile findITerm $::clock_port]
+    set net [$iterm getNet]
+    set pin [get_pins "[$tile getName]/$::clock_port"]
+    set leaf [driver_inst $net]
+    if {$leaf eq "NULL" || [llength [$net getITerms]] != 2} {
+      error "the clock pin of [$tile getName] has no leaf of its own"
+    }
+    set before [tile_flops_late $pin $table]
+    set spares 0
+    while {1} {
+      set best ""
+      set best_late ""
+      foreach name $masters {
+        $leaf swapMaster [[ord::get_db] findMaster $name]
+        set late [tile_flops_late $pin $table]
+        if {[get_property $pin slew_max_rise] > $max_slew} {
+          continue
+        }
+        if {$best eq "" || abs($late - $target) < abs($best_late - $target)} {
+          set best $name
+          set best_late $late
+        }
+      }
+      if {$best eq ""} {
+        set best [lindex $masters 0]
+      }
+      $leaf swapMaster [[ord::get_db] findMaster $best]
+      set late [tile_flops_late $pin $table]
+      if {$target - $late <= $shortfall || $spares >= 2} {
+        break
+      }
+      set input [[$leaf findITerm A] getNet]
+      set spare [odb::dbInst_create $block [[ord::get_db] findMaster $spare_master] \
+        clock_tile_balance_[name_index [$tile getName]]_$spares]
+      set spare_net [odb::dbNet_create $block [$spare getName]_output]
+      $spare_net setSigType CLOCK
+      [$leaf findITerm A] disconnect
+      [$spare findITerm A] connect $input
+      [$spare findITerm Y] connect $spare_net
+      [$leaf findITerm A] connect $spare_net
+      $spare setLocation {*}[lrange [$leaf getLocation] 0 1]
+      $spare setPlacementStatus PLACED
+      incr spares
+    }
+    lappend rows [format "%-22s %8.1f %8.1f %-22s %d" [$tile getName] $before $late $best $spares]
+  }
+  return $rows
+}

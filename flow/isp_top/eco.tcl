@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] reports.tcl]
+source [file join [file dirname [info script]] clocking.tcl]
 
 load_stage 5_route
 set ::clock_tree_built 1
@@ -15,6 +16,22 @@ extract_for_timing $pnr_dir/5_route.spef
 set before [net_snapshot]
 remove_fillers
 global_route -start_incremental
+
+# TILE PINS
+# The builder leaves the tile pins some 16 ps apart and the tiles' flops ahead of the
+# top's registers, which only the routed wires show: on the clock stage's estimates the
+# top's registers read 40 ps later than routed. Each tile pin's leaf buffer is sized
+# here, with a buffer ahead of it where sizing is not enough, so that the tile's flops
+# sit in the middle of the top registers' wider window. A buffer put in here has no
+# extracted wires until the end of this stage and is timed on its pins alone.
+set tile_table [clock_tree_path_table $tile_views_dir/isp_tile_$setup_corner.lib $clock_port max]
+set tile_target [expr {[top_registers_late] - $tile_lead_ps}]
+puts [format "tile pins: latest tile flop aimed at %.1f ps" $tile_target]
+foreach row [balance_tile_pins $tile_table $tile_target 6.0 $clock_slew_target_ps $tile_leaf_masters \
+    [lindex $clock_buffers 0]] {
+  puts $row
+}
+
 repair_setup_lvt_first 0 $slvt_cap_pct {}
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin_ps

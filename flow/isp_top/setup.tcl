@@ -38,13 +38,29 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASR* SDFL* ICGx*
 # CLOCK
 # Two trunks of BUFx16f, one in each logic band, with stages about 85 um apart
 # between the west core edge and the die centre. The tree below them is built of
-# BUFx12f and BUFx16f, estimated on M5 as the tile's is.
+# BUFx12f and BUFx16f, estimated on M5 as the tile's is. Trunk and tree are SLVT,
+# as in the tile, because the derates spread arrivals in proportion to the delay.
+# Leaves aim at 50 ps at SS, and the builder is held to 10 ps of skew where it takes
+# a limit.
 set clock_port clk
-set clock_trunk_buffer BUFx16f_ASAP7_75t_L
+set clock_trunk_buffer BUFx16f_ASAP7_75t_SL
 set clock_trunk_stages 4
-set clock_root_buffer BUFx16f_ASAP7_75t_L
-set clock_buffers {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_SL
+set clock_buffers {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set clock_wire_layer M5
+set clock_slew_target_ps 50
+set clock_skew_target_ps 10
+# The tiles' latest flop is aimed this far ahead of the latest top register: 4 ps
+# centres the tiles' narrower window in the top registers' (92 against 85 ps in flat
+# timing), and flat timing reads the tile's latest flop 7 ps after its view does.
+set tile_lead_ps 11
+set tile_leaf_masters {}
+foreach size {16f 12f 10 8 6f 5 4f 4 3 2} {
+  lappend tile_leaf_masters BUFx${size}_ASAP7_75t_SL
+}
+foreach size {12f 10 8 6f 5 4f 4 3 2} {
+  lappend tile_leaf_masters BUFx${size}_ASAP7_75t_L
+}
 set sram_clock_levels 3
 
 # HOLD
