@@ -25,6 +25,8 @@ BENCH_SOURCES = $(addprefix -I ,$(call design_field,design.json,bench.inc)) $(BE
 CLOCK_PERIOD_NS := 0.667
 NUM_TILES ?=
 TEST ?= workload
+# Name of the run that the flat timing reports are recorded under, if any
+RUN ?=
 SEED ?= 1
 
 .PHONY: FORCE synth synth-tile synth-top equiv equiv-tile equiv-top equiv-final equiv-final-tile equiv-final-top lint sim bench xcheck \
@@ -207,7 +209,7 @@ $(FLAT)/%/summary.tsv: $(FLAT)/inputs/isp_tile.v $(FLAT)/inputs/isp_top.v script
 
 # Generated files, committed: the pair, leg and insertion tables of the runs above
 $(addprefix runs/reports/,$(FLAT_REPORTS)) &: $(foreach run,$(FLAT_RUNS),$(FLAT)/$(run)/summary.tsv) scripts/flat_report.tcl
-	tclsh scripts/flat_report.tcl >$(FLAT)/report.log
+	FLAT_RUN_NAME=$(RUN) tclsh scripts/flat_report.tcl >$(FLAT)/report.log
 	mkdir -p runs/reports
 	cp $(addprefix $(FLAT)/report/,$(FLAT_REPORTS)) runs/reports/
 
