@@ -1,13 +1,17 @@
 Lyskamm-ISP integration notes
 =============================
 
-Lyskamm-ISP is delivered as one hard macro, ``isp_top``, with its tiles and SRAMs
-inside. It needs one clock, one reset and one supply pair. The two raw 16-bit input
-streams come from the sensor front end on the west edge, and the two 48-bit RGB
-output streams leave on the east edge toward the output compressor, all as
-AXI4-Stream. Every port and register is specified in the interface note
-(*Lyskamm-ISP interface*), and the block's sizes and budgets are derived in the plan
-(*Lyskamm-ISP plan*). These notes say what the SoC must provide and what it gets.
+Lyskamm-ISP is delivered as one hard macro, ``isp_top``, of 555.552 x 348.570 um, with
+its twelve tiles and sixteen SRAMs inside. It needs one clock, one reset and one
+supply pair. The two raw 16-bit input streams come from the sensor front end on the
+west edge, and the two 48-bit RGB output streams leave on the east edge toward the
+output compressor, all as AXI4-Stream. Every port and register is specified in the
+interface note (*Lyskamm-ISP interface*), the block's sizes and budgets are derived
+in the plan (*Lyskamm-ISP plan*), and the views are described in the hand-off note
+(*Lyskamm-ISP hand-off*). These notes say what the SoC must provide and what it gets.
+
+The figures are from run R19, the sign-off of both levels at commit 8ac0a6c on the
+layouts with the SLVT clock trees, unless a figure names another run.
 
 Ports at the boundary
 ---------------------
@@ -25,69 +29,175 @@ scan_out                        east        the SoC test controller
 ==============================  ==========  =========================================
 
 The block has no other clock, no clock output and no divided clock. The supply pins
-are not signal ports and are described under `Power`_. Pin positions are those of
-the block's LEF.
+are not signal ports and are described under `Power and routing`_.
+
+Pin map
+-------
+
+Every signal pin lies on the west or the east edge, within the spine between the two
+tile rows. Stream 0 and scan chains 0 to 7 are in the north logic band and stream 1
+and chains 8 to 15 in the south band, on either side of the SRAM band. ``clk`` enters
+at the spine's centre line. The north and south edges have no pins.
+
+Positions are pin centres in um from the die's south edge, read from the block's LEF
+of run R19. The signal pins are on M4, 0.084 um deep and 0.024 um wide, at a pitch of
+0.384 um with no gap between the groups of one band. ``clk`` is on M6, 0.070 um deep
+and 0.032 um wide.
+
+West edge (x = 0):
+
+====================================  ====  ====================  =====
+group                                 pins  y (um)                layer
+====================================  ====  ====================  =====
+scan_in[7:0]                          8     234.156 to 236.844    M4
+s_axis0_tvalid, tuser, tready,        21    226.092 to 233.772    M4
+tlast, tdata
+rst_n                                 1     225.708               M4
+clk                                   1     174.288               M6
+scan_en                               1     122.364               M4
+s_axis1_tvalid, tuser, tready,        21    114.300 to 121.980    M4
+tlast, tdata
+scan_in[15:8]                         8     111.228 to 113.916    M4
+====================================  ====  ====================  =====
+
+East edge (x = 555.552):
+
+====================================  ====  ====================  =====
+group                                 pins  y (um)                layer
+====================================  ====  ====================  =====
+scan_out[7:0]                         8     240.300 to 242.988    M4
+m_axis0_tvalid, tuser, tready,        52    220.332 to 239.916    M4
+tlast, tdata
+err_overflow[0], err_format[0]        2     219.564, 219.948      M4
+err_overflow[1], err_format[1]        2     128.124, 128.508      M4
+m_axis1_tvalid, tuser, tready,        52    108.156 to 127.740    M4
+tlast, tdata
+scan_out[15:8]                        8     105.084 to 107.772    M4
+====================================  ====  ====================  =====
+
+From south to north each stream group runs tvalid, tuser, tready, tlast and tdata, and
+every bus has its highest bit southmost. Bit 0 of ``s_axis0_tdata`` is at 233.772 um
+and bit 0 of ``scan_in`` at 236.844 um. The LEF gives every pin's shape.
 
 Clock
 -----
 
-``clk`` runs at 1.5 GHz (667 ps) in function and at 100 MHz in scan shift. It must
-also run during reset, because reset is synchronous inside.
+``clk`` runs at 1.5 GHz (667 ps) in function and at 100 MHz (10 ns) in scan shift. It
+must also run during reset, because reset is synchronous inside. The block builds
+its own tree from the port, through a trunk in each logic band to the tiles and the
+spine's registers. The trees of both levels, trunks and clock gates included, are
+built of SLVT cells, and the leaf buffer at each tile's clock pin is sized so that the
+tile's flops fall inside the window of the top's registers.
 
-The block's clock insertion delay, from its ``clk`` port to any flop, is at most
-640 ps at SS, and the plan budgets 620 ps of it. The SoC balances the block against
-the front end and the compressor on its shared tree. So that their flops and the
-block's are clocked together, the SoC's branch to ``clk`` ends earlier than its
-branches to those blocks by the difference in their insertion delays. The Liberty
-view of each corner carries that delay, and the insertion report gives the spread
-between tiles. Skew inside the block is the block's own concern.
+Insertion from the ``clk`` port on the layouts of R19, derates included, in ps:
 
-On the routed block of run R06 the insertion delay from ``clk`` to the latest flop
-is 511 ps at SS and 327 ps at FF, with 112 ps and 80 ps of skew over every flop.
+===============================================  ================  ================  ======
+figure                                           SS                FF                limit
+===============================================  ================  ================  ======
+mean arrival M at the port registers             410.7             279.3
+earliest flop, early arrival                     365.3             245.2
+latest flop, late arrival                        457.4             309.8             640
+skew over every flop, the tiles' included        92.0              64.7              120
+inside a tile, first clock cells to its flops    129.1 to 181.5    84.0 to 116.8     380
+===============================================  ================  ================  ======
 
-Port timing
------------
+M is the figure that the hand-off SDC carries, and it is 324.2 ps at TT. The other
+rows come from the flat timing of both levels, in which every tile copy is timed on
+its own parasitics. Skew is the latest late arrival less the earliest early one over
+every flop of the block. Flat timing runs at SS and FF only, and the extremes and the
+skew at TT are not measured.
 
-The SoC's share of each cycle on the stream ports:
+The SoC counts both sides of every port budget from M. The Liberty views count the
+insertion to the port registers into every port arc, and they give the block's range
+as the clock tree path of ``clk`` (310 to 403 ps at SS and 216 to 280 ps at FF, at the
+smallest slew). The hand-off SDC carries M as a number for each corner.
 
-=============================================  ======================================
-ports                                          SoC's share, counted from the mean
-                                               clock arrival at the block's port
-                                               registers
-=============================================  ======================================
-s_axisN_* inputs, rst_n, scan_en, scan_in      270 ps (launch and wire to the pin)
-s_axisN_tready                                 270 ps (pin to the capturing register)
-m_axisN_* outputs, err_format, err_overflow    300 ps (pin to the capturing register)
-m_axisN_tready                                 300 ps (launch and wire to the pin)
-scan_out                                       270 ps (pin to the capturing register)
-=============================================  ======================================
+The SoC balances its tree so that the block's port registers are clocked together with
+the flops of the front end and the compressor that face them. Its branch to ``clk``
+must therefore end M earlier than its branches to those flops. M changes with the
+corner, and a difference that remains at any corner comes out of the SoC's share of
+the cycle. Skew inside the block is the block's own concern.
 
-The block uses the rest of the 667 ps cycle inside. Because both shares count from
-the mean clock arrival at the block's port registers, the block's insertion delay is
-not part of either, provided the SoC balances the clock as above. The drivers and
-loads that these budgets assume are listed with them in the interface note.
-
-Every stream input is registered at the west edge, and ``s_axisN_tready`` comes
-straight from a register. ``m_axisN_tready`` drives only the output register's load
-enable and the FIFO read, and every other stream output comes straight from a
-register at the east edge. The budgets above hold in function. In scan shift every
-port runs at 100 MHz.
+The port registers hang on leaf branches close to their mean. In R19's sign-off the
+214 port registers lie within 15.1 ps of it at SS and 9.2 ps at FF, against a limit
+of 33.4 ps (5% of the period). Sign-off's own measure of the mean on the same layout
+reads 417.1, 330.1 and 284.7 ps at SS, TT and FF, up to 6.4 ps later than the
+hand-off's. The budgets of the hand-off SDC count from the hand-off's figure.
 
 Reset
 -----
 
-``rst_n`` is active low and enters a two-flop synchronizer, so it may be asserted and
-released in any phase of ``clk``. One rising edge of ``clk`` with ``rst_n`` low resets
-the whole block, and the reset inside is stretched and reaches every unit in the same
-cycle. There is no reset of one stream alone.
+``rst_n`` is active low and enters a two-flop synchronizer at the west end, so it may
+be asserted and released in any phase of ``clk``. The synchronized reset is stretched
+to at least 16 cycles and then reaches every unit through the same number of register
+stages, the register at each tile's ``rst_n`` pin included. Every unit therefore
+leaves reset in the same cycle, even after a pulse of one cycle. There is no reset of
+one stream alone.
 
-After ``rst_n`` is sampled high, ``s_axisN_tready`` stays low for the fixed number of
-cycles that the interface note gives, and a beat offered in the first cycle that it
-is high is taken. A reset returns every register to its reset value, frees both
-line-buffer channels and discards every pixel in flight. The SoC must therefore send
-the configuration again after every reset. Configuration beats are taken at once,
-pixel beats are dropped until a frame start, and the first frame start waits only for
-its apply.
+The block runs on for seven cycles after the first edge that samples ``rst_n`` low,
+before the reset reaches the units. At power-up ``rst_n`` must therefore be sampled
+low on at least seven edges. Counting cycle 0 as in *Lyskamm-ISP interface*, section "Reset",
+``s_axisN_tready`` stays low up to and including cycle 21 after ``rst_n`` is sampled
+high, and a beat offered in cycle 22 is taken. While any unit is in reset,
+``s_axisN_tready``, ``m_axisN_tvalid``, ``err_format`` and ``err_overflow`` are low.
+
+A reset returns every register to its reset value, frees both line-buffer channels
+and discards every pixel in flight. The SoC must therefore send the configuration
+again after every reset. Configuration beats are taken at once, pixel beats are
+dropped until a frame start, and the first frame start waits only for its apply.
+
+Port timing
+-----------
+
+The SoC's share of each cycle, counted from M, with the driver and load that the
+block was signed off with:
+
+=============================================  ======  ============================  =====================  ====
+ports                                          share   part                          driver                 load
+=============================================  ======  ============================  =====================  ====
+s_axisN_* inputs, rst_n, scan_en, scan_in      270 ps  launch and wire to the pin    BUFx4_ASAP7_75t_L      --
+s_axisN_tready                                 270 ps  pin to the capturing flop     --                     4 fF
+m_axisN_* outputs, err_format, err_overflow    300 ps  pin to the capturing flop     --                     4 fF
+m_axisN_tready                                 300 ps  launch and wire to the pin    BUFx4_ASAP7_75t_L      --
+scan_out                                       270 ps  pin to the capturing flop     --                     4 fF
+clk                                            --      --                            BUFx4_ASAP7_75t_L      --
+=============================================  ======  ============================  =====================  ====
+
+The block uses the rest of the 667 ps cycle inside. Hold is timed with no outside
+delay. An input may change at the pin from M on, and the block holds each output
+until M. Because both shares count from M, the block's insertion delay is part of
+neither, provided the SoC balances the clock as above. The same budgets hold in shift
+mode, where the cycle is 10 ns.
+
+Every stream input is registered at the west edge, and ``s_axisN_tready`` comes
+straight from a register. ``m_axisN_tready`` drives only the output register's load
+enable and the FIFO read, and every other stream output comes straight from a
+register at the east edge.
+
+The project's constraints give each budget after M, which the sign-off command
+measures on the layout. The hand-off SDC writes the same budgets against the clock at
+the ``clk`` port, with M written in as a number for each corner. An input budget of
+B ps becomes an input delay of B + M, and an output budget of B ps an output delay of
+B - M. The reader sets ``corner`` to ``SS``, ``TT`` or ``FF`` before ``read_sdc``. The
+file propagates the clock at its end, because an ideal clock would drop the block's
+insertion and leave every budget short by M (*Lyskamm-ISP hand-off*, section
+"Constraints").
+
+================  ========  ========  ========
+mean arrival M    SS        TT        FF
+================  ========  ========  ========
+func and shift    410.7 ps  324.2 ps  279.3 ps
+================  ========  ========  ========
+
+Sign-off times each budget from a reference register whose clock path is derated like
+any other, while the hand-off counts from the mean, midway between its early and late
+arrival. A port's slack in the hand-off form therefore differs from sign-off's by up
+to half that spread, 29.7 ps at SS and 20.1 ps at FF in R19, and the SoC's own derate
+on its clock branches must cover it.
+
+Timed as one cell from its LEF and Liberty with the hand-off SDC, the block meets
+every port budget of R19, with a worst setup slack of +33.3 ps at SS and a worst hold
+slack of +31.4 ps at FF (``make handoff-check``).
 
 Blanking
 --------
@@ -96,7 +206,7 @@ A stream needs no horizontal blanking. It takes at most one beat every two cycle
 (750 Mpixel/s), and a sender that offers more sees ``tready`` low for a cycle.
 
 Between the last pixel of one frame and the frame start of the next, a stream needs
-the vertical blanking that the interface note gives, DRAIN slots plus a few slots for
+the vertical blanking that the interface note gives, DRAIN slots plus four slots for
 the apply. A slot is one stream's turn, every other cycle. DRAIN is set by the
 configuration compiler for each mapped chain. For the 4K mapping of the plan (line
 buffer, a 5x5 demosaic tile, a matrix tile and a tone-curve tile) at 3,840 columns:
@@ -132,81 +242,196 @@ which comes just before that stream's next frame start. To keep a record across
 frames, the SoC samples them at the end of each frame or holds them in a register of
 its own.
 
-Power
------
+Scan
+----
+
+Every flop of both levels is a scan flop. The block has sixteen chains, each from a
+``scan_in`` bit to the ``scan_out`` bit of the same index. A chain holds 560 or 561 of
+the top's own flops and three tile chains of 2,002 or 2,003 flops, and every tile has
+four such chains. The SRAMs are in no chain. The chain reports of the layout
+(``scan_chains.txt`` of each level) list each chain's flops from ``scan_in`` on.
+
+==============================  ======  ========  =================
+chains                          flops   output    first known bit
+==============================  ======  ========  =================
+0                               6,567   inverted  cycle 6,567
+2, 4, ... 14                    6,568   as in     cycle 6,568
+1, 3, ... 15                    6,569   inverted  cycle 6,569
+==============================  ======  ========  =================
+
+The kit's scan flop (SDFH) has only a QN output, so every stage inverts. A bit shifted
+into a chain of N flops leaves ``scan_out`` N edges later, inverted when N is odd. The
+chains hold 105,095 flops in all, 8,975 of the top's and 8,010 in each tile. A whole
+load of the longest chain takes 6,569 cycles, 65.7 us at 100 MHz.
+
+The constraints set ``scan_en`` by case analysis in each mode:
+
+=====  ===========  ===========  ==========================================
+mode   ``scan_en``  clock        use
+=====  ===========  ===========  ==========================================
+func   0            667 ps       function, the scan muxes pass the data path
+shift  1            10 ns        shift, every scan mux passes its scan input
+=====  ===========  ===========  ==========================================
+
+To shift, the SoC holds ``scan_en`` high and clocks ``clk`` at 100 MHz. With
+``scan_en`` high a scan flop ignores its D input and every clock gate is open, so the
+whole tree runs. The shift bench holds ``rst_n`` low and every functional input idle,
+feeds each chain from its ``scan_in`` bit and compares ``scan_out``, sampled before
+each rising edge, one chain length later.
+
+Because sign-off holds ``scan_en`` constant in each mode, its switching is timed only
+by the layout flow, which allows it 14 cycles of 667 ps. The SoC must therefore switch
+``scan_en`` only while ``clk`` runs at the shift rate, so that a whole 10 ns period
+follows each change.
+
+In R19 ``make scan-shift`` shifted every chain of the routed netlists, four in the
+tile and sixteen at the top, with the lengths and polarities above, and ended
+``SCAN PASS`` at both levels. That run has zero delay and checks shifting only.
+Capture, test patterns and the order of the flops in a chain are not checked, and the
+shift timing is that of sign-off's shift mode. The bench is described in *Scan shift
+simulation, first runs*.
+
+Power and routing
+-----------------
 
 The block has one supply pair, VDD and VSS, and no power domains. Its supply pins are
-the M9 straps that run over the whole block, with M8 straps below them. The SoC feeds
-every M9 strap from its bumps or from its upper grid. The block uses every layer up to
-M9, so SoC signals route around it.
+the M9 straps over the whole block, 2 um wide with a VDD and VSS pair every 10.8 um
+(51 of each, running north to south), with M8 straps of the same width and pitch
+below them. The LEF also gives the ends of the M8 and M7 straps at the die edges as
+pin shapes. The SoC feeds every M9 strap from its bumps or its upper grid.
+
+The block routes its signals on M2 to M7 at the top and M2 to M6 inside a tile. Over
+a tile the top routes signals on M7 only, and over an SRAM on M6 only. M8 and M9 carry
+only the supply over the block, and in R19 the router put no signal wire on either.
+The LEF nevertheless obstructs every layer from M1 to M9 over the whole die, and SoC
+signals must route around the block.
 
 The static IR drop inside the block is held to 3% of the supply, of which 2% is the
 top grid and 1% the tiles, counted from the block's M9 pins with every strap held at
 the supply. The drop from the SoC's bumps to those pins is the SoC's own and adds to
-it. In sign-off's IR analysis each of the sixteen SRAMs draws the 3 mW that the
-specification gives for it on top of what its model's Liberty states, about 7.2 mW in
-all, so the top's figure is pessimistic.
+it. Sign-off feeds each rail at 1,040 points, at bumps every 43.2 um both ways.
 
-On the bench's workload the block draws 225.0 mW at the typical corner and a tile
-7.82 mW (run R15). The vectorless analysis of run R06 gave 1,156 mW, 82 mW a tile,
-far above what the workload draws.
+On the bench's workload at TT (0.70 V), from the sign-off runs of R19:
+
+===================================  ==================  ==================
+figure                               isp_tile            isp_top
+===================================  ==================  ==================
+power                                8.31 mW             233.3 mW
+of it in the tiles and SRAMs         --                  214.2 mW
+static drop, VDD                     0.17% (1.17 mV)     1.15% (8.05 mV)
+static drop, VSS                     0.17% (1.22 mV)     1.17% (8.21 mV)
+limit on the drop                    1%                  2%
+===================================  ==================  ==================
+
+The top's worst drop lies at the clock buffer of an SRAM on the east side of the
+spine. On the layouts before the SLVT clock trees (run R17) the tile drew 7.82 mW and
+the block 225.0 mW.
+
+These figures are estimates, for three reasons:
+
+- Each SRAM draws what its model's Liberty states plus the 3 mW a macro that the
+  specification gives for IR analysis, which sign-off adds on top. That is about
+  7.2 mW a macro in R19, more than the 3 mW alone, so the top's drop is pessimistic.
+- Every tile copy counts at the power of the tile's own sign-off run, 8.31 mW, which
+  is tile 0's activity in the block's workload. Copies that the workload uses more or
+  less than tile 0 are counted at tile 0's figure.
+- Activity comes from a simulation without cell delays, so glitch power is left out.
+
+The vectorless analysis of run R06, on a layout before the present clock trees, gave
+1,156 mW for the block and 82 mW a tile with a drop of 1.74%, far above what the
+workload draws. It bounds the drop for a busier mapping.
 
 Hand-off views
 --------------
 
-``make handoff`` builds these views from a clean checkout into ``build/handoff/``:
+``make handoff`` collects the views of both levels from the final layouts into
+``build/handoff/``, one folder a level:
 
 ==========  ==============================================  ============================
 view        content                                         per
 ==========  ==============================================  ============================
 GDS         ``isp_top`` with ``isp_tile`` merged, SRAMs as  level
-            the kit provides them
-LEF         abstract with pins, obstructions and supply     ``isp_top``, ``isp_tile``
+            empty cells
+LEF         abstract with pins, obstructions and supply     level
             straps
 Liberty     timing model, clock insertion included,         level and corner (SS 0.63 V
             written without driving cells or loads          100 C, TT, FF 0.77 V 0 C)
-netlist     routed Verilog                                  ``isp_top``, ``isp_tile``
+netlist     routed Verilog without taps, fill and decaps    level
 SPEF        extracted parasitics                            level (ASAP7 has one
                                                             extraction set)
-SDC         constraints                                     level and mode (``func``,
+SDC         constraints, self-contained                     level and mode (``func``,
                                                             ``shift``)
 ==========  ==============================================  ============================
 
-Each timing model is written in a session with its corner alone, since with several
-corners loaded every model takes the slow clock-to-output. The block's model was
-first written on the layout of run R15: clock to ``m_axis0_tdata[0]`` is 615 ps at SS
-and 369 ps at FF at the smallest slew and load, clock insertion included.
+Beside them are the flat timing reports (the clock insertion of each tile copy, and
+the slack of every crossbar pair and leg) and checksums of every file. The top can be
+timed through its own models, or flat by linking the tile's netlist and reading the
+tile's SPEF under each tile instance. Each timing model is written in a session with
+its corner alone, since with several corners loaded every model takes the slow
+clock-to-output. In R19's model, clock to ``m_axis0_tdata[0]`` is 576 to 610 ps at SS
+and 365 to 382 ps at FF at the smallest slew and load, clock insertion included. The
+SoC fills the SRAM cells of the GDS with the SRAM's own layout.
 
-Two reports come with them, each at SS and FF:
+Every view is rebuilt from a clean checkout with these targets, run one after the
+other:
 
-- the setup and hold slack of every crossbar source-destination pair, from flat
-  timing across both levels (256 pairs with 12 tiles), in ``crossbar_pairs.tsv``,
-- the clock insertion delay of each tile, from the block's ``clk`` port and from the
-  tile's clock pin, against the tile's 380 ps cap and the block's 640 ps cap, in
-  ``flat_timing.rst``.
+==========================  =================================================================
+target                      work
+==========================  =================================================================
+``make signoff``            both levels to GDS, the whole sign-off of the tile and then of the
+                            top, then the project's own scripts (routed netlists against the
+                            RTL, scan shift, flat timing, four-state reset, SLVT share,
+                            floorplan), failing at the end if any part failed
+``make handoff``            the views above from the final layouts, with the hand-off SDC
+``make handoff-check``      reads the hand-off back as an SoC team would and writes
+                            ``readback/summary.txt``, failing on a missing view, a GDS that
+                            differs from its LEF, a sourced file in an SDC, or negative slack
+                            of a level timed as one cell from its LEF and Liberty
+``make flat-timing``        times both levels flat at SS and FF in both modes and writes the
+                            three reports again (``make signoff`` runs it too)
+==========================  =================================================================
+
+The sign-off command is the machine's ``signoff``, which ``make signoff`` runs on each
+level, and only its verdict SIGNOFF PASS counts as signed off. On a machine of 47 GB,
+``make signoff`` and ``make ci`` do not fit side by side (run R17).
 
 Measured figures and estimates
 ------------------------------
 
-Run R15, the whole sign-off of both levels with flat timing beside it, gave:
+Run R19 rebuilt both levels at commit 8ac0a6c, ran the whole sign-off of each and
+the project's own scripts, then built the hand-off and read it back:
 
-- every crossbar pair closes, worst setup +45.4 ps at SS and worst hold +32.4 ps at
-  FF, and the block's clock reaches any flop within 520.3 ps at SS with 118.9 ps of
-  skew (flat timing);
-- the block draws 225.0 mW on the bench's workload at TT, 208.4 mW of it counted in
-  the tiles and SRAMs, with a static drop of 1.12% on VDD.
+==================================  =====================================================
+check                               R19
+==================================  =====================================================
+whole sign-off                      SIGNOFF PASS for ``isp_tile`` (26 checks passed) and
+                                    ``isp_top`` (28 checks passed)
+project's scripts                   all passed (routed netlists equal to the RTL with
+                                    ``scan_en`` low, scan shift, flat timing, four-state
+                                    reset, SLVT share, floorplan)
+setup at SS                         tile +13.3 ps and top +19.0 ps (sign-off), block
+                                    +9.1 ps (flat)
+hold at FF                          tile +7.5 ps and top +8.9 ps (sign-off), block
+                                    +7.9 ps (flat)
+crossbar pairs, 256                 worst setup +15.9 ps at SS, worst hold +41.3 ps at
+                                    FF (flat)
+crossbar register to destination    worst setup +72.3 ps at SS, worst hold +24.5 ps at
+                                    FF (flat)
+clock, port to any flop             457.4 ps at SS with 92.0 ps of skew (flat)
+power on the workload at TT         block 233.3 mW, tile 8.31 mW
+static drop                         top 1.17%, tile 0.17%
+router violations                   0 at both levels
+hand-off read-back                  passed, no failure
+==================================  =====================================================
 
-These rest on estimates:
+Besides the power and IR figures above, these rest on estimates:
 
 - SRAM timing rests on a typical-only model with a 10% derate in every SRAM path, so
-  the block's SS and FF views are estimates wherever an SRAM path sets them;
-- SRAM power is what the model's Liberty states plus the 3 mW a macro that the
-  specification gives for IR analysis, which sign-off adds to it: about 7.2 mW a
-  macro, more than the 3 mW alone;
-- every tile copy counts at the power of the tile's own sign-off run, 7.82 mW, which
-  is tile 0's activity in the block's workload, so copies that the workload uses more
-  or less than tile 0 are counted at tile 0's figure;
-- activity comes from a simulation without cell delays, so glitch power is left out.
-
-The first synthesis set NUM_TILES = 12 (run R01), and the first layout an outline
-of 555.6 x 348.6 um (run R06).
+  the top's SS, TT and FF views are estimates wherever an SRAM path sets them, and so
+  is every SRAM path in flat timing. The tile contains no SRAM, so its views are
+  measured at every corner.
+- Sign-off's DRC runs the kit's deck on a sample of windows drawn by its seed, 36 of
+  the tile's 90 and 392 of the top's 1,960 in R19, with no violation in them. The
+  markers in rules that stock blocks break too (34,727 in the tile and 433,874 at the
+  top) are not judged. The rest of the die has not been checked by the deck, and the
+  router's own check found no violation anywhere.
