@@ -85,6 +85,11 @@ Run R15 repeated both levels with ``make scan-shift`` in a fresh clone at commit
 in 257 seconds beside the whole sign-off runs. Every chain gave the lengths and
 polarities of the table above, and both levels ended ``SCAN PASS``.
 
+On the layouts with SLVT clock trees and clock gates, ``make scan-shift`` passed in
+R19 (commit 8ac0a6c) and again within ``make signoff`` in R20 (commit d1a4281):
+``SCAN PASS: 4 chains of isp_tile`` and ``SCAN PASS: 16 chains of isp_top``. The SLVT
+clock gates take the hand-written clock gate model, as the LVT ones did.
+
 Run times on the shared machine at a load of about 10, in seconds:
 
 ===================================  =======

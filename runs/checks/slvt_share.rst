@@ -52,6 +52,23 @@ isp_top, final DEF                  873 of 54,908, 1.6%
 Over the block, twelve tile copies and the top's own cells, the final share is
 10,281 of 442,820 cells, 2.3%.
 
+Run R20, on the layouts with SLVT clock trees and clock gates, from a clean checkout
+at commit d1a4281 (the same layouts as R19):
+
+==================================  ======================
+input                               R20
+==================================  ======================
+isp_tile, placed DEF                798 of 28,716, 2.8%
+isp_tile, final DEF                 1,460 of 32,383, 4.5%
+isp_top, placed DEF                 1 of 39,400, 0.0%
+isp_top, final DEF                  5,527 of 55,458, 10.0%
+==================================  ======================
+
+The tile's final share rose by its clock buffers and gates. The top's rose more: the
+tiles now launch later against the crossbar registers, and setup repair on the
+crossbar's selection logic placed SLVT gates (731 AO332x1 and 699 OR5x1 among them).
+Over the block the final share is 23,047 of 444,054 cells, 5.2%.
+
 Failing inputs, each a copy in ``build/checks/``:
 
 - The tile's placed DEF with every LVT cell renamed to its SLVT twin:
