@@ -196,4 +196,5 @@ DR-13  27,541 cells of the top's own logic before the layout's repeaters, and   
 =====  =========================================================================  =====
 
 The bench runs named in the table for cases DR-1 to 15 all pass (run R07). The
-tile bench run of case 16 came later and has no run record yet.
+tile bench run of case 16 passed within the tile's sign-off of run R20, where it
+caught the mutant that case 16 describes.

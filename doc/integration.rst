@@ -11,7 +11,9 @@ in the plan (*Lyskamm-ISP plan*), and the views are described in the hand-off no
 (*Lyskamm-ISP hand-off*). These notes say what the SoC must provide and what it gets.
 
 The figures are from run R19, the sign-off of both levels at commit 8ac0a6c on the
-layouts with the SLVT clock trees, unless a figure names another run.
+layouts with the SLVT clock trees, unless a figure names another run. Run R20, the
+sign-off of release 1.0 at commit d1a4281, rebuilt the same layouts byte for byte
+and repeated every figure.
 
 Ports at the boundary
 ---------------------

@@ -12,91 +12,118 @@ the stream stages and the configuration decoder.
 
 <img src="doc/images/isp_top_routed.png" width="420" alt="Routed isp_top: twelve tiles in two rows around the spine">
 
-The routed top of run R15 (commit 75332a4), 555.6 x 348.6 um, wires on M5 to M7:
+The routed top of run R19 (commit 8ac0a6c), which R20 rebuilt byte for byte, 555.6 x
+348.6 um, wires on M5 to M7:
 tiles north and south, the spine with the SRAM pairs west and east of the crossbar.
+
+## Release 1.0
+
+Release 1.0 is commit d1a4281. From a clean checkout at that commit, run R20 gave
+`make signoff` with SIGNOFF PASS for `isp_tile` and then for `isp_top` and every
+script of the project's own passing, then `signoff run --release` at both levels, and
+`make handoff` with its read-back. CI from a fresh clone at the same commit passed
+(R21). The runs are in [runs/](runs/README.rst).
+
+The hand-off (`make handoff`, in `build/handoff/`) holds, for each level, the GDS,
+the routed scan-stitched netlist, its SPEF (one extraction set serves the slow and the
+fast RC), the LEF abstract, Liberty at SS, TT and FF, and self-contained SDC files for
+`func` and `shift` with the mean clock arrival written in per corner; beside them the
+crossbar pair report and the per-tile insertion report at SS and FF, and a note
+([doc/handoff.rst](doc/handoff.rst)). `make handoff-check` reads every view back as an
+integrator would. The integration notes are [doc/integration.rst](doc/integration.rst).
 
 ## Targets and results
 
-Each figure names the run that made it and its commit; the runs are in
-[runs/](runs/README.rst). R17 is `make signoff` from a clean checkout: both levels
-rebuilt to GDS, the whole sign-off of each and the project's own scripts. R18 is CI
-from a fresh clone at the same commit. The layouts of R15 to R18 are the same, byte for
-byte.
+Every figure is from run R20 at commit d1a4281 unless another run is named. Timing is
+sign-off's at each level, where the top reads the tile's timing views, and the
+project's flat timing of both levels together (every tile copy on its own
+parasitics); the flat figures are the block's. Paths into and out of the SRAMs and
+their power rest on a typical-only model with a derate, so they are estimates.
 
 | target | specification | measured | run (commit) |
 |---|---|---|---|
-| whole sign-off, tile | SIGNOFF PASS | SIGNOFF PASS, 28 checks | R17 (886098c) |
-| whole sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 30 checks | R17 (886098c) |
-| setup at SS, 667 ps, 5% OCV, 20 ps | slack >= 0 | tile +20.5 ps, top +14.9 ps (sign-off); block +6.5 ps (flat) | R17 (886098c) |
-| hold at FF, 8 ps | slack >= 0 | tile +5.1 ps, top +9.7 ps (sign-off); block +7.6 ps (flat) | R17 (886098c) |
-| every crossbar pair, 256 | slack >= 0 | worst setup +45.4 ps at SS, worst hold +32.4 ps at FF (flat) | R17 (886098c) |
-| clock insertion inside a tile | <= 380 ps | 217.7 ps at SS, 128.7 ps at FF (flat) | R17 (886098c) |
-| clock insertion, port to any flop | <= 640 ps | 520.3 ps at SS, 324.8 ps at FF (flat) | R17 (886098c) |
-| clock skew, with 5% OCV | <= 120 ps | 118.9 ps at SS, 74.6 ps at FF (flat) | R17 (886098c) |
-| stream throughput | <= 2.0 cycles a pixel | 2.000 (workload run of the bench) | R17 (886098c) |
-| SLVT share | <= 35% of cells | tile 2.4%, top 1.6%, block 2.3% (routed) | R17 (886098c) |
-| static IR drop, tile | <= 1% | 0.19% on the workload | R17 (886098c) |
-| static IR drop, top | <= 2% | 1.12% on the workload, SRAMs at about 7.2 mW each | R17 (886098c) |
-| power on the workload, TT | estimate | tile 7.82 mW, block 225.0 mW | R17 (886098c) |
-| tile utilization at start | 68% | 67.8% | R17 (886098c) |
-| channels between tiles | <= 12 um | 11.664 um | R17 (886098c) |
-| outline | about 1.6:1 | 555.552 x 348.570 um, 1.59:1 | R17 (886098c) |
-| router violations | 0 | tile 0, top 0 | R17 (886098c) |
-| DRC and LVS | no error beyond a stock block's | both pass; DRC on 36 of 90 tile windows and 392 of 1,960 top windows | R17 (886098c) |
-| routed netlists equal to the RTL | proved | both levels proved, with scan_en low (scan paths by the shift run) | R17 (886098c) |
-| scan chains shift | every chain | 4 tile chains, 16 top chains | R17 (886098c) |
-| coverage, lines and branches | >= 90% | 100% at both levels | R17 (886098c) |
-| mutants caught by the bench | >= 85% of all, >= 70% of control | 29 of 30 (96.7%) at each level, control 20 of 20 | R17 (886098c) |
-| cells | about 333,000 | 344,821 synthesized, NUM_TILES = 12 | R17 (886098c) |
-| CI from a fresh clone | about 30 minutes | 17.2 minutes, 18 steps | R18 (886098c) |
-
-Timing is sign-off's at each level, where the top reads the tile's timing views, and
-the project's flat timing of both levels together (every tile copy on its own
-parasitics); the flat figures are the block's. Paths into and out of the SRAMs and
-their power rest on a typical-only model with a derate, so they are estimates.
+| whole sign-off, tile | SIGNOFF PASS | SIGNOFF PASS, 28 checks; release bars passed | R20 (d1a4281) |
+| whole sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 30 checks; release bars passed | R20 (d1a4281) |
+| setup at SS, 667 ps, 5% OCV, 20 ps | slack >= 0 | tile +13.3 ps, top +19.0 ps (sign-off); block +9.1 ps (flat) | R20 (d1a4281) |
+| hold at FF, 8 ps | slack >= 0 | tile +7.5 ps, top +8.9 ps (sign-off); block +7.9 ps (flat) | R20 (d1a4281) |
+| every crossbar pair, 256 | slack >= 0 | worst setup +15.9 ps at SS, worst hold +41.3 ps at FF (flat) | R20 (d1a4281) |
+| clock insertion inside a tile | <= 380 ps | 181.5 ps at SS, 116.8 ps at FF (flat) | R20 (d1a4281) |
+| clock insertion, port to any flop | <= 640 ps | 457.4 ps at SS, 309.8 ps at FF (flat) | R20 (d1a4281) |
+| clock skew, with 5% OCV | <= 120 ps | 92.0 ps at SS, 64.7 ps at FF (flat) | R20 (d1a4281) |
+| stream throughput | <= 2.0 cycles a pixel | 2.000 (workload run of the bench) | R20 (d1a4281) |
+| SLVT share | <= 35% of cells | tile 4.5%, top 10.0%, block 5.2% (routed) | R20 (d1a4281) |
+| static IR drop, tile | <= 1% | 0.17% on the workload | R20 (d1a4281) |
+| static IR drop, top | <= 2% | 1.17% on the workload, SRAMs at about 7.2 mW each | R20 (d1a4281) |
+| power on the workload, TT | estimate | tile 8.31 mW, block 233.3 mW | R20 (d1a4281) |
+| tile utilization at start | 68% | 67.8% | R20 (d1a4281) |
+| channels between tiles | <= 12 um | 11.664 um | R20 (d1a4281) |
+| outline | about 1.6:1; locked die area | 555.552 x 348.570 um, 1.59:1; tile 7,850.3 um2 (at most 7,850.5), top 193,648.8 um2 (at most 193,649.0) | R20 (d1a4281) |
+| router violations | 0 | tile 0, top 0 | R20 (d1a4281) |
+| DRC and LVS | no error beyond a stock block's | both pass; DRC on 36 of 90 tile windows and 392 of 1,960 top windows | R20 (d1a4281) |
+| routed netlists equal to the RTL | proved | both levels proved, with scan_en low (scan paths by the shift run) | R20 (d1a4281) |
+| scan chains shift | every chain | 4 tile chains, 16 top chains | R20 (d1a4281) |
+| coverage, lines and branches | >= 90% | 100% at both levels | R20 (d1a4281) |
+| mutants caught by the benches | >= 85% of all, >= 70% of control | tile 30 of 30 and control 20 of 20 with its extra benches, 29 and 19 by the main bench alone (the release count); top 29 of 30, control 20 of 20 | R20 (d1a4281) |
+| cells | about 333,000 | 344,951 synthesized, NUM_TILES = 12 | R20 (d1a4281) |
+| CI from a fresh clone | about 30 minutes | see R21 | R21 (d1a4281) |
 
 ## RTL freeze
 
 The RTL is frozen at commit 5e8ca2d, and the outline with it: the tile is
 81.216 x 96.660 um (7,850.3 um2) and the top 555.552 x 348.570 um (193,648.8 um2),
-from the 68% tile utilization (see the plan, section "RTL freeze"). A later RTL
-change needs a reason from a report, a review or a failing test.
+from the 68% tile utilization (see the plan, section "RTL freeze"). The locked limits
+carry the outline as a die-area goal at each level. A later RTL change needs a reason
+from a report, a review or a failing test; none has been made since.
 
 ## What is closed and what is open
 
-Both levels are signed off: `make signoff` from a clean checkout at commit 886098c
-rebuilt both levels and gave SIGNOFF PASS for `isp_tile` and then for `isp_top`
-(R17, and R15 before it on the same layouts). The project's own scripts passed in the
-same run: the routed netlists were proved equal to the RTL, every scan chain shifted,
-flat timing met every crossbar pair and both clock caps, and the four-state reset run,
-the SLVT share and the floorplan check passed. `make handoff` builds the hand-off views
-of both levels.
+Both levels are signed off and released as 1.0 (R20). The clock trees were rebuilt of
+SLVT cells, clock gates included, and the top's ECO stage sizes each tile pin's leaf
+buffer so that the tiles' flops sit inside the top registers' window. Flat skew at SS
+fell from 118.9 ps to 92.0 ps and insertion from 520.3 ps to 457.4 ps
+([runs/r19_clock_skew.rst](runs/r19_clock_skew.rst)). The inverted clock pin of a
+pending word's clock gate, which survived every mutant run before, is caught at the
+tile by a bench that writes each pending word in the cycle of an apply. The hand-off
+SDC files no longer need the sign-off command installed.
 
 Open or thin, each written down where it belongs:
 
-- Clock skew meets its 120 ps cap by 1.1 ps in flat timing (118.9 ps at SS). The
-  layout's own insertion report reads less, 108 ps, because it takes the tiles' clock
-  delays from their timing views, which carry no derate, so only the flat figure
-  counts.
+- Skew is now the span of the top's own registers (92.0 ps of 120), whose nominal
+  spread is about 30 ps; the derates add about 62 ps at the mean insertion of
+  410 ps. The tiles launch later than before against the crossbar registers, so the
+  worst crossbar pair setup fell from +45.4 ps to +15.9 ps, and the top's setup
+  repair placed more SLVT (10.0% of the top's cells against 1.6%).
 - Power and IR drop are estimates. Each SRAM counts at what its typical-only model
   states plus the 3 mW that the locked limits add, about 7.2 mW, where the
   specification gives 3 mW for IR analysis, so the top's drop is pessimistic (pending
-  item lock-sram-power). Every tile copy counts at tile 0's workload power, and the
-  activity comes from a simulation without cell delays, so glitch power is left out.
+  item lock-sram-power, 1.17% against 2%). Every tile copy counts at tile 0's workload
+  power, and the activity comes from a simulation without cell delays, so glitch power
+  is left out.
 - Paths into and out of the SRAMs rest on the same typical-only model with a 10%
-  derate, so their slacks are estimates.
+  derate, so their slacks, and the block's Liberty views where an SRAM path sets
+  them, are estimates.
 - Sign-off's DRC runs the kit's deck on a sample of windows drawn by its seed: 36 of
-  the tile's 90 and 392 of the top's 1,960 in R17, all clean. The rest of the die has
-  not been checked by the deck; the router's own check found no violation anywhere.
-- One kind of mutant survives at both levels: an inverted clock on a coefficient
-  clock gate, which loads the same value half a cycle early and which no output can
-  show. The prover left it undecided, so it is counted as a survivor.
-- The SDC files source the sign-off command's own Tcl procedures for the mean clock
-  arrival at the port registers from its install path, so an SoC team that reads them
-  needs those procedures or the arrival written in.
+  the tile's 90 and 392 of the top's 1,960, all clean. The rest of the die has not
+  been checked by the deck; the router's own check found no violation anywhere.
+- The clock-gate inversion mutant still survives at the top (29 of 30): the top's
+  decoder never issues a write and an apply in one cycle, so no top-level bench that
+  stays within the bench rules can show it (design review, case 16). At a release
+  only the main bench counts, and at the tile it misses that mutant and a lost reset
+  of the MAC's stream tag, which the tile's tag bench catches (29 of 30 and 19 of 20
+  there, over the bars).
+- CI runs the main bench and the top's mutants, not the tile's extra benches; those
+  run in the tile's sign-off within `make signoff`.
+- The project's own SDC files source the sign-off command's Tcl procedures for the
+  mean clock arrival at the port registers, as sign-off asks. The hand-off SDC files
+  write that arrival in as numbers; they count from the mean, where sign-off counts
+  from the register nearest it, so the hand-off's port slacks read better than
+  sign-off's (by 10 to 32 ps when first compared, on the R17 layouts), which the SoC's
+  clock margin must cover (see the hand-off note).
 - Cell counts: the requirements estimate 25,000 cells a tile and 33,000 at the top;
-  synthesis gives 26,450 and 27,541 (R01). The locked sizes, 50,000 and 66,000, are
-  ceilings set at twice each estimate, and the size check passes against them.
+  synthesis gives 26,450 and 27,551. The locked sizes, 50,000 and 66,000, are
+  ceilings at twice each estimate, and the size check passes against them.
+- The equivalence proofs hold scan_en low and leave the scan outputs to the shift
+  simulation.
 
 ## Using it
 
@@ -116,7 +143,9 @@ negative slack that `signoff/pending` does not list.
 | `make equiv-final` | proves each level's routed, scan-stitched netlist equal to the RTL |
 | `make scan-shift` | shifts every scan chain of the routed netlists in simulation |
 | `make flat-timing` | times both levels flat at SS and FF in both modes and writes the crossbar pair and insertion reports to `runs/reports/` |
-| `make handoff` | collects, for each level, the GDS, routed netlist, SPEF, LEF abstract, Liberty at SS, TT and FF and the SDC by mode, and both reports, in `build/handoff/` |
+| `make handoff` | collects, for each level, the GDS, routed netlist, SPEF, LEF abstract, Liberty at SS, TT and FF and self-contained SDC files by mode, with both reports and the hand-off note, in `build/handoff/` |
+| `make handoff-check` | reads the hand-off back: each level's LEF and Liberty timed in a small wrapper with the hand-off SDC at each corner, the GDS against the LEF's size and pins, the SDC without the sign-off command |
+| `make tile-clock-census`, `make top-clock-census` | every clock sink of a level's final layout at SS, grouped by its chain of clock cells from the port |
 
 The project needs:
 
@@ -130,7 +159,7 @@ The project needs:
 
 `build/` is created by make; nothing under it is committed. On a machine of 47 GB,
 `make signoff` and `make ci` do not fit side by side (R17): run them one after the
-other.
+other. `make signoff RUN=NAME` names the run in the flat timing reports.
 
 ## Where things are
 
@@ -139,7 +168,7 @@ other.
 | `doc/` | the plan (specification, floorplan, clocking), the interface note, integration notes, the design review |
 | `rtl/` | SystemVerilog, one module per file: `tile/`, `top/`, and the wrappers in `common/` |
 | `model/` | the bit-exact reference model and its known-answer test |
-| `tb/` | the top-level testbench, the tile's tag bench, the four-state reset and scan shift benches, own simulation models |
+| `tb/` | the top-level testbench, the tile's tag and write-with-apply benches, the four-state reset and scan shift benches, own simulation models |
 | `constraints/` | SDC by level and mode |
 | `flow/` | the layout flow: setup, floorplan, grid, placement, clock, routing and ECO per level |
 | `signoff/` | sign-off configuration, the locked limits and the pending list |
