@@ -34,16 +34,17 @@ R19    8ac0a6c     both      sign-off PASS,      +13.3     0        +7.5     0  
                              new clock trees                                                   8,130 top
 R20    d1a4281     both      make signoff, PASS  +13.3     0        +7.5     0         0      5,756 tile,  `r20_release.rst`_
                              release 1.0                                                       8,130 top
+R21    d1a4281     both      CI, fresh clone     +19.0     0        +8.9     --        0      8,130        `r21_ci_fresh_clone.rst`_
 =====  ==========  ========  ==================  ========  =======  =======  ========  =====  ===========  ==============================
 
 R03's -5.8 ps is a scan path from the west to the east end timed at 667 ps, and its
 hold figure is with an ideal clock. R04 kept nothing. R05 and R06 are the layouts of
-the current outline. R08 and R11 time both levels flat, with every tile copy on its own
-parasitics, so their WNS and hold are the block's. R09's figures are sign-off's own.
-R16's and R18's are the top's layout as CI rebuilt it from a fresh clone. R15's and
-R17's, R19's and R20's are the worse of the two levels (setup the tile's in R19 and
-R20, hold the tile's); R19 rebuilt both clock trees and renewed ``signoff.csv``, and R20
-is the sign-off and release 1.0 of the block.
+the current outline. R08 and R11 time both levels flat, with every tile copy on its
+own parasitics, so their WNS and hold are the block's. R09's figures are sign-off's
+own. R16's, R18's and R21's are the top's layout as CI rebuilt it from a fresh clone.
+R15's, R17's, R19's and R20's are the worse of the two levels: setup the top's in R15
+and R17 and the tile's in R19 and R20, hold the tile's. R19 rebuilt both clock trees
+and renewed ``signoff.csv``, and R20 is the sign-off and release 1.0 of the block.
 
 .. _r01_first_synthesis.rst: r01_first_synthesis.rst
 .. _r02_tile_layout_first.rst: r02_tile_layout_first.rst
@@ -65,5 +66,6 @@ is the sign-off and release 1.0 of the block.
 .. _r18_ci_fresh_clone.rst: r18_ci_fresh_clone.rst
 .. _r19_clock_skew.rst: r19_clock_skew.rst
 .. _r20_release.rst: r20_release.rst
+.. _r21_ci_fresh_clone.rst: r21_ci_fresh_clone.rst
 
 The project's own checks have their records in ``checks/``.

@@ -101,7 +101,7 @@ and are estimates.
 Not run or not checked
 ----------------------
 
-- CI ran afterwards, alone (R21).
+- CI ran afterwards, alone, from a fresh clone at the same commit, and passed (R21).
 - The hand-off check reads the views back; it does not time the netlist with its
   SPEF, which the flat timing of ``make signoff`` does.
 - DRC ran on the sampled windows that sign-off draws (36 of 90 tile windows, 392 of

@@ -20,9 +20,9 @@ tiles north and south, the spine with the SRAM pairs west and east of the crossb
 
 Release 1.0 is commit d1a4281. From a clean checkout at that commit, run R20 gave
 `make signoff` with SIGNOFF PASS for `isp_tile` and then for `isp_top` and every
-script of the project's own passing, then `signoff run --release` at both levels, and
-`make handoff` with its read-back. CI from a fresh clone at the same commit passed
-(R21). The runs are in [runs/](runs/README.rst).
+script of the project's own passing, then `signoff run --release` with SIGNOFF PASS at
+both levels, and `make handoff` with its read-back. CI from a fresh clone at the same
+commit passed (R21). The runs are in [runs/](runs/README.rst).
 
 The hand-off (`make handoff`, in `build/handoff/`) holds, for each level, the GDS,
 the routed scan-stitched netlist, its SPEF (one extraction set serves the slow and the
@@ -65,7 +65,7 @@ their power rest on a typical-only model with a derate, so they are estimates.
 | coverage, lines and branches | >= 90% | 100% at both levels | R20 (d1a4281) |
 | mutants caught by the benches | >= 85% of all, >= 70% of control | tile 30 of 30 and control 20 of 20 with its extra benches, 29 and 19 by the main bench alone (the release count); top 29 of 30, control 20 of 20 | R20 (d1a4281) |
 | cells | about 333,000 | 344,951 synthesized, NUM_TILES = 12 | R20 (d1a4281) |
-| CI from a fresh clone | about 30 minutes | see R21 | R21 (d1a4281) |
+| CI from a fresh clone | about 30 minutes | 11.4 minutes, 18 steps | R21 (d1a4281) |
 
 ## RTL freeze
 
