@@ -58,19 +58,19 @@ T4     T2 and tile pin leaves sized on the routed layout       99.8    466.0    
 T5     T4 aimed 11 ps ahead of the latest top register         92.0    457.4      129.1-181.5   92.0
 =====  ======================================================  ======  =========  ============  =========
 
-T1 halved the tile's nominal spread (8.9 ps by the builder) and took 30 ps off the
-insertion. T2 took 31 ps more, but the top's builder then left the tile pins 16 ps
-apart (223.2 to 239.3 ps early) and the tiles' flops ahead of the top's registers, so
-skew rose. A run of the router's own tree repair after the builder changed no cell
-and was dropped. T3 sized each tile pin's own leaf buffer on the clock stage's wire
-estimates, which read the top's latest register at 499.4 ps where the routed layout
-has 457.9 ps, so every tile ended late. T4 sized them on the routed layout in the ECO
-stage, aimed 4 ps ahead of the latest top register. One tile overshot by 3 ps, and
-flat timing read each tile's latest flop 7 ps after its view (the ECO stage aims by
-the view), so the tiles sat at the late end of the window. T5 picks the size nearest
-the aim and aims 11 ps ahead: all twelve tiles were met by sizing alone, the tile pins
-lie within 3.0 ps (239.5 to 242.5 ps early), and the skew over every flop is the top
-registers' own.
+T1 cut the tile's nominal spread from 30.1 to 8.9 ps by the builder's report and took
+30 ps off the insertion. T2 took 31 ps more, but the top's builder then left the tile
+pins 16 ps apart (223.2 to 239.3 ps early) and the tiles' flops ahead of the top's
+registers, so skew rose. A run of the router's own tree repair after the builder
+changed no cell and was dropped. T3 sized each tile pin's own leaf buffer on the clock
+stage's wire estimates, which read the top's latest register at 499.4 ps where the
+routed layout has 457.9 ps, so every tile ended late. T4 sized them on the routed
+layout in the ECO stage, aimed 4 ps ahead of the latest top register. One tile
+overshot by 3 ps, and flat timing read each tile's latest flop 7 ps after its view
+(the ECO stage aims by the view), so the tiles sat at the late end of the window. T5
+picks the size nearest the aim and aims 11 ps ahead: all twelve tiles were met by
+sizing alone, the tile pins lie within 3.0 ps (239.5 to 242.5 ps early), and the skew
+over every flop is the top registers' own.
 
 What limits it now
 ------------------
