@@ -366,8 +366,11 @@ op  name       result
 4   absdiff    abs(s - A)
 5   shift      s << A[3:0] saturated to 65535 if A[4] is 0, else s >> A[3:0]
 6   clamp      min(max(s, A), B)
-7   pass       s
+7   step       B where s >= A, else 0
 ==  =========  ==============================================================
+
+Operation 7 is the step from release 1.1 on. In release 1.0 it was a second pass.
+The step makes a binary mask, such as a highlight or defect map, in one tile.
 
 Lookup. With MODE[7] set, each sample s becomes
 K[n] + ((K[n+1] - K[n]) x f + 1024) >> 11, with n = s[15:11], f = s[10:0], a

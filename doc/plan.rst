@@ -98,7 +98,9 @@ registers of the same depth, so the latency never depends on the setting.
   carry-save trees that sum the lanes of each output number exactly in 34 bits, then
   the rounding shift and saturation to 16 bits. The coefficients come from one of four
   banks, chosen by the Bayer phase of the centre pixel.
-- Pixel ALU. One operation on each of the three samples.
+- Pixel ALU. One operation on each of the three samples: pass, add, min, max,
+  absolute difference, shift, clamp or step. The step (B where s >= A, else 0) came
+  in release 1.1 as ECO 1, in place of a second pass.
 - Lookup. One 33-knot table per context, with three interpolators that share it. Knot
   selection, difference, product and sum take a stage each.
 - Output format. Each of the five link samples takes one of the three results or zero.
