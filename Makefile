@@ -70,7 +70,7 @@ SEED ?= 1
 
 .PHONY: FORCE synth synth-tile synth-top equiv equiv-tile equiv-top equiv-final equiv-final-tile equiv-final-top lint sim bench xcheck \
 	early early-tile early-top floorplan-check floorplan-check-tile floorplan-check-top slvt ci ci-bench ci-build ci-top-layout-checks ci-other-checks signoff handoff \
-	scan-shift scan-shift-tile scan-shift-top flat-timing release-layouts signoff-release-1.0
+	scan-shift scan-shift-tile scan-shift-top flat-timing release-layouts signoff-release-1.0 model-test
 
 # LINT
 lint: $(RELEASE_SOURCES_READY)
@@ -97,6 +97,12 @@ bench: $(RELEASE_SOURCES_READY)
 		rm -f $$log; \
 	done < <(scripts/design_field $(RELEASE_TOP_DESIGN) bench.plusargs --lines); \
 	[[ $$failed -eq 0 ]]
+
+# Known-answer cases of the reference model
+model-test: $(RELEASE_SOURCES_READY)
+	mkdir -p $(RELEASE_BUILD)/model
+	printf '%s\n' $(RELEASE_SOURCE)model/isp_model_pkg.sv $(RELEASE_SOURCE)model/isp_model_test.sv >$(RELEASE_BUILD)/model/test.f
+	$(call simulate,$(RELEASE_BUILD)/model/test.f,isp_model_test,,1,-I $(RELEASE_SOURCE)model)
 
 # Four-state run: no control output is unknown after reset
 xcheck: $(RELEASE_SOURCES_READY)
@@ -281,6 +287,7 @@ ci-bench:
 	scripts/ci_step signoff-tile -- signoff run signoff/$(RELEASE_TILE_SIGNOFF).toml --only $(CI_CHECKS) --out build/signoff-work/ci-isp_tile
 	scripts/ci_step signoff-top -- signoff run signoff/$(RELEASE_TOP_SIGNOFF).toml --only $(CI_TOP_CHECKS) --out build/signoff-work/ci-isp_top
 	scripts/ci_step xcheck -- $(MAKE) --no-print-directory xcheck
+	scripts/ci_step model-test -- $(MAKE) --no-print-directory model-test
 
 ci-build:
 	scripts/ci_step synth-tile -- $(MAKE) --no-print-directory synth-tile
@@ -292,6 +299,7 @@ ci-build:
 	scripts/ci_step synth-top -- $(MAKE) --no-print-directory synth-top
 	scripts/ci_step equiv-top -- $(MAKE) --no-print-directory equiv-top
 	scripts/ci_step layout-top -- $(MAKE) --no-print-directory layout-top
+	$(if $(filter 1.1,$(RELEASE)),scripts/ci_step eco1-start-check -- $(MAKE) --no-print-directory eco1-start-check)
 	scripts/ci_step equiv-final-top -- $(MAKE) --no-print-directory equiv-final-top
 
 ci-top-layout-checks: ci-build

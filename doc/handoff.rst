@@ -7,6 +7,13 @@ team gets the views of both levels, so that the top can be timed flat as well as
 through its own model. ``make handoff`` collects them from the final layouts into
 ``build/handoff/``, and ``make handoff-check`` reads them back.
 
+The current release is 1.1, which is release 1.0 with ECO 1 (the ALU step) in the
+tile. Its tile views come from the ECO database, and its top views are written from
+the unchanged top layout with those tile views. ``make handoff RELEASE=1.0`` builds
+release 1.0's views into ``build/handoff-1.0/`` instead, and ``make handoff-check
+RELEASE=1.0`` reads them back. ``release.txt`` in the folder names the release and the
+commit.
+
 Files
 -----
 
@@ -77,7 +84,8 @@ number for each corner instead, so they need nothing outside themselves:
 
 The first lines of each file name the script, the final DEF with its checksum and the
 commit it was generated at. The arrivals themselves, with the register that the
-sign-off command takes as reference, are kept in ``build/handoff_work/LEVEL/``.
+sign-off command takes as reference, are kept in ``build/eco1/handoff_work/LEVEL/``
+(``build/handoff_work/LEVEL/`` for release 1.0).
 
 Sign-off times each budget from that reference register, whose clock path is derated
 like any other: its late arrival counts for setup at an input and its early arrival
@@ -105,7 +113,7 @@ holds the SRAMs as empty cells, which the SoC fills with the SRAM's own layout.
 Read-back
 ---------
 
-``make handoff-check`` reads the views in ``build/handoff/`` as the SoC team would, each
+``make handoff-check`` reads the views in the hand-off folder as the SoC team would, each
 in a session of its own, and writes ``readback/summary.txt``:
 
 - every file of the tables above is present and not empty;

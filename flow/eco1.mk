@@ -10,14 +10,15 @@ ECO1_TILE_SYNTH := $(ECO1)/isp_tile/synth
 ECO1_TILE_PNR := $(ECO1)/isp_tile/pnr
 ECO1_TILE_VIEWS := $(ECO1)/isp_tile/views
 ECO1_TOP_VIEWS := $(ECO1)/isp_top/views
+ECO1_START_SUMS := eco/eco1/start.sha256
 ECO1_TILE_SOURCES := $(addprefix $(ECO1_SRC)/,$(TILE_SOURCES))
 ECO1_TOP_SOURCES := $(addprefix $(ECO1_SRC)/,$(TOP_SOURCES))
 ECO1_LIBERTY := $(foreach flavor,LVT SLVT,$(foreach group,SEQ INVBUF SIMPLE AO OA, \
 	$(firstword $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_$(flavor)_SS_nldm_*.lib*))))
 
-.PHONY: eco1-src eco1-synth eco1-tile eco1-views eco1-gds eco1-top-gds eco1-top-views eco1-lef-check eco1-equiv eco1
+.PHONY: eco1-src eco1-synth eco1-tile eco1-views eco1-gds eco1-top-gds eco1-top-views eco1-lef-check eco1-start-check eco1
 
-eco1: eco1-tile eco1-views eco1-gds eco1-top-gds eco1-lef-check
+eco1: eco1-start-check eco1-tile eco1-views eco1-gds eco1-top-gds eco1-lef-check
 eco1-src: $(ECO1_SRC)/applied
 eco1-synth: $(ECO1_TILE_SYNTH)/isp_tile.v
 eco1-tile: $(ECO1_TILE_PNR)/6_final.odb
@@ -82,6 +83,13 @@ $(ECO1_TILE_VIEWS)/isp_tile.gds: $(ECO1_TILE_PNR)/6_final.odb flow/common/stream
 		$(foreach flavor,$(TILE_VT_FLAVORS),--lef $(TILE_KIT)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef) \
 		$(foreach flavor,$(TILE_VT_FLAVORS),--gds $(TILE_KIT)/gds/asap7sc7p5t_28_$(flavor)_220121a.gds) \
 		--out $@ >$(ECO1_TILE_PNR)/gds.log 2>&1 || { tail -n 30 $(ECO1_TILE_PNR)/gds.log; exit 1; }
+
+# The ECO starts from release 1.0's final DEFs, which make must rebuild byte for byte;
+# the top's is also the final layout of release 1.1
+eco1-start-check: $(TILE_PNR)/6_final.odb $(TOP_PNR)/6_final.odb
+	sha256sum --check --strict $(ECO1_START_SUMS) >$(ECO1)/start_check.txt 2>&1 \
+		&& echo "eco1: both final DEFs are release 1.0's" | tee -a $(ECO1)/start_check.txt \
+		|| { cat $(ECO1)/start_check.txt; echo "eco1: a final DEF differs from release 1.0's"; exit 1; }
 
 # The abstract must be the release's, so that the top's layout stays valid unchanged
 eco1-lef-check: $(ECO1_TILE_VIEWS)/isp_tile.lef $(TILE_VIEWS)/isp_tile.lef

@@ -9,11 +9,10 @@ def = "build/isp_top/pnr/6_final.def"
 gds = "build/eco1/isp_top/views/isp_top.gds"
 
 # ECO
-# The top's own layout is release 1.0's; only the tile views and layout that it reads
-# are the ECO's
-[frozen]
-start = "build/isp_top/pnr/6_final.def"
-keep = ["netlist", "placement", "base_layers", "pins", "outline", "clock_tree"]
+# The top's own layout is release 1.0's final DEF itself; only the tile views and
+# layout that it reads are the ECO's. The sign-off command refuses a [frozen] start
+# that equals the final layout, so there is no [frozen] table here, and
+# make eco1-start-check holds both final DEFs to release 1.0's checksums instead.
 
 # MODES
 [[mode]]
@@ -98,16 +97,3 @@ max = 555.5525
 figure = "die_height_um"
 min = 348.5695
 max = 348.5705
-
-# ECO TARGETS
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
