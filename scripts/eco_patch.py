@@ -2,12 +2,15 @@
 """Functional ECO patch: the changed register cones of a new netlist, mapped onto a routed DEF.
 
 Both designs are simulated bit-parallel from the same register states and inputs.
-A register whose data input differs is a changed register. Its new fan-in cone is
-copied gate by gate until a net of the new netlist computes the same function as a
-net of the layout, which is then reused. Gates of the layout left without a load are
-swept. The result is a Tcl patch for the layout's ECO stage and a text report. The
-simulation only proposes matches: the patched netlist must be proved equal to the
-new RTL afterwards.
+A register whose data input differs is a changed register. Each one keeps its
+present input D behind a select, D' = S ? X : D, where S holds in every case in
+which any changed input differs, and X equals the new input wherever S holds. X is
+taken from the new netlist's cone with the gates folded where S fixes their inputs,
+and reuses every layout net that computes the same value there. Without such an S
+the new cone is copied until its nets equal layout nets. Gates of the layout left
+without a load are swept. The result is a Tcl patch for the layout's ECO stage and a
+text report. The simulation only proposes the patch: the patched netlist must be
+proved equal to the new RTL afterwards.
 """
 
 import argparse
@@ -500,49 +503,7 @@ def main():
             constants[key] = output_net
         return constants[key]
 
-    def probe(net):
-        """Cells that a net of the new netlist costs: 0 when the layout has it, None to copy its driver."""
-        if net in mapped or net in new.constant or net not in new.driver:
-            return 0
-        name, pin = new.driver[net]
-        if not name.startswith("assign:") and new.is_sequential(name):
-            return 0
-        value = new.value(net)
-        if value in signature:
-            return 0
-        if (~value & MASK) in signature:
-            return 0 if signature[~value & MASK][0] in inverters else 1
-        return None
-
-    def cone_cost(net, limit):
-        seen_cells = set()
-        seen_nets = set()
-        stack = [net]
-        cost = 0
-        while stack:
-            current = stack.pop()
-            if current in seen_nets:
-                continue
-            seen_nets.add(current)
-            direct = probe(current)
-            if direct is not None:
-                cost += direct
-            else:
-                name, pin = new.driver[current]
-                if name not in seen_cells:
-                    seen_cells.add(name)
-                    cost += 1
-                    master, connections = new.instances[name]
-                    stack.extend(connections[input_pin] for input_pin in cells[master]["inputs"]
-                                 if input_pin in connections)
-            if cost > limit:
-                return None
-        return cost
-
     # SELECTED PATCH
-    # Where it costs fewer cells than the copied cone, a register takes D' = S ? X : D,
-    # with S covering every case in which its input changes and X equal to the new
-    # input wherever S holds. S and X are nets of the layout or one gate on two of them.
     def resolve(net):
         """The layout net that a net of the new netlist equals, without building anything."""
         if net not in new.driver:
@@ -553,26 +514,6 @@ def main():
             return state_output(name, cells[master]["outputs"][pin])
         candidates = signature.get(new.value(net))
         return candidates[0] if candidates else None
-
-    def frontier(net, limit=600):
-        found = {}
-        seen = set()
-        stack = [net]
-        while stack and len(found) < limit:
-            current = stack.pop()
-            if current in seen or current in new.constant:
-                continue
-            seen.add(current)
-            layout = resolve(current)
-            if layout is not None:
-                found[layout] = old.value(layout)
-                continue
-            if current not in new.driver:
-                continue
-            name, pin = new.driver[current]
-            master, connections = new.instances[name]
-            stack.extend(connections[input_pin] for input_pin in cells[master]["inputs"] if input_pin in connections)
-        return found
 
     gate_forms = {
         "and": ("AND2x2_ASAP7_75t_SL", lambda a, b: a & b),
@@ -627,31 +568,6 @@ def main():
 
     entropic = [(candidates[0], value) for value, candidates in signature.items()]
 
-    def selector_cost(spec):
-        if spec[0] == "new":
-            return cone_cost(spec[1], 50) if cone_cost(spec[1], 50) is not None else 50
-        return spec_cost(spec)
-    entropic_nets = {candidates[0] for candidates in signature.values()}
-
-    def old_cone(net, limit=3000):
-        found = {}
-        seen = set()
-        stack = [net]
-        while stack and len(seen) < limit:
-            current = stack.pop()
-            if current in seen:
-                continue
-            seen.add(current)
-            if current in entropic_nets:
-                found[current] = old.values[current]
-            if current not in old.driver:
-                continue
-            name, pin = old.driver[current]
-            if old.is_sequential(name):
-                continue
-            master, connections = old.instances[name]
-            stack.extend(connections[input_pin] for input_pin in cells[master]["inputs"] if input_pin in connections)
-        return found
 
     # One selector S for every changed register: the tightest layout net, or AND of two,
     # that holds wherever any of them changes
