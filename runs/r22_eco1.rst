@@ -74,8 +74,10 @@ command's frozen check:
 The 122 cells are the 48 AO22 selects, 12 inverters, a tie cell of each level, and 60
 cells of the decode and the folded step values (23 AO221, 11 AND2 and smaller
 groups). The 304
-resized cells are the flavor swaps, one of them by repair. Both routing passes ended
-with 0 violations.
+resized cells are the flavor swaps, one of them by repair. The sweep of dead gates
+found none, because every changed register keeps its old input behind the select and
+the old logic still serves the other operations. Both routing passes ended with 0
+violations.
 
 ==========================  ============  ============
 figure                      release 1.0   ECO 1
