@@ -87,6 +87,7 @@ $(ECO1_TILE_VIEWS)/isp_tile.gds: $(ECO1_TILE_PNR)/6_final.odb flow/common/stream
 # The ECO starts from release 1.0's final DEFs, which make must rebuild byte for byte;
 # the top's is also the final layout of release 1.1
 eco1-start-check: $(TILE_PNR)/6_final.odb $(TOP_PNR)/6_final.odb
+	mkdir -p $(ECO1)
 	sha256sum --check --strict $(ECO1_START_SUMS) >$(ECO1)/start_check.txt 2>&1 \
 		&& echo "eco1: both final DEFs are release 1.0's" | tee -a $(ECO1)/start_check.txt \
 		|| { cat $(ECO1)/start_check.txt; echo "eco1: a final DEF differs from release 1.0's"; exit 1; }
