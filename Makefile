@@ -37,6 +37,7 @@ RELEASE_TOP_VIEWS := build/isp_top/views
 RELEASE_BUILD := build
 RELEASE_SIGNOFF := isp_tile isp_top
 RELEASE_LAYOUTS := layout-tile layout-top top-gds
+RELEASE_REPORTS := runs/reports/release-1.0
 HANDOFF := build/handoff-1.0
 else ifeq ($(RELEASE),1.1)
 RELEASE_SOURCE := build/eco1/src/
@@ -50,6 +51,7 @@ RELEASE_TOP_VIEWS := build/eco1/isp_top/views
 RELEASE_BUILD := build/eco1
 RELEASE_SIGNOFF := isp_tile-eco1 isp_top-eco1
 RELEASE_LAYOUTS := layout-tile layout-top top-gds eco1
+RELEASE_REPORTS := runs/reports
 HANDOFF := build/handoff
 else
 $(error RELEASE must be 1.0 or 1.1, not $(RELEASE))
@@ -233,11 +235,12 @@ scan-shift-top: $(SCAN_MODELS) $(SCAN_TOP_NETLISTS)
 # FLAT TIMING
 # Both levels' final layouts as netlists, each tile copy with its own SPEF path, one
 # mode and corner a session; the crossbar pair and insertion tables go to runs/reports
+# (runs/reports/release-1.0 for RELEASE=1.0)
 FLAT := $(RELEASE_BUILD)/flat
 FLAT_RUNS := func/SS func/FF shift/SS shift/FF
 FLAT_REPORTS := crossbar_pairs.tsv crossbar_legs.tsv flat_timing.rst
 
-flat-timing: $(addprefix runs/reports/,$(FLAT_REPORTS))
+flat-timing: $(addprefix $(RELEASE_REPORTS)/,$(FLAT_REPORTS))
 
 $(FLAT)/inputs/isp_tile.v: $(RELEASE_TILE_PNR)/6_final.odb scripts/flat_inputs.tcl
 	mkdir -p $(FLAT)
@@ -257,11 +260,11 @@ $(FLAT)/%/summary.tsv: $(FLAT)/inputs/isp_tile.v $(FLAT)/inputs/isp_top.v script
 		>$(FLAT)/$(subst /,_,$*).log 2>&1 || { tail -n 30 $(FLAT)/$(subst /,_,$*).log; exit 1; }
 
 # Generated files, committed: the pair, leg and insertion tables of the runs above
-$(addprefix runs/reports/,$(FLAT_REPORTS)) &: $(foreach run,$(FLAT_RUNS),$(FLAT)/$(run)/summary.tsv) scripts/flat_report.tcl
+$(addprefix $(RELEASE_REPORTS)/,$(FLAT_REPORTS)) &: $(foreach run,$(FLAT_RUNS),$(FLAT)/$(run)/summary.tsv) scripts/flat_report.tcl
 	FLAT_RUN_NAME=$(RUN) FLAT_RUN_DIR=$(FLAT) FLAT_TILE_DEF=$(RELEASE_TILE_PNR)/6_final.def \
 		FLAT_RELEASE=$(RELEASE) tclsh scripts/flat_report.tcl >$(FLAT)/report.log
-	mkdir -p runs/reports
-	cp $(addprefix $(FLAT)/report/,$(FLAT_REPORTS)) runs/reports/
+	mkdir -p $(RELEASE_REPORTS)
+	cp $(addprefix $(FLAT)/report/,$(FLAT_REPORTS)) $(RELEASE_REPORTS)/
 
 # CONTINUOUS INTEGRATION
 CI_CHECKS := lock,design,bench
@@ -346,7 +349,7 @@ HANDOFF_LEVELS := isp_tile isp_top
 HANDOFF_MODES := func shift
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_SDC := $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_WORK)/$(level)/$(level)_$(mode).sdc))
-HANDOFF_REPORTS := $(addprefix runs/reports/,$(FLAT_REPORTS))
+HANDOFF_REPORTS := $(addprefix $(RELEASE_REPORTS)/,$(FLAT_REPORTS))
 HANDOFF_NOTE := doc/handoff.rst
 HANDOFF_PYTHON := $(or $(PYTHON_EXE),python3)
 handoff_pnr = $(if $(filter isp_tile,$(1)),$(RELEASE_TILE_PNR),build/isp_top/pnr)
