@@ -13,7 +13,50 @@ in the plan (*Lyskamm-ISP plan*), and the views are described in the hand-off no
 The figures are from run R19, the sign-off of both levels at commit 8ac0a6c on the
 layouts with the SLVT clock trees, unless a figure names another run. Run R20, the
 sign-off of release 1.0 at commit d1a4281, rebuilt the same layouts byte for byte
-and repeated every figure.
+and repeated every figure. Release 1.1 (run R24) moves only the figures named in the
+next section.
+
+Release 1.1
+-----------
+
+Release 1.1 is release 1.0 with ECO 1, which makes operation 7 of each tile's pixel
+ALU the step: the result is ALU_B where s >= ALU_A, else 0 (*Lyskamm-ISP interface*,
+section "Tile function"). A configuration that set operation 7 to get a pass must
+use operation 0, which is unchanged. Nothing else that the ports or registers show has
+changed.
+
+The ECO added 122 cells to the tile in free sites and kept its pins, outline,
+placement and clock tree, and the top's layout is release 1.0's byte for byte. What
+the SoC must redo:
+
+- Nothing at the pins. Both abstracts (``isp_tile.lef``, ``isp_top.lef``) are equal
+  to release 1.0's, line for line, apart from the line that names the tool.
+- Timing: load the new Liberty views. The top's arcs moved by at most 0.3 ps at SS
+  and 0.06 ps at TT and FF, and the tile's port arcs by at most 0.6 ps. The top's
+  hand-off SDC files change only in the checksum and commit that they name. In the
+  tile's, the mean clock arrival rose by 0.1 ps at each corner (170.2, 131.1 and
+  110.3 ps at SS, TT and FF).
+- The GDS of both levels is new, since the tile's cells changed. DRC and LVS of the
+  top were run again on it.
+
+Figures that moved, release 1.0 (R20) against release 1.1 (R24):
+
+==============================================  =============  =============
+figure                                          release 1.0    release 1.1
+==============================================  =============  =============
+tile cells (layout)                             32,383         32,505
+tile SLVT share                                 4.5%           5.7%
+tile setup at SS, sign-off                      +13.3 ps       +13.4 ps
+tile minimum period in its Liberty, SS          657.9 ps       664.8 ps
+block setup at SS, flat                         +9.1 ps        +2.3 ps
+worst crossbar pair setup at SS, flat           +15.9 ps       +15.8 ps
+clock skew at SS, flat                          92.0 ps        92.1 ps
+tile power on the workload, TT                  8.31 mW        8.35 mW
+block power on the workload, TT                 233.3 mW       233.7 mW
+==============================================  =============  =============
+
+The block's worst setup path is now inside each tile, on the ALU path that the ECO
+lengthened. Hold, insertion and the port budgets are as before.
 
 Ports at the boundary
 ---------------------
