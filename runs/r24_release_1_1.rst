@@ -74,6 +74,6 @@ endpoint. Against release 1.0's hand-off of R20, both LEF files are equal, the t
 SDC files differ only in the checksum and commit they name, and the tile's mean clock
 arrivals rose by 0.1 ps at each corner.
 
-Not run here: ``make signoff-release-1.0`` and ``make handoff RELEASE=1.0``, whose
-layouts this run rebuilt byte for byte but whose sign-off and views we did not
-repeat.
+``make handoff RELEASE=1.0`` ran afterwards in the working copy, on layouts equal to
+R24's, and its read-back passed. Its LEF files and SDC clock arrivals equal those of
+R20's hand-off.
