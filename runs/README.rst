@@ -35,6 +35,15 @@ R19    8ac0a6c     both      sign-off PASS,      +13.3     0        +7.5     0  
 R20    d1a4281     both      make signoff, PASS  +13.3     0        +7.5     0         0      5,756 tile,  `r20_release.rst`_
                              release 1.0                                                       8,130 top
 R21    d1a4281     both      CI, fresh clone     +19.0     0        +8.9     --        0      8,130        `r21_ci_fresh_clone.rst`_
+R22    213f830     isp_tile  ECO 1 routed,       +2.3      0        +7.9     --        0      5,770        `r22_eco1.rst`_
+                             sign-off PASS
+R23    3f09482     both      make signoff,       --        --       --       --        --     --           `r23_make_signoff_start_check.rst`_
+                             stopped at ECO
+R24    75e8204     both      make signoff, PASS  +13.4     0        +7.5     0         0      5,770 tile,  `r24_release_1_1.rst`_
+                             release 1.1                                                       8,130 top
+R25    75e8204     both      release bars        +13.4     0        +7.5     0         0      5,770 tile,  `r25_release_bars.rst`_
+                                                                                               8,130 top
+R26    2c8bda1     both      CI, fresh clone     +18.9     0        +8.9     --        0      8,130        `r26_ci_fresh_clone.rst`_
 =====  ==========  ========  ==================  ========  =======  =======  ========  =====  ===========  ==============================
 
 R03's -5.8 ps is a scan path from the west to the east end timed at 667 ps, and its
@@ -45,6 +54,10 @@ own. R16's, R18's and R21's are the top's layout as CI rebuilt it from a fresh c
 R15's, R17's, R19's and R20's are the worse of the two levels: setup the top's in R15
 and R17 and the tile's in R19 and R20, hold the tile's. R19 rebuilt both clock trees
 and renewed ``signoff.csv``, and R20 is the sign-off and release 1.0 of the block.
+R22's figures are the ECO stage's own on the tile, whose worst path is the ALU path
+that the ECO lengthened. R24's and R25's are the worse of the two levels by sign-off,
+both the tile's, and R26's are the top's as CI rebuilt it. R24 and R25 sign off
+release 1.1.
 
 .. _r01_first_synthesis.rst: r01_first_synthesis.rst
 .. _r02_tile_layout_first.rst: r02_tile_layout_first.rst
@@ -67,5 +80,10 @@ and renewed ``signoff.csv``, and R20 is the sign-off and release 1.0 of the bloc
 .. _r19_clock_skew.rst: r19_clock_skew.rst
 .. _r20_release.rst: r20_release.rst
 .. _r21_ci_fresh_clone.rst: r21_ci_fresh_clone.rst
+.. _r22_eco1.rst: r22_eco1.rst
+.. _r23_make_signoff_start_check.rst: r23_make_signoff_start_check.rst
+.. _r24_release_1_1.rst: r24_release_1_1.rst
+.. _r25_release_bars.rst: r25_release_bars.rst
+.. _r26_ci_fresh_clone.rst: r26_ci_fresh_clone.rst
 
 The project's own checks have their records in ``checks/``.

@@ -12,17 +12,33 @@ the stream stages and the configuration decoder.
 
 <img src="doc/images/isp_top_routed.png" width="420" alt="Routed isp_top: twelve tiles in two rows around the spine">
 
-The routed top of run R19 (commit 8ac0a6c), which R20 rebuilt byte for byte, 555.6 x
-348.6 um, wires on M5 to M7:
-tiles north and south, the spine with the SRAM pairs west and east of the crossbar.
+The routed top of run R19 (commit 8ac0a6c), which R20 and R24 rebuilt byte for byte
+and release 1.1 keeps, 555.6 x 348.6 um, wires on M5 to M7: tiles north and south,
+the spine with the SRAM pairs west and east of the crossbar.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit d1a4281. From a clean checkout at that commit, run R20 gave
-`make signoff` with SIGNOFF PASS for `isp_tile` and then for `isp_top` and every
-script of the project's own passing, then `signoff run --release` with SIGNOFF PASS at
-both levels, and `make handoff` with its read-back. CI from a fresh clone at the same
-commit passed (R21). The runs are in [runs/](runs/README.rst).
+Release 1.1 is commit 75e8204. It is release 1.0 with ECO 1: operation 7 of the
+pixel ALU, a second pass in 1.0, is now the step, which gives ALU_B where
+s >= ALU_A and 0 below it, for a binary mask from one tile
+([eco/eco1](eco/eco1/README.rst)). Everything else the ports and registers show is
+unchanged.
+
+The ECO is a scripted stage on release 1.0's routed tile, which make rebuilds byte for
+byte first. The RTL, model and testbench changes are patches that make applies to a
+copy, so `rtl/`, `model/` and `tb/` stay at release 1.0. The stage adds 122 cells
+(0.4% of the tile) in free sites, moves and removes no start cell, swaps 304 start
+cells between flavors in place and reroutes 635 nets, and keeps the tile's pins,
+outline, placement and clock tree, so its abstract is release 1.0's and the top's
+layout is kept as it was ([runs/r22_eco1.rst](runs/r22_eco1.rst)).
+
+From a clean checkout at that commit, run R24 rebuilt release 1.0's final DEFs byte
+for byte, built the ECO, and gave `make signoff` in 35.5 minutes with SIGNOFF PASS for
+`isp_tile-eco1` and then `isp_top-eco1` and every script of the project's own
+passing; then `make handoff` with its read-back. `signoff run --release` passed at
+both levels (R25), and CI passed from a fresh clone (R26). The first clean run, R23,
+had stopped at the ECO's start check on a missing folder. The runs are in
+[runs/](runs/README.rst).
 
 The hand-off (`make handoff`, in `build/handoff/`) holds, for each level, the GDS,
 the routed scan-stitched netlist, its SPEF (one extraction set serves the slow and the
@@ -30,11 +46,21 @@ fast RC), the LEF abstract, Liberty at SS, TT and FF, and self-contained SDC fil
 `func` and `shift` with the mean clock arrival written in per corner; beside them the
 crossbar pair report and the per-tile insertion report at SS and FF, and a note
 ([doc/handoff.rst](doc/handoff.rst)). `make handoff-check` reads every view back as an
-integrator would. The integration notes are [doc/integration.rst](doc/integration.rst).
+integrator would. For the SoC nothing changes at the pins: both abstracts equal
+release 1.0's, and the top's timing arcs moved by at most 0.3 ps. The integration
+notes ([doc/integration.rst](doc/integration.rst)) say which figures moved.
+
+## Release 1.0
+
+Release 1.0 is commit d1a4281, signed off by run R20 from a clean checkout and
+released with `signoff run --release` at both levels; CI passed from a fresh clone
+(R21). `make signoff-release-1.0` signs it off again from the same layouts, and
+`make handoff RELEASE=1.0` builds its views in `build/handoff-1.0/`.
 
 ## Targets and results
 
-Every figure is from run R20 at commit d1a4281 unless another run is named. Timing is
+Every figure is from run R24 at commit 75e8204 (release 1.1) unless another run is
+named; where release 1.0's figure (R20) differs, it is given in brackets. Timing is
 sign-off's at each level, where the top reads the tile's timing views, and the
 project's flat timing of both levels together (every tile copy on its own
 parasitics); the flat figures are the block's. Paths into and out of the SRAMs and
@@ -42,30 +68,32 @@ their power rest on a typical-only model with a derate, so they are estimates.
 
 | target | specification | measured | run (commit) |
 |---|---|---|---|
-| whole sign-off, tile | SIGNOFF PASS | SIGNOFF PASS, 28 checks; release bars passed | R20 (d1a4281) |
-| whole sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 30 checks; release bars passed | R20 (d1a4281) |
-| setup at SS, 667 ps, 5% OCV, 20 ps | slack >= 0 | tile +13.3 ps, top +19.0 ps (sign-off); block +9.1 ps (flat) | R20 (d1a4281) |
-| hold at FF, 8 ps | slack >= 0 | tile +7.5 ps, top +8.9 ps (sign-off); block +7.9 ps (flat) | R20 (d1a4281) |
-| every crossbar pair, 256 | slack >= 0 | worst setup +15.9 ps at SS, worst hold +41.3 ps at FF (flat) | R20 (d1a4281) |
-| clock insertion inside a tile | <= 380 ps | 181.5 ps at SS, 116.8 ps at FF (flat) | R20 (d1a4281) |
-| clock insertion, port to any flop | <= 640 ps | 457.4 ps at SS, 309.8 ps at FF (flat) | R20 (d1a4281) |
-| clock skew, with 5% OCV | <= 120 ps | 92.0 ps at SS, 64.7 ps at FF (flat) | R20 (d1a4281) |
-| stream throughput | <= 2.0 cycles a pixel | 2.000 (workload run of the bench) | R20 (d1a4281) |
-| SLVT share | <= 35% of cells | tile 4.5%, top 10.0%, block 5.2% (routed) | R20 (d1a4281) |
-| static IR drop, tile | <= 1% | 0.17% on the workload | R20 (d1a4281) |
-| static IR drop, top | <= 2% | 1.17% on the workload, SRAMs at about 7.2 mW each | R20 (d1a4281) |
-| power on the workload, TT | estimate | tile 8.31 mW, block 233.3 mW | R20 (d1a4281) |
+| whole sign-off, tile | SIGNOFF PASS | SIGNOFF PASS, 29 checks; release bars passed (R25) | R24 (75e8204) |
+| whole sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 30 checks; release bars passed (R25) | R24 (75e8204) |
+| ECO 1 cells added | <= 1% of the tile's 26,450 (264) | 122; none moved or removed | R24 (75e8204) |
+| ECO 1 keeps | pins, pin order, outline, placement, clock tree | kept (sign-off's frozen check); the tile abstract equals 1.0's | R24 (75e8204) |
+| setup at SS, 667 ps, 5% OCV, 20 ps | slack >= 0 | tile +13.4 ps [+13.3], top +18.9 ps [+19.0] (sign-off); block +2.3 ps [+9.1] on the ALU path that the ECO lengthened (flat) | R24 (75e8204) |
+| hold at FF, 8 ps | slack >= 0 | tile +7.5 ps, top +8.9 ps (sign-off); block +7.9 ps (flat) | R24 (75e8204) |
+| every crossbar pair, 256 | slack >= 0 | worst setup +15.8 ps [+15.9] at SS, worst hold +41.4 ps [+41.3] at FF (flat) | R24 (75e8204) |
+| clock insertion inside a tile | <= 380 ps | 181.7 ps [181.5] at SS, 117.2 ps [116.8] at FF (flat) | R24 (75e8204) |
+| clock insertion, port to any flop | <= 640 ps | 457.5 ps [457.4] at SS, 309.8 ps at FF (flat) | R24 (75e8204) |
+| clock skew, with 5% OCV | <= 120 ps | 92.1 ps [92.0] at SS, 64.6 ps [64.7] at FF (flat) | R24 (75e8204) |
+| stream throughput | <= 2.0 cycles a pixel | 2.000 (workload run of the bench) | R24 (75e8204) |
+| SLVT share | <= 35% of cells | tile 5.7% [4.5%], top 10.0% (routed) | R24 (75e8204) |
+| static IR drop, tile | <= 1% | 0.17% on the workload | R24 (75e8204) |
+| static IR drop, top | <= 2% | 1.17% on the workload, SRAMs at about 7.2 mW each | R24 (75e8204) |
+| power on the workload, TT | estimate | tile 8.35 mW [8.31], block 233.7 mW [233.3] | R24 (75e8204) |
 | tile utilization at start | 68% | 67.8% | R20 (d1a4281) |
 | channels between tiles | <= 12 um | 11.664 um | R20 (d1a4281) |
-| outline | about 1.6:1; locked die area | 555.552 x 348.570 um, 1.59:1; tile 7,850.3 um2 (at most 7,850.5), top 193,648.8 um2 (at most 193,649.0) | R20 (d1a4281) |
-| router violations | 0 | tile 0, top 0 | R20 (d1a4281) |
-| DRC and LVS | no error beyond a stock block's | both pass; DRC on 36 of 90 tile windows and 392 of 1,960 top windows | R20 (d1a4281) |
-| routed netlists equal to the RTL | proved | both levels proved, with scan_en low (scan paths by the shift run) | R20 (d1a4281) |
-| scan chains shift | every chain | 4 tile chains, 16 top chains | R20 (d1a4281) |
-| coverage, lines and branches | >= 90% | 100% at both levels | R20 (d1a4281) |
-| mutants caught by the benches | >= 85% of all, >= 70% of control | tile 30 of 30 and control 20 of 20 with its extra benches, 29 and 19 by the main bench alone (the release count); top 29 of 30, control 20 of 20 | R20 (d1a4281) |
-| cells | about 333,000 | 344,951 synthesized, NUM_TILES = 12 | R20 (d1a4281) |
-| CI from a fresh clone | about 30 minutes | 11.4 minutes, 18 steps | R21 (d1a4281) |
+| outline | about 1.6:1; locked die area | 555.552 x 348.570 um, 1.59:1; tile 7,850.3 um2 (at most 7,850.5), top 193,648.8 um2 (at most 193,649.0) | R24 (75e8204) |
+| router violations | 0 | tile 0, top 0 | R24 (75e8204) |
+| DRC and LVS | no error beyond a stock block's | both pass; DRC on 36 of 90 tile windows and 392 of 1,960 top windows | R24 (75e8204) |
+| routed netlists equal to the RTL | proved | both levels proved against the patched RTL, with scan_en low (scan paths by the shift run) | R24 (75e8204) |
+| scan chains shift | every chain | 4 tile chains, 16 top chains | R24 (75e8204) |
+| coverage, lines and branches | >= 90% | 100% at both levels | R24 (75e8204) |
+| mutants caught by the benches | >= 85% of all, >= 70% of control | tile 30 of 30 and control 20 of 20 with its extra benches, 29 and 19 by the main bench alone (the release count); top 29 of 30, control 20 of 20 | R24 (75e8204) |
+| cells | about 333,000 | 348,407 synthesized [344,951], NUM_TILES = 12 | R24 (75e8204) |
+| CI from a fresh clone | about 30 minutes | 14.0 minutes, 23 steps | R26 (2c8bda1) |
 
 ## RTL freeze
 
@@ -77,17 +105,32 @@ from a report, a review or a failing test; none has been made since.
 
 ## What is closed and what is open
 
-Both levels are signed off and released as 1.0 (R20). The clock trees were rebuilt of
-SLVT cells, clock gates included, and the top's ECO stage sizes each tile pin's leaf
-buffer so that the tiles' flops sit inside the top registers' window. Flat skew at SS
-fell from 118.9 ps to 92.0 ps and insertion from 520.3 ps to 457.4 ps
-([runs/r19_clock_skew.rst](runs/r19_clock_skew.rst)). The inverted clock pin of a
-pending word's clock gate, which survived every mutant run before, is caught at the
-tile by a bench that writes each pending word in the cycle of an apply. The hand-off
-SDC files no longer need the sign-off command installed.
+Release 1.1 is signed off at both levels (R24, R25): ECO 1 on the tile, and the top's
+unchanged layout read with the ECO tile's views and GDS. Release 1.0 (R20) stays
+signed off and can be signed off and handed off again by name. In release 1.0 the
+clock trees were rebuilt of SLVT cells, clock gates included, and the top's ECO stage
+sizes each tile pin's leaf buffer so that the tiles' flops sit inside the top
+registers' window ([runs/r19_clock_skew.rst](runs/r19_clock_skew.rst)).
 
 Open or thin, each written down where it belongs:
 
+- The top's ECO configuration has no `[frozen]` table. With release 1.0's final top
+  DEF as the start, the sign-off command stops with "frozen.start is the final layout
+  itself", since release 1.1's top layout is that DEF byte for byte. The pending item
+  eco1-top-frozen says so, and `make eco1-start-check` holds both final DEFs to
+  release 1.0's checksums in its place. The tile's `[frozen]` table is checked in
+  full.
+- ECO 1 left the ALU path that it lengthened with +2.3 ps of setup in flat timing at
+  SS (the flow's own figure too), against +9.1 ps for release 1.0's worst path.
+  Sign-off's own tile figure is +13.4 ps; the two analyses differed in the same way
+  for release 1.0 (+13.3 ps against the flow's +9.1 ps). The margin came from swapping 304 start cells from LVT to SLVT in place; no start
+  cell could be moved or resized.
+- The patch is proposed by simulating the new netlist against the layout and is
+  trusted only through the proofs: both routed netlists were proved equal to the
+  patched RTL, by the equivalence checker and by sign-off's equiv and rtl checks. The
+  default mutant draw put no mutant into the new operation's line; the `step` test was
+  seen to catch nine hand-made mutants of it (`>` for `>=`, a wrong lane or bit,
+  always B, always 0 and others), made in copies outside the repository.
 - Skew is now the span of the top's own registers (92.0 ps of 120), whose nominal
   spread is about 30 ps; the derates add about 62 ps at the mean insertion of
   410 ps. The tiles launch later than before against the crossbar registers, so the
@@ -127,23 +170,32 @@ Open or thin, each written down where it belongs:
 
 ## Using it
 
-`make ci` is the test command; `.ci/run` installs what it needs and calls it. It runs
-three lanes side by side: the sign-off command's lock, design and bench checks at both
-levels, with mutants and coverage at the top, and the four-state reset run; synthesis,
-the equivalence of each synthesized netlist to the RTL, the layout of both levels
-through detailed routing, and the equivalence of each routed netlist to the RTL; then
-sign-off's layout and timing groups on each routed level, the early constraint checks,
-and the project's own floorplan and SLVT checks. It fails on a router violation or
-negative slack that `signoff/pending` does not list.
+`make ci` is the test command; `.ci/run` installs what it needs and calls it. It
+applies the ECO's patches to a copy, then runs three lanes side by side: the sign-off
+command's lock, design and bench checks on release 1.1 at both levels, with mutants
+and coverage at the top, the four-state reset run and the model's known-answer cases;
+synthesis, the equivalence of each synthesized netlist to the RTL, the layout of both
+levels through detailed routing, release 1.0's final DEFs against their checksums,
+the ECO stage through detailed routing, and the equivalence of each routed netlist of
+release 1.1 to the patched RTL; then sign-off's layout and timing groups, with the
+tile's frozen check, on each routed level, the early constraint checks, and the
+project's own floorplan and SLVT checks. It fails on a router violation or negative
+slack that `signoff/pending` does not list.
+
+Make works on release 1.1 by default. `RELEASE=1.0` points simulation, the routed
+netlist proofs, scan shift, flat timing, sign-off and the hand-off at release 1.0.
 
 | target | what it does |
 |---|---|
 | `make ci` | the test command above |
-| `make signoff` | both levels to GDS, the whole sign-off of the tile, then the top, then the project's own scripts: routed-netlist equivalence, scan shift, flat timing with the two reports, four-state reset, SLVT share, floorplan; fails at the end if any part failed |
+| `make signoff` | release 1.0's layouts of both levels, ECO 1 on the tile, the GDS, the whole sign-off of the tile, then the top, then the project's own scripts: routed-netlist equivalence, scan shift, flat timing with the two reports, four-state reset, SLVT share, floorplan; fails at the end if any part failed |
+| `make signoff-release-1.0` | the same for release 1.0 without the ECO |
+| `make eco1` | ECO 1 alone: patched copy, synthesis, the patch, the ECO stage, tile views and GDS, the top's GDS, and the checks that the start is release 1.0's and the abstract is unchanged |
+| `make model-test` | the reference model's known-answer cases |
 | `make equiv-final` | proves each level's routed, scan-stitched netlist equal to the RTL |
 | `make scan-shift` | shifts every scan chain of the routed netlists in simulation |
 | `make flat-timing` | times both levels flat at SS and FF in both modes and writes the crossbar pair and insertion reports to `runs/reports/` |
-| `make handoff` | collects, for each level, the GDS, routed netlist, SPEF, LEF abstract, Liberty at SS, TT and FF and self-contained SDC files by mode, with both reports and the hand-off note, in `build/handoff/` |
+| `make handoff` | collects, for each level, the GDS, routed netlist, SPEF, LEF abstract, Liberty at SS, TT and FF and self-contained SDC files by mode, with both reports and the hand-off note, in `build/handoff/` (`RELEASE=1.0`: `build/handoff-1.0/`) |
 | `make handoff-check` | reads the hand-off back: each level's LEF and Liberty timed in a small wrapper with the hand-off SDC at each corner, the GDS against the LEF's size and pins, the SDC without the sign-off command |
 | `make tile-clock-census`, `make top-clock-census` | every clock sink of a level's final layout at SS, grouped by its chain of clock cells from the port |
 
@@ -166,9 +218,10 @@ other. `make signoff RUN=NAME` names the run in the flat timing reports.
 | folder | contents |
 |---|---|
 | `doc/` | the plan (specification, floorplan, clocking), the interface note, integration notes, the design review |
-| `rtl/` | SystemVerilog, one module per file: `tile/`, `top/`, and the wrappers in `common/` |
-| `model/` | the bit-exact reference model and its known-answer test |
-| `tb/` | the top-level testbench, the tile's tag and write-with-apply benches, the four-state reset and scan shift benches, own simulation models |
+| `rtl/` | SystemVerilog, one module per file: `tile/`, `top/`, and the wrappers in `common/` (release 1.0) |
+| `model/` | the bit-exact reference model and its known-answer test (release 1.0) |
+| `eco/` | ECO 1's patches of the RTL, model and testbench, with a note |
+| `tb/` | the top-level testbench, the tile's tag and write-with-apply benches, the four-state reset and scan shift benches, own simulation models (release 1.0) |
 | `constraints/` | SDC by level and mode |
 | `flow/` | the layout flow: setup, floorplan, grid, placement, clock, routing and ECO per level |
 | `signoff/` | sign-off configuration, the locked limits and the pending list |
