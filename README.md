@@ -27,7 +27,7 @@ unchanged.
 The ECO is a scripted stage on release 1.0's routed tile, which make rebuilds byte for
 byte first. The RTL, model and testbench changes are patches that make applies to a
 copy, so `rtl/`, `model/` and `tb/` stay at release 1.0. The stage adds 122 cells
-(0.4% of the tile) in free sites, moves and removes no start cell, swaps 304 start
+(0.46% of the tile's 26,450 synthesized cells, against 1%) in free sites, moves and removes no start cell, swaps 304 start
 cells between flavors in place and reroutes 635 nets, and keeps the tile's pins,
 outline, placement and clock tree, so its abstract is release 1.0's and the top's
 layout is kept as it was ([runs/r22_eco1.rst](runs/r22_eco1.rst)).
