@@ -44,6 +44,8 @@ R24    75e8204     both      make signoff, PASS  +13.4     0        +7.5     0  
 R25    75e8204     both      release bars        +13.4     0        +7.5     0         0      5,770 tile,  `r25_release_bars.rst`_
                                                                                                8,130 top
 R26    2c8bda1     both      CI, fresh clone     +18.9     0        +8.9     --        0      8,130        `r26_ci_fresh_clone.rst`_
+R27    62d56a4     both      make signoff, PASS  +13.3     0        +7.5     0         0      5,756 tile,  `r27_release_1_0_again.rst`_
+                             release 1.0 again                                                 8,130 top
 =====  ==========  ========  ==================  ========  =======  =======  ========  =====  ===========  ==============================
 
 R03's -5.8 ps is a scan path from the west to the east end timed at 667 ps, and its
@@ -85,5 +87,6 @@ release 1.1.
 .. _r24_release_1_1.rst: r24_release_1_1.rst
 .. _r25_release_bars.rst: r25_release_bars.rst
 .. _r26_ci_fresh_clone.rst: r26_ci_fresh_clone.rst
+.. _r27_release_1_0_again.rst: r27_release_1_0_again.rst
 
 The project's own checks have their records in ``checks/``.

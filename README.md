@@ -54,8 +54,9 @@ notes ([doc/integration.rst](doc/integration.rst)) say which figures moved.
 
 Release 1.0 is commit d1a4281, signed off by run R20 from a clean checkout and
 released with `signoff run --release` at both levels; CI passed from a fresh clone
-(R21). `make signoff-release-1.0` signs it off again from the same layouts, and
-`make handoff RELEASE=1.0` builds its views in `build/handoff-1.0/`.
+(R21). `make signoff-release-1.0` signs it off again from the same layouts (R27, SIGNOFF
+PASS at both levels with every own script passing), and `make handoff RELEASE=1.0`
+builds its views in `build/handoff-1.0/`.
 
 ## Targets and results
 
