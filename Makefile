@@ -20,49 +20,14 @@ TOP_SOURCES := $(call design_field,design.json,files)
 TILE_SOURCES := $(call design_field,designs/isp_tile.json,files)
 
 # RELEASE
-# Release 1.1 is release 1.0's database with ECO 1 (flow/eco1.mk). Simulation, the
-# routed-netlist proofs, scan shift, flat timing, sign-off and the hand-off take the
-# release named here; RELEASE=1.0 takes release 1.0 itself. Synthesis and the layout
-# stages of release 1.0 are the same for both.
-RELEASE ?= 1.1
-ifeq ($(RELEASE),1.0)
-RELEASE_SOURCE :=
-RELEASE_SOURCES_READY :=
-RELEASE_TILE_DESIGN := designs/isp_tile.json
-RELEASE_TOP_DESIGN := design.json
-RELEASE_TILE_SYNTH := build/isp_tile/synth
-RELEASE_TILE_PNR := build/isp_tile/pnr
-RELEASE_TILE_VIEWS := build/isp_tile/views
-RELEASE_TOP_VIEWS := build/isp_top/views
-RELEASE_BUILD := build
-RELEASE_SIGNOFF := isp_tile isp_top
-RELEASE_LAYOUTS := layout-tile layout-top top-gds
-RELEASE_REPORTS := runs/reports/release-1.0
-HANDOFF := build/handoff-1.0
-else ifeq ($(RELEASE),1.1)
-RELEASE_SOURCE := build/eco1/src/
-RELEASE_SOURCES_READY := build/eco1/src/applied
-RELEASE_TILE_DESIGN := designs/isp_tile-eco1.json
-RELEASE_TOP_DESIGN := designs/isp_top-eco1.json
-RELEASE_TILE_SYNTH := build/eco1/isp_tile/synth
-RELEASE_TILE_PNR := build/eco1/isp_tile/pnr
-RELEASE_TILE_VIEWS := build/eco1/isp_tile/views
-RELEASE_TOP_VIEWS := build/eco1/isp_top/views
-RELEASE_BUILD := build/eco1
-RELEASE_SIGNOFF := isp_tile-eco1 isp_top-eco1
-RELEASE_LAYOUTS := layout-tile layout-top top-gds eco1
-RELEASE_REPORTS := runs/reports
-HANDOFF := build/handoff
-else
-$(error RELEASE must be 1.0 or 1.1, not $(RELEASE))
-endif
-RELEASE_TOP_SOURCES := $(addprefix $(RELEASE_SOURCE),$(TOP_SOURCES))
-RELEASE_TILE_SOURCES := $(addprefix $(RELEASE_SOURCE),$(TILE_SOURCES))
+# The sources here build release 1.2; earlier releases are rebuilt from their own
+# commits (see EARLIER RELEASES)
+RELEASE := 1.2
 
-BENCH_LIST := $(RELEASE_SOURCE)tb/isp_tb.f
-BENCH_TOP = $(call design_field,$(RELEASE_TOP_DESIGN),bench.top)
-BENCH_MODELS := $(RELEASE_SOURCE)tb/models/ICGx2_ASAP7_75t_L.sv $(RELEASE_SOURCE)tb/models/fakeram_256x128.sv
-BENCH_SOURCES = $(addprefix -I ,$(call design_field,$(RELEASE_TOP_DESIGN),bench.inc)) $(BENCH_MODELS) $(RELEASE_TOP_SOURCES)
+BENCH_LIST := tb/isp_tb.f
+BENCH_TOP = $(call design_field,design.json,bench.top)
+BENCH_MODELS := tb/models/ICGx2_ASAP7_75t_L.sv tb/models/fakeram_256x128.sv
+BENCH_SOURCES = $(addprefix -I ,$(call design_field,design.json,bench.inc)) $(BENCH_MODELS) $(TOP_SOURCES)
 CLOCK_PERIOD_NS := 0.667
 NUM_TILES ?=
 TEST ?= workload
@@ -72,19 +37,19 @@ SEED ?= 1
 
 .PHONY: FORCE synth synth-tile synth-top equiv equiv-tile equiv-top equiv-final equiv-final-tile equiv-final-top lint sim bench xcheck \
 	early early-tile early-top floorplan-check floorplan-check-tile floorplan-check-top slvt ci ci-bench ci-build ci-top-layout-checks ci-other-checks signoff handoff \
-	scan-shift scan-shift-tile scan-shift-top flat-timing release-layouts signoff-release-1.0 model-test
+	scan-shift scan-shift-tile scan-shift-top flat-timing release-layouts model-test
 
 # LINT
-lint: $(RELEASE_SOURCES_READY)
-	$(call lint,isp_top,$(RELEASE_TOP_SOURCES),build/signoff-work/lint)
+lint:
+	$(call lint,isp_top,$(TOP_SOURCES),build/signoff-work/lint)
 
 # SIMULATION
 # The bench's own models of the clock gate and the SRAM serve these runs;
 # sign-off takes the kit's
-sim: $(RELEASE_SOURCES_READY)
+sim:
 	$(call simulate,$(BENCH_LIST),$(BENCH_TOP),+test=$(TEST) +period_ns=$(CLOCK_PERIOD_NS),$(SEED),$(BENCH_SOURCES))
 
-bench: $(RELEASE_SOURCES_READY)
+bench:
 	failed=0; \
 	while read -r plusargs; do \
 		echo "== bench $$plusargs"; \
@@ -97,18 +62,18 @@ bench: $(RELEASE_SOURCES_READY)
 			failed=$$((failed + 1)); \
 		fi; \
 		rm -f $$log; \
-	done < <(scripts/design_field $(RELEASE_TOP_DESIGN) bench.plusargs --lines); \
+	done < <(scripts/design_field design.json bench.plusargs --lines); \
 	[[ $$failed -eq 0 ]]
 
 # Known-answer cases of the reference model
-model-test: $(RELEASE_SOURCES_READY)
-	mkdir -p $(RELEASE_BUILD)/model
-	printf '%s\n' $(RELEASE_SOURCE)model/isp_model_pkg.sv $(RELEASE_SOURCE)model/isp_model_test.sv >$(RELEASE_BUILD)/model/test.f
-	$(call simulate,$(RELEASE_BUILD)/model/test.f,isp_model_test,,1,-I $(RELEASE_SOURCE)model)
+model-test:
+	mkdir -p build/model
+	printf '%s\n' model/isp_model_pkg.sv model/isp_model_test.sv >build/model/test.f
+	$(call simulate,build/model/test.f,isp_model_test,,1,-I model)
 
 # Four-state run: no control output is unknown after reset
-xcheck: $(RELEASE_SOURCES_READY)
-	$(call simulate,$(RELEASE_SOURCE)tb/isp_xcheck_tb.f,isp_xcheck_tb,,1,$(RELEASE_TOP_SOURCES))
+xcheck:
+	$(call simulate,tb/isp_xcheck_tb.f,isp_xcheck_tb,,1,$(TOP_SOURCES))
 
 # SYNTHESIS
 # The top is timed with the tile's slow view and abstract, so the tile's layout
@@ -150,16 +115,15 @@ equiv-top: synth-top
 # inputs at the top, which the tile's own proof shows unread with scan_en low.
 equiv-final: equiv-final-tile equiv-final-top
 
-equiv-final-tile: $(RELEASE_BUILD)/flat/inputs/isp_tile.v $(RELEASE_TILE_SYNTH)/isp_tile.v
-	$(call equivalence,isp_tile,$<,$(RELEASE_TILE_PNR)/equiv,$(RELEASE_TILE_SYNTH)/stages,$(RELEASE_TILE_SOURCES),scan_out)
+equiv-final-tile: build/flat/inputs/isp_tile.v build/isp_tile/synth/isp_tile.v
+	$(call equivalence,isp_tile,$<,build/isp_tile/pnr/equiv,build/isp_tile/synth/stages,$(TILE_SOURCES),scan_out)
 
-equiv-final-top: $(RELEASE_BUILD)/flat/inputs/isp_top.v
-	$(call equivalence,isp_top,$<,$(RELEASE_BUILD)/isp_top/pnr/equiv,build/isp_top/synth/stages,$(RELEASE_TOP_SOURCES),scan_out,isp_tile/scan_in)
+equiv-final-top: build/flat/inputs/isp_top.v
+	$(call equivalence,isp_top,$<,build/isp_top/pnr/equiv,build/isp_top/synth/stages,$(TOP_SOURCES),scan_out,isp_tile/scan_in)
 
 # LAYOUT
 -include flow/isp_tile.mk
 -include flow/isp_top.mk
-include flow/eco1.mk
 
 # EARLY CHECKS
 # On the placed DEF once the flow has placed the level, else on its netlist
@@ -187,13 +151,13 @@ floorplan-check-top:
 slvt:
 	scripts/slvt_share.tcl $(call PLACED_DEF,isp_tile)
 	scripts/slvt_share.tcl $(call PLACED_DEF,isp_top)
-	scripts/slvt_share.tcl $(RELEASE_TILE_PNR)/6_final.def
+	scripts/slvt_share.tcl build/isp_tile/pnr/6_final.def
 	scripts/slvt_share.tcl build/isp_top/pnr/6_final.def
 
 # SCAN SHIFT
 # Every chain of the routed netlists in four states: the tile whole, and the top with
 # both levels cut to the fan-in of the scan pins, which is all that shift mode reads
-SCAN_DIR := $(RELEASE_BUILD)/scan
+SCAN_DIR := build/scan
 SCAN_MODELS := $(SCAN_DIR)/cells.v
 SCAN_TILE_CHAINS := build/isp_tile/pnr/scan_chains.txt
 SCAN_TOP_CHAINS := build/isp_top/pnr/scan_chains.txt
@@ -203,23 +167,23 @@ SCAN_SRAM_MODEL := tb/models/fakeram_256x128.sv
 
 # $(call scan_netlist,LEVEL,CONE,DEF) writes the target from the level's final DEF
 scan_netlist = mkdir -p $(SCAN_DIR) && SCAN_LEVEL=$(1) SCAN_CONE=$(2) SCAN_NETLIST=$@ SCAN_DEF=$(3) \
-	SCAN_TILE_LEF=$(RELEASE_TILE_VIEWS)/isp_tile.lef openroad -exit -no_init -no_splash scripts/scan_netlist.tcl >$(basename $@).log 2>&1 \
+	SCAN_TILE_LEF=build/isp_tile/views/isp_tile.lef openroad -exit -no_init -no_splash scripts/scan_netlist.tcl >$(basename $@).log 2>&1 \
 	|| { tail -n 20 $(basename $@).log; exit 1; }
 
 $(SCAN_MODELS): scripts/scan_models.tcl
 	mkdir -p $(SCAN_DIR)
 	SCAN_MODELS=$@ tclsh scripts/scan_models.tcl
 
-$(SCAN_DIR)/isp_tile.v: $(RELEASE_TILE_PNR)/6_final.def scripts/scan_netlist.tcl
+$(SCAN_DIR)/isp_tile.v: build/isp_tile/pnr/6_final.def scripts/scan_netlist.tcl
 	$(call scan_netlist,isp_tile,0,$<)
 
-$(SCAN_DIR)/isp_tile_shift_cone.v: $(RELEASE_TILE_PNR)/6_final.def scripts/scan_netlist.tcl
+$(SCAN_DIR)/isp_tile_shift_cone.v: build/isp_tile/pnr/6_final.def scripts/scan_netlist.tcl
 	$(call scan_netlist,isp_tile,1,$<)
 
-$(SCAN_DIR)/isp_top.v: build/isp_top/pnr/6_final.def $(RELEASE_TILE_VIEWS)/isp_tile.lef scripts/scan_netlist.tcl
+$(SCAN_DIR)/isp_top.v: build/isp_top/pnr/6_final.def build/isp_tile/views/isp_tile.lef scripts/scan_netlist.tcl
 	$(call scan_netlist,isp_top,0,$<)
 
-$(SCAN_DIR)/isp_top_shift_cone.v: build/isp_top/pnr/6_final.def $(RELEASE_TILE_VIEWS)/isp_tile.lef scripts/scan_netlist.tcl
+$(SCAN_DIR)/isp_top_shift_cone.v: build/isp_top/pnr/6_final.def build/isp_tile/views/isp_tile.lef scripts/scan_netlist.tcl
 	$(call scan_netlist,isp_top,1,$<)
 
 scan-shift: scan-shift-tile scan-shift-top
@@ -235,22 +199,21 @@ scan-shift-top: $(SCAN_MODELS) $(SCAN_TOP_NETLISTS)
 # FLAT TIMING
 # Both levels' final layouts as netlists, each tile copy with its own SPEF path, one
 # mode and corner a session; the crossbar pair and insertion tables go to runs/reports
-# (runs/reports/release-1.0 for RELEASE=1.0)
-FLAT := $(RELEASE_BUILD)/flat
+FLAT := build/flat
 FLAT_RUNS := func/SS func/FF shift/SS shift/FF
 FLAT_REPORTS := crossbar_pairs.tsv crossbar_legs.tsv flat_timing.rst
 
-flat-timing: $(addprefix $(RELEASE_REPORTS)/,$(FLAT_REPORTS))
+flat-timing: $(addprefix runs/reports/,$(FLAT_REPORTS))
 
-$(FLAT)/inputs/isp_tile.v: $(RELEASE_TILE_PNR)/6_final.odb scripts/flat_inputs.tcl
+$(FLAT)/inputs/isp_tile.v: build/isp_tile/pnr/6_final.odb scripts/flat_inputs.tcl
 	mkdir -p $(FLAT)
-	FLAT_LEVEL=isp_tile FLAT_DEF=$(RELEASE_TILE_PNR)/6_final.def FLAT_SPEF=$(RELEASE_TILE_PNR)/6_final.spef \
+	FLAT_LEVEL=isp_tile FLAT_DEF=build/isp_tile/pnr/6_final.def FLAT_SPEF=build/isp_tile/pnr/6_final.spef \
 		FLAT_INPUT_DIR=$(FLAT)/inputs openroad -no_init -no_splash -exit scripts/flat_inputs.tcl >$(FLAT)/inputs_isp_tile.log 2>&1 \
 		|| { tail -n 30 $(FLAT)/inputs_isp_tile.log; exit 1; }
 
-$(FLAT)/inputs/isp_top.v: build/isp_top/pnr/6_final.odb $(RELEASE_TILE_VIEWS)/isp_tile.lef scripts/flat_inputs.tcl
+$(FLAT)/inputs/isp_top.v: build/isp_top/pnr/6_final.odb build/isp_tile/views/isp_tile.lef scripts/flat_inputs.tcl
 	mkdir -p $(FLAT)
-	FLAT_LEVEL=isp_top FLAT_TILE_LEF=$(RELEASE_TILE_VIEWS)/isp_tile.lef FLAT_INPUT_DIR=$(FLAT)/inputs openroad -no_init -no_splash -exit scripts/flat_inputs.tcl >$(FLAT)/inputs_isp_top.log 2>&1 \
+	FLAT_LEVEL=isp_top FLAT_TILE_LEF=build/isp_tile/views/isp_tile.lef FLAT_INPUT_DIR=$(FLAT)/inputs openroad -no_init -no_splash -exit scripts/flat_inputs.tcl >$(FLAT)/inputs_isp_top.log 2>&1 \
 		|| { tail -n 30 $(FLAT)/inputs_isp_top.log; exit 1; }
 
 $(FLAT)/%/summary.tsv: $(FLAT)/inputs/isp_tile.v $(FLAT)/inputs/isp_top.v scripts/flat_timing.tcl \
@@ -260,11 +223,11 @@ $(FLAT)/%/summary.tsv: $(FLAT)/inputs/isp_tile.v $(FLAT)/inputs/isp_top.v script
 		>$(FLAT)/$(subst /,_,$*).log 2>&1 || { tail -n 30 $(FLAT)/$(subst /,_,$*).log; exit 1; }
 
 # Generated files, committed: the pair, leg and insertion tables of the runs above
-$(addprefix $(RELEASE_REPORTS)/,$(FLAT_REPORTS)) &: $(foreach run,$(FLAT_RUNS),$(FLAT)/$(run)/summary.tsv) scripts/flat_report.tcl
-	FLAT_RUN_NAME=$(RUN) FLAT_RUN_DIR=$(FLAT) FLAT_TILE_DEF=$(RELEASE_TILE_PNR)/6_final.def \
+$(addprefix runs/reports/,$(FLAT_REPORTS)) &: $(foreach run,$(FLAT_RUNS),$(FLAT)/$(run)/summary.tsv) scripts/flat_report.tcl
+	FLAT_RUN_NAME=$(RUN) FLAT_RUN_DIR=$(FLAT) FLAT_TILE_DEF=build/isp_tile/pnr/6_final.def \
 		FLAT_RELEASE=$(RELEASE) tclsh scripts/flat_report.tcl >$(FLAT)/report.log
-	mkdir -p $(RELEASE_REPORTS)
-	cp $(addprefix $(FLAT)/report/,$(FLAT_REPORTS)) $(RELEASE_REPORTS)/
+	mkdir -p runs/reports
+	cp $(addprefix $(FLAT)/report/,$(FLAT_REPORTS)) runs/reports/
 
 # CONTINUOUS INTEGRATION
 CI_CHECKS := lock,design,bench
@@ -273,22 +236,18 @@ CI_TOP_CHECKS := $(CI_CHECKS),mutants,coverage
 # The routed layout of each level: unconstrained endpoints, constraints that match
 # nothing, illegal macros, unconnected supplies, unrouted nets, router violations
 # and negative slack fail CI unless signoff/pending lists them
-comma := ,
-CI_LAYOUT_CHECKS := placement,macros,grid,routing,sdc,constrained,exceptions,slack$(if $(filter 1.1,$(RELEASE)),$(comma)frozen)
-RELEASE_TILE_SIGNOFF := $(word 1,$(RELEASE_SIGNOFF))
-RELEASE_TOP_SIGNOFF := $(word 2,$(RELEASE_SIGNOFF))
+CI_LAYOUT_CHECKS := placement,macros,grid,routing,sdc,constrained,exceptions,slack
 
 # The bench lane runs beside the build, and the top's layout checks, the longest
 # step, beside the other checks of the built layouts
 ci:
 	scripts/ci_step --start
-	$(if $(RELEASE_SOURCES_READY),scripts/ci_step release-sources -- $(MAKE) --no-print-directory $(RELEASE_SOURCES_READY))
 	$(MAKE) --no-print-directory --output-sync=target -j 3 ci-bench ci-top-layout-checks ci-other-checks
 	scripts/ci_step --summary
 
 ci-bench:
-	scripts/ci_step signoff-tile -- signoff run signoff/$(RELEASE_TILE_SIGNOFF).toml --only $(CI_CHECKS) --out build/signoff-work/ci-isp_tile
-	scripts/ci_step signoff-top -- signoff run signoff/$(RELEASE_TOP_SIGNOFF).toml --only $(CI_TOP_CHECKS) --out build/signoff-work/ci-isp_top
+	scripts/ci_step signoff-tile -- signoff run signoff/isp_tile.toml --only $(CI_CHECKS) --out build/signoff-work/ci-isp_tile
+	scripts/ci_step signoff-top -- signoff run signoff/isp_top.toml --only $(CI_TOP_CHECKS) --out build/signoff-work/ci-isp_top
 	scripts/ci_step xcheck -- $(MAKE) --no-print-directory xcheck
 	scripts/ci_step model-test -- $(MAKE) --no-print-directory model-test
 
@@ -296,20 +255,17 @@ ci-build:
 	scripts/ci_step synth-tile -- $(MAKE) --no-print-directory synth-tile
 	scripts/ci_step equiv-tile -- $(MAKE) --no-print-directory equiv-tile
 	scripts/ci_step layout-tile -- $(MAKE) --no-print-directory layout-tile
-	$(if $(filter 1.1,$(RELEASE)),scripts/ci_step eco1-synth -- $(MAKE) --no-print-directory eco1-synth)
-	$(if $(filter 1.1,$(RELEASE)),scripts/ci_step eco1-tile -- $(MAKE) --no-print-directory eco1-tile eco1-views eco1-lef-check)
 	scripts/ci_step equiv-final-tile -- $(MAKE) --no-print-directory equiv-final-tile
 	scripts/ci_step synth-top -- $(MAKE) --no-print-directory synth-top
 	scripts/ci_step equiv-top -- $(MAKE) --no-print-directory equiv-top
 	scripts/ci_step layout-top -- $(MAKE) --no-print-directory layout-top
-	$(if $(filter 1.1,$(RELEASE)),scripts/ci_step eco1-start-check -- $(MAKE) --no-print-directory eco1-start-check)
 	scripts/ci_step equiv-final-top -- $(MAKE) --no-print-directory equiv-final-top
 
 ci-top-layout-checks: ci-build
-	scripts/ci_step layout-signoff-top -- signoff run signoff/$(RELEASE_TOP_SIGNOFF).toml --only $(CI_LAYOUT_CHECKS) --out build/signoff-work/ci-layout-isp_top
+	scripts/ci_step layout-signoff-top -- signoff run signoff/isp_top.toml --only $(CI_LAYOUT_CHECKS) --out build/signoff-work/ci-layout-isp_top
 
 ci-other-checks: ci-build
-	scripts/ci_step layout-signoff-tile -- signoff run signoff/$(RELEASE_TILE_SIGNOFF).toml --only $(CI_LAYOUT_CHECKS) --out build/signoff-work/ci-layout-isp_tile
+	scripts/ci_step layout-signoff-tile -- signoff run signoff/isp_tile.toml --only $(CI_LAYOUT_CHECKS) --out build/signoff-work/ci-layout-isp_tile
 	scripts/ci_step early-tile -- $(MAKE) --no-print-directory early-tile
 	scripts/ci_step early-top -- $(MAKE) --no-print-directory early-top
 	scripts/ci_step floorplan-check-tile -- $(MAKE) --no-print-directory floorplan-check-tile
@@ -321,11 +277,11 @@ ci-other-checks: ci-build
 # netlists, scan shift, flat timing, four-state reset, SLVT share and floorplan. The
 # top's check of levels reads the tile's run. Every part runs, and the target fails
 # at the end if any part failed.
-release-layouts: $(RELEASE_LAYOUTS)
+release-layouts: layout-tile layout-top top-gds
 
 signoff: release-layouts
 	failed=""; \
-	for config in $(RELEASE_SIGNOFF); do \
+	for config in isp_tile isp_top; do \
 		signoff run signoff/$$config.toml --out build/signoff/$$config || failed="$$failed $$config"; \
 	done; \
 	$(MAKE) --no-print-directory equiv-final || failed="$$failed equiv-final"; \
@@ -336,25 +292,22 @@ signoff: release-layouts
 	$(MAKE) --no-print-directory floorplan-check || failed="$$failed floorplan-check"; \
 	if [[ -n $$failed ]]; then echo "signoff: failed:$$failed"; exit 1; fi
 
-# Release 1.0's own sign-off, from the same layouts without the ECO
-signoff-release-1.0:
-	$(MAKE) --no-print-directory signoff RELEASE=1.0
-
 # HAND-OFF
 # GDS, netlist, SPEF, abstract and timing views of both levels of the release, and the
-# constraints by mode, in build/handoff/LEVEL (build/handoff-1.0 with RELEASE=1.0); the
-# reports and the hand-off note beside them
-HANDOFF_WORK := $(RELEASE_BUILD)/handoff_work
+# constraints by mode, in build/handoff/LEVEL; the reports and the hand-off note
+# beside them
+HANDOFF := build/handoff
+HANDOFF_WORK := build/handoff_work
 HANDOFF_LEVELS := isp_tile isp_top
 HANDOFF_MODES := func shift
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_SDC := $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_WORK)/$(level)/$(level)_$(mode).sdc))
-HANDOFF_REPORTS := $(addprefix $(RELEASE_REPORTS)/,$(FLAT_REPORTS))
+HANDOFF_REPORTS := $(addprefix runs/reports/,$(FLAT_REPORTS))
 HANDOFF_NOTE := doc/handoff.rst
 HANDOFF_PYTHON := $(or $(PYTHON_EXE),python3)
-handoff_pnr = $(if $(filter isp_tile,$(1)),$(RELEASE_TILE_PNR),build/isp_top/pnr)
+handoff_pnr = $(if $(filter isp_tile,$(1)),build/isp_tile/pnr,build/isp_top/pnr)
 
-.PHONY: handoff-check handoff-top-views
+.PHONY: handoff-check
 
 # The hand-off SDC gives the port budgets against the clock at the port, with the mean
 # clock arrival that the project's SDC measures written in for each corner. Each
@@ -362,7 +315,7 @@ handoff_pnr = $(if $(filter isp_tile,$(1)),$(RELEASE_TILE_PNR),build/isp_top/pnr
 # its SPEF; the target's stem is MODE_CORNER.
 handoff_arrival = mkdir -p $(dir $@) && HANDOFF_LEVEL=$(1) HANDOFF_MODE=$(word 1,$(subst _, ,$*)) \
 	HANDOFF_CORNER=$(word 2,$(subst _, ,$*)) HANDOFF_ARRIVAL=$@ HANDOFF_PNR_DIR=$(call handoff_pnr,$(1)) \
-	HANDOFF_TILE_VIEWS=$(RELEASE_TILE_VIEWS) $(PNR) scripts/handoff_arrival.tcl \
+	HANDOFF_TILE_VIEWS=build/isp_tile/views $(PNR) scripts/handoff_arrival.tcl \
 	>$(basename $@).log 2>&1 || { tail -n 30 $(basename $@).log; exit 1; }
 handoff_arrival_inputs = $(call handoff_pnr,$(1))/6_final.odb constraints/$(1).sdc \
 	$(foreach mode,$(HANDOFF_MODES),constraints/$(1)_$(mode).sdc) /opt/signoff/sdc.tcl scripts/handoff_arrival.tcl
@@ -373,26 +326,23 @@ $(HANDOFF_WORK)/isp_tile/arrival_%.tsv: $(call handoff_arrival_inputs,isp_tile)
 	$(call handoff_arrival,isp_tile)
 
 $(HANDOFF_WORK)/isp_top/arrival_%.tsv: $(call handoff_arrival_inputs,isp_top) \
-		$(foreach corner,$(HANDOFF_CORNERS),$(RELEASE_TILE_VIEWS)/isp_tile_$(corner).lib)
+		$(foreach corner,$(HANDOFF_CORNERS),build/isp_tile/views/isp_tile_$(corner).lib)
 	$(call handoff_arrival,isp_top)
 
 $(HANDOFF_WORK)/isp_tile/isp_tile_%.sdc: $(call handoff_arrivals,isp_tile) constraints/isp_tile_%.sdc constraints/isp_tile.sdc \
-		$(RELEASE_TILE_PNR)/6_final.odb scripts/handoff_sdc.tcl
-	tclsh scripts/handoff_sdc.tcl isp_tile $* $(RELEASE_TILE_PNR)/6_final.def $@ $(filter %.tsv,$^)
+		build/isp_tile/pnr/6_final.odb scripts/handoff_sdc.tcl
+	tclsh scripts/handoff_sdc.tcl isp_tile $* build/isp_tile/pnr/6_final.def $@ $(filter %.tsv,$^)
 
 $(HANDOFF_WORK)/isp_top/isp_top_%.sdc: $(call handoff_arrivals,isp_top) constraints/isp_top_%.sdc constraints/isp_top.sdc \
 		build/isp_top/pnr/6_final.odb scripts/handoff_sdc.tcl
 	tclsh scripts/handoff_sdc.tcl isp_top $* build/isp_top/pnr/6_final.def $@ $(filter %.tsv,$^)
 
-# The top's views read the tile's, so release 1.1 writes its own from the same top layout
-handoff-top-views: $(if $(filter 1.0,$(RELEASE)),top-views,eco1-top-views)
-
-handoff: release-layouts handoff-top-views $(FLAT)/inputs/isp_tile.v $(FLAT)/inputs/isp_top.v \
+handoff: release-layouts top-views $(FLAT)/inputs/isp_tile.v $(FLAT)/inputs/isp_top.v \
 		$(HANDOFF_SDC) $(HANDOFF_REPORTS) $(HANDOFF_NOTE)
 	rm -rf $(HANDOFF)
 	mkdir -p $(addprefix $(HANDOFF)/,$(HANDOFF_LEVELS))
 	for level in $(HANDOFF_LEVELS); do \
-		views=$$([[ $$level == isp_tile ]] && echo $(RELEASE_TILE_VIEWS) || echo $(RELEASE_TOP_VIEWS)); \
+		views=$$([[ $$level == isp_tile ]] && echo build/isp_tile/views || echo build/isp_top/views); \
 		cp $$views/$$level.gds $$views/$$level.lef $(HANDOFF)/$$level/; \
 		for corner in $(HANDOFF_CORNERS); do cp $$views/$${level}_$$corner.lib $(HANDOFF)/$$level/; done; \
 		cp $(FLAT)/inputs/$$level.v $(FLAT)/inputs/$$level.spef $(HANDOFF)/$$level/; \
@@ -407,3 +357,46 @@ handoff: release-layouts handoff-top-views $(FLAT)/inputs/isp_tile.v $(FLAT)/inp
 # the record goes to HANDOFF/readback/summary.txt
 handoff-check:
 	HANDOFF_PYTHON=$(HANDOFF_PYTHON) scripts/handoff_check $(HANDOFF)
+
+# ECO 1 IN THE SOURCES
+# The rtl, model and tb folders of release 1.1 with ECO 1's patches applied must
+# equal the present ones
+ECO1_PATCHES := eco/eco1/rtl.patch eco/eco1/model.patch eco/eco1/tb.patch
+ECO1_FOLD := build/eco1-fold
+
+.PHONY: eco1-fold-check
+
+eco1-fold-check:
+	rm -rf $(ECO1_FOLD)
+	mkdir -p $(ECO1_FOLD)
+	git archive $(call release_commit,1.1) rtl model tb | tar -x -C $(ECO1_FOLD)
+	for patch_file in $(ECO1_PATCHES); do patch -p1 -s --no-backup-if-mismatch -d $(ECO1_FOLD) <$$patch_file; done
+	diff -r $(ECO1_FOLD)/rtl rtl && diff -r $(ECO1_FOLD)/model model && diff -r $(ECO1_FOLD)/tb tb \
+		&& echo "eco1-fold-check: rtl, model and tb equal release 1.1's with ECO 1 applied" \
+		|| { echo "eco1-fold-check: the sources differ from release 1.1's with ECO 1 applied"; exit 1; }
+
+# EARLIER RELEASES
+# A release is rebuilt from its own commit in build/release-NAME: the commit's files in
+# src/, and its own Makefile's sign-off, hand-off and hand-off check run there on an
+# empty build folder. Each goal's log and exit status go to build/release-NAME.
+RELEASE_COMMITS := 1.0:d1a4281 1.1:75e8204
+RELEASE_GOALS := signoff handoff handoff-check
+release_commit = $(patsubst $(1):%,%,$(filter $(1):%,$(RELEASE_COMMITS)))
+
+.PHONY: release-1.0 release-1.1
+
+release-1.0 release-1.1: release-%:
+	rm -rf build/release-$*
+	mkdir -p build/release-$*/src
+	git archive $(call release_commit,$*) | tar -x -C build/release-$*/src
+	failed=""; \
+	for goal in $(RELEASE_GOALS); do \
+		start=$$(date +%s); \
+		status=0; \
+		env -u MAKEFLAGS -u MAKELEVEL -u MFLAGS $(MAKE) -C build/release-$*/src $$goal \
+			>build/release-$*/$$goal.log 2>&1 || status=$$?; \
+		echo "$$goal $$status $$(( $$(date +%s) - start )) s" | tee -a build/release-$*/verdicts.txt; \
+		[[ $$status -eq 0 ]] || failed="$$failed $$goal"; \
+	done; \
+	grep -h "SIGNOFF" build/release-$*/signoff.log | tee -a build/release-$*/verdicts.txt; \
+	if [[ -n $$failed ]]; then echo "release $*: failed:$$failed"; exit 1; fi

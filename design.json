@@ -59,7 +59,7 @@
       "+test=backpressure",
       "+test=chain",
       "+test=binding",
-      "+test=alu",
+      "+test=alu,step",
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=random +seed=3"

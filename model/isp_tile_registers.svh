@@ -97,6 +97,8 @@ class isp_tile_registers;
           s = b;
         return saturate(s);
       end
+      3'd7:
+        return (s >= a) ? alu_b : 16'd0;
       default:
         return value;
     endcase

@@ -640,9 +640,19 @@ module isp_tb;
   `include "isp_tb_tests.svh"
 
   // RUN
+  // A comma-separated list in +test runs its tests in turn, each from the state
+  // that the one before leaves, so that one run can hold more than one test.
   initial begin
+    string tests [$];
+    int first;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
+    first = 0;
+    for (int i = 0; i <= test_name.len(); i++)
+      if (i == test_name.len() || test_name[i] == ",") begin
+        tests.push_back(test_name.substr(first, i - 1));
+        first = i + 1;
+      end
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
     if (!$value$plusargs("watchdog=%d", watchdog_cycles))
@@ -654,19 +664,21 @@ module isp_tb;
     $display("TEST %s seed %0d period %0.3f ns", test_name, seed, period_ns);
 
     apply_reset(10);
-    case (test_name)
-      "workload": test_workload();
-      "reset": test_reset();
-      "frames": test_frames();
-      "framing": test_framing();
-      "borders": test_borders();
-      "backpressure": test_backpressure();
-      "chain": test_chain();
-      "binding": test_binding();
-      "alu": test_alu();
-      "random": test_random();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
+    foreach (tests[i])
+      case (tests[i])
+        "workload": test_workload();
+        "reset": test_reset();
+        "frames": test_frames();
+        "framing": test_framing();
+        "borders": test_borders();
+        "backpressure": test_backpressure();
+        "chain": test_chain();
+        "binding": test_binding();
+        "alu": test_alu();
+        "step": test_step();
+        "random": test_random();
+        default: fail($sformatf("unknown test %s", tests[i]));
+      endcase
     finish_run();
   end
 

@@ -37,6 +37,7 @@ package isp_tb_pkg;
   localparam int ALU_ABSDIFF = 4;
   localparam int ALU_SHIFT = 5;
   localparam int ALU_CLAMP = 6;
+  localparam int ALU_STEP = 7;
   localparam int LANE_UNUSED = 3;
 
   // LATENCIES IN CYCLES

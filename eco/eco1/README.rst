@@ -6,9 +6,9 @@ of s0, s1 and s2 the result is ALU_B where s >= ALU_A, and 0 otherwise, both
 unsigned. Every other operation, the 16-cycle latency, the ports and the registers
 are unchanged. Release 1.1 is release 1.0 with this ECO.
 
-The released ``rtl/``, ``model/`` and ``tb/`` folders stay at release 1.0, so that
-``make`` rebuilds release 1.0's database byte for byte. The change lives here as
-three patches, which ``make eco1-src`` applies to a copy in ``build/eco1/src``:
+Release 1.1 kept ``rtl/``, ``model/`` and ``tb/`` at release 1.0, so that its build
+could start from release 1.0's database byte for byte, and held the change here as
+three patches:
 
 ================  ===========================================================
 patch             change
@@ -20,14 +20,16 @@ patch             change
                   streams
 ================  ===========================================================
 
-The patched design is described by ``designs/isp_tile-eco1.json`` and
-``designs/isp_top-eco1.json`` and signed off with ``signoff/isp_tile-eco1.toml``
-and ``signoff/isp_top-eco1.toml``.
+Release 1.2 carries the change in ``rtl/``, ``model/`` and ``tb/``, folded in at
+the base-layer revision that added the spare cells. ``make eco1-fold-check``
+applies the three patches to release 1.1's folders (commit 75e8204) and compares
+the result with the present ones. Release 1.1 itself, with the ECO flow below,
+is rebuilt from its commit by ``make release-1.1``.
 
-How the ECO is built
---------------------
+How the ECO was built
+---------------------
 
-``flow/eco1.mk`` holds the steps:
+In release 1.1, ``flow/eco1.mk`` held the steps:
 
 #. The patched tile is synthesized with the release's synthesis script
    (``build/eco1/isp_tile/synth``). This netlist is the ECO's reference.

@@ -1,92 +1,0 @@
-include = ["signoff/isp_tile.limits.toml", "flow/isp_tile/power_sources.toml"]
-design = "designs/isp_tile-eco1.json"
-
-[files]
-synth = "build/eco1/isp_tile/synth/isp_tile.v"
-def = "build/eco1/isp_tile/pnr/6_final.def"
-gds = "build/eco1/isp_tile/views/isp_tile.gds"
-
-# ECO
-# Release 1.0's final layout is the start. The patch adds cells in free sites, reroutes
-# the nets that it touches and swaps start cells between flavors in place, so the pins,
-# outline, placement and clock tree of the release are kept.
-[frozen]
-start = "build/isp_tile/pnr/6_final.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-
-# MODES
-[[mode]]
-name = "func"
-sdc = ["constraints/isp_tile_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/isp_tile_shift.sdc"]
-
-# MACROS
-# The line-buffer SRAMs of the top, which the bench around the tile simulates
-[[macro]]
-name = "fakeram_256x128"
-
-# PORTS
-# Budgets from the top's hop budget, driven and loaded by the top's repeaters
-[[timing.port]]
-name = "*"
-input_ns = [0.0, 0.300]
-output_ns = [0.0, 0.400]
-driver = "BUFx4_ASAP7_75t_L"
-load_ff = 4
-
-# SCAN
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "the layout swaps the flip-flops for scan flip-flops and stitches the chains; the RTL leaves scan_in unread and drives scan_out low"
-
-# STRUCTURE
-[[allow]]
-what = "unread_input"
-names = ["link_in_tag"]
-reason = "only the RTL's slot assertion reads the tag, and synthesis drops assertions; the pin keeps the link whole at the top"
-
-# BENCHES
-# Link output tag in every cycle after reset, valid or not
-[[extra_bench]]
-top = "isp_tile_tag_tb"
-files = ["build/eco1/src/tb/isp_tile_tag_tb.sv"]
-plusargs = ["+test=tag"]
-timescale = "1ns/1ps"
-
-# An apply in the cycle of a write takes the pending word from before it, for every pending word of both streams
-[[extra_bench]]
-top = "isp_tile_apply_tb"
-files = ["build/eco1/src/tb/isp_tile_apply_tb.sv"]
-plusargs = ["+test=apply"]
-timescale = "1ns/1ps"
-
-# OUTLINE
-# Frozen with the RTL, to half a database unit; the top's floorplan is built from it
-[[goal]]
-figure = "die_width_um"
-min = 81.2155
-max = 81.2165
-
-[[goal]]
-figure = "die_height_um"
-min = 96.6595
-max = 96.6605
-
-# ECO TARGETS
-# At most 1% of the 26,450 cells of the synthesized tile is added
-[[goal]]
-figure = "cells_added"
-max = 264
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0

@@ -1,99 +1,0 @@
-include = ["signoff/isp_top.limits.toml", "flow/isp_top/power_sources.toml"]
-design = "designs/isp_top-eco1.json"
-# The top's DRC and LVS read all twelve tiles flat
-patience = 4
-
-[files]
-synth = "build/isp_top/synth/isp_top.v"
-def = "build/isp_top/pnr/6_final.def"
-gds = "build/eco1/isp_top/views/isp_top.gds"
-
-# ECO
-# The top's own layout is release 1.0's final DEF itself; only the tile views and
-# layout that it reads are the ECO's. The sign-off command refuses a [frozen] start
-# that equals the final layout, so there is no [frozen] table here, and
-# make eco1-start-check holds both final DEFs to release 1.0's checksums instead.
-
-# MODES
-[[mode]]
-name = "func"
-sdc = ["constraints/isp_top_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/isp_top_shift.sdc"]
-
-# MACROS
-[[macro]]
-name = "fakeram_256x128"
-
-[[macro]]
-name = "isp_tile"
-report = "build/signoff/isp_tile-eco1/report.json"
-lef = "build/eco1/isp_tile/views/isp_tile.lef"
-gds = "build/eco1/isp_tile/views/isp_tile.gds"
-lib = { slow = "build/eco1/isp_tile/views/isp_tile_SS.lib", typical = "build/eco1/isp_tile/views/isp_tile_TT.lib", fast = "build/eco1/isp_tile/views/isp_tile_FF.lib" }
-
-# PORTS
-# Drivers and loads from the interface specification, beside the locked
-# budgets. The stream budgets repeat the locked ones for shift mode.
-[[timing.port]]
-name = "clk"
-driver = "BUFx4_ASAP7_75t_L"
-
-[[timing.port]]
-name = "s_axis*"
-input_ns = [0.0, 0.270]
-output_ns = [0.0, 0.270]
-driver = "BUFx4_ASAP7_75t_L"
-load_ff = 4
-
-[[timing.port]]
-name = "m_axis*"
-input_ns = [0.0, 0.300]
-output_ns = [0.0, 0.300]
-driver = "BUFx4_ASAP7_75t_L"
-load_ff = 4
-
-[[timing.port]]
-name = "err_*"
-output_ns = [0.0, 0.300]
-load_ff = 4
-
-[[timing.port]]
-name = "rst_n"
-input_ns = [0.0, 0.270]
-driver = "BUFx4_ASAP7_75t_L"
-
-[[timing.port]]
-name = "scan_*"
-input_ns = [0.0, 0.270]
-output_ns = [0.0, 0.270]
-driver = "BUFx4_ASAP7_75t_L"
-load_ff = 4
-
-# RESET
-[[crossing]]
-scheme = "synchroniser"
-from = ["rst_n"]
-modes = ["func"]
-reason = "the block reset enters a two-flop synchronizer"
-
-# SCAN
-[[inserted]]
-hold = { scan_en = 0, "isp_tile/scan_in*" = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "the layout swaps the flip-flops for scan flip-flops and stitches the chains through the tiles; the RTL leaves scan_in unread, drives scan_out low and ties each tile's scan_in low. The tile's own run proves its scan_in unread with scan_en low, so the tiles' scan_in pins are held low here as in the RTL"
-
-# OUTLINE
-# Frozen with the RTL, to half a database unit
-[[goal]]
-figure = "die_width_um"
-min = 555.5515
-max = 555.5525
-
-[[goal]]
-figure = "die_height_um"
-min = 348.5695
-max = 348.5705
