@@ -36,7 +36,7 @@ RUN ?=
 SEED ?= 1
 
 .PHONY: FORCE synth synth-tile synth-top equiv equiv-tile equiv-top equiv-final equiv-final-tile equiv-final-top lint sim bench xcheck \
-	early early-tile early-top floorplan-check floorplan-check-tile floorplan-check-top slvt ci ci-bench ci-build ci-top-layout-checks ci-other-checks signoff handoff \
+	early early-tile early-top floorplan-check floorplan-check-tile floorplan-check-top spare-census spare-census-tile spare-census-top slvt ci ci-bench ci-build ci-top-layout-checks ci-other-checks signoff handoff \
 	scan-shift scan-shift-tile scan-shift-top flat-timing release-layouts model-test
 
 # LINT
@@ -112,14 +112,15 @@ equiv-top: synth-top
 
 # The routed, scan-stitched netlists against the RTL. The scan outputs, which the
 # RTL ties low and the chains drive, are left out, and so are the tiles' scan
-# inputs at the top, which the tile's own proof shows unread with scan_en low.
+# inputs at the top, which the tile's own proof shows unread with scan_en low. The
+# spare flops, which nothing reads, stand unmatched.
 equiv-final: equiv-final-tile equiv-final-top
 
 equiv-final-tile: build/flat/inputs/isp_tile.v build/isp_tile/synth/isp_tile.v
-	$(call equivalence,isp_tile,$<,build/isp_tile/pnr/equiv,build/isp_tile/synth/stages,$(TILE_SOURCES),scan_out)
+	$(call equivalence,isp_tile,$<,build/isp_tile/pnr/equiv,build/isp_tile/synth/stages,$(TILE_SOURCES),scan_out,,1)
 
 equiv-final-top: build/flat/inputs/isp_top.v
-	$(call equivalence,isp_top,$<,build/isp_top/pnr/equiv,build/isp_top/synth/stages,$(TOP_SOURCES),scan_out,isp_tile/scan_in)
+	$(call equivalence,isp_top,$<,build/isp_top/pnr/equiv,build/isp_top/synth/stages,$(TOP_SOURCES),scan_out,isp_tile/scan_in,1)
 
 # LAYOUT
 -include flow/isp_tile.mk
@@ -153,6 +154,48 @@ slvt:
 	scripts/slvt_share.tcl $(call PLACED_DEF,isp_top)
 	scripts/slvt_share.tcl build/isp_tile/pnr/6_final.def
 	scripts/slvt_share.tcl build/isp_top/pnr/6_final.def
+
+# SPARE CENSUS
+# Islands, spares by cell type, tie cells and reach of each level's final layout
+# against the plan
+spare-census-tile:
+	CENSUS_LEVEL=isp_tile openroad -exit -no_init -no_splash scripts/spare_census.tcl
+
+spare-census-top:
+	CENSUS_LEVEL=isp_top openroad -exit -no_init -no_splash scripts/spare_census.tcl
+
+# Generated file, committed: both levels' reports of scripts/spare_census.tcl
+spare-census: spare-census-tile spare-census-top
+	mkdir -p runs/reports
+	cat build/isp_tile/pnr/spare_census.txt build/isp_top/pnr/spare_census.txt >runs/reports/spare_census.txt
+
+# ABSTRACTS
+# The SoC must see no change at the pins, so each level's abstract has release 1.1's
+# size and pin shapes, in the same order
+ABSTRACT_REFERENCE := runs/reports/release-1.1
+ABSTRACT_HANDOFF ?= build/release-1.1/src/build/handoff
+
+.PHONY: abstract-check abstract-reference
+
+abstract-check: build/isp_tile/views/isp_tile.lef build/isp_top/views/isp_top.lef
+	failed=""; \
+	for level in isp_tile isp_top; do \
+		python3 scripts/abstract_pins.py build/$$level/views/$$level.lef --macro $$level >build/$$level/views/$$level.pins; \
+		if diff $(ABSTRACT_REFERENCE)/$$level.pins build/$$level/views/$$level.pins >build/$$level/views/pins.diff; then \
+			echo "abstract-check $$level: size and $$(grep -c '^pin' build/$$level/views/$$level.pins) pin shapes equal release 1.1's"; \
+		else \
+			echo "abstract-check $$level: differs from release 1.1's"; head -n 20 build/$$level/views/pins.diff; failed="$$failed $$level"; \
+		fi; \
+	done; \
+	[[ -z $$failed ]]
+
+# Generated files, committed: release 1.1's lists, from its hand-off as make release-1.1
+# builds it
+abstract-reference:
+	mkdir -p $(ABSTRACT_REFERENCE)
+	for level in isp_tile isp_top; do \
+		python3 scripts/abstract_pins.py $(ABSTRACT_HANDOFF)/$$level/$$level.lef --macro $$level >$(ABSTRACT_REFERENCE)/$$level.pins; \
+	done
 
 # SCAN SHIFT
 # Every chain of the routed netlists in four states: the tile whole, and the top with

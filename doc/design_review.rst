@@ -7,7 +7,9 @@ the clock and power plans, and the design's own hazards. Each fault below is sho
 its failing case. The fix is now in the plan or in the interface note, and the last
 column names the bench run (``+test=NAME``) or the implementation run that covers it.
 Cases 14 and 15 come from a second review, and case 16 from a mutant that survived
-the tile's sign-off.
+the tile's sign-off. Cases 17 to 30 come from a review of the spare-cell plan of
+release 1.2, made before its layout runs by reading the plan against release 1.1's
+layouts and working three metal-only fixes through it.
 
 .. list-table::
    :header-rows: 1
@@ -177,6 +179,104 @@ the tile's sign-off.
      - apply (tile bench, every pending word of both streams written in the cycle
        of an apply with the frame required unchanged, then seen to change the
        frame after the next apply)
+
+   * - 17
+     - The plan made every spare LVT so that a fix could be swapped to SLVT in place.
+       A swap changes the implant masks, so such a fix is no longer metal-only.
+     - high
+     - Spares stay LVT, and a fix is judged with LVT spares. The sentence is gone.
+     - spare census (every spare LVT)
+   * - 18
+     - The only ECO stage repairs, legalizes and fills, all of which change cells, and
+       nothing would show that an ECO changed wiring alone.
+     - high
+     - The plan states what a metal-only ECO may do and that its sign-off takes this
+       release as the start of a ``[frozen]`` table with no cell added, moved or
+       removed.
+     - open: the next ECO's flow and its frozen check
+   * - 19
+     - The spares were to be set dont_touch before the supplies were joined, and the
+       global connection passes over a dont_touch cell, so spare gates and ties
+       could stay unpowered. A metal ECO can't reconnect a pin of a dont_touch cell
+       or net either.
+     - high
+     - Supplies are joined first, then dont_touch is set. The plan says that an ECO
+       lifts dont_touch from what it reconnects.
+     - spare census (supply pins), sign-off grid and LVS
+   * - 20
+     - An extra qualifier on the WIDTH pending clock gate as a NAND2 and an inverter
+       blocks the reset load, because every context gate's enable holds the gate open
+       during reset.
+     - medium
+     - The plan gives ENA & (q | reset) as an OAI22 and an inverter, one such fix an
+       island. Worked on the gate's real path: 195.8 ps of gating setup at SS before
+       the fix, two cells 10.7 and 15.7 um away (not timed after).
+     - review's timing of release 1.1's tile only
+   * - 21
+     - SDFHx1 has only QN, so a pipeline register needs an inverter, and a holding
+       register both of the island's inverters.
+     - medium
+     - A third inverter in each island, and the plan states the cost of each use.
+     - spare census (three INVx2 an island)
+   * - 22
+     - Spare flops are ungated, so they arrive 15 to 35 ps after gated registers
+       nearby, not at their neighbours' arrival.
+     - medium
+     - The plan says so, and that a fix reads the flop's own arrival. A spare
+       register on a gated path takes the hold select.
+     - sign-off clocks check, with the spare flops among the sinks
+   * - 23
+     - A fix at the top's 65 um reach wires there and back with an x1 driver, about
+       130 um and 50 to 70 ps at SS, not the 20 ps the plan first gave.
+     - medium
+     - The plan gives the round trip and the layer, and says that a crossbar hop
+       can't take it.
+     - estimate only, not timed
+   * - 24
+     - The top's reach was derived from register channels that no point reaches,
+       which is not what sets the worst case: on release 1.1's placement the farthest
+       cell lies 51 um from an island, served from the band above.
+     - low
+     - The plan quotes the measured figure and keeps 65 um as the limit.
+     - spare census (reach at the top)
+   * - 25
+     - The Spine section's pair channel of "170 flops and 250 gates in 840 um2"
+       reads as a full channel, where the layout holds 13 to 26% of it.
+     - low
+     - None needed in the design. The sentence now gives about 90 um2 of cells in
+       the channel's 840 um2.
+     - none, text
+   * - 26
+     - Against the routed layouts' functional cells, the spares are about 1.0% and
+       0.9%, under the 1 to 2% that the plan gives of synthesized cells.
+     - low
+     - The plan names the count that the share is of, and gives both.
+     - none, text
+   * - 27
+     - The census was to fail where a figure differs, which can't apply to the
+       reach, and after an ECO the used spares would change the counts.
+     - low
+     - The census compares the reach as a limit, checks ties, clocks and supplies,
+       and counts spares still on their tie nets apart from used ones.
+     - spare census, seen to fail on an island removed
+   * - 28
+     - There is no tie-high cell, so a fix that needs a constant 1 spends an
+       inverter.
+     - low
+     - Accepted and stated in the plan.
+     - none
+   * - 29
+     - A spare flop taken into use is unscanned, and linking it into a chain in metal
+       changes the chain's length and polarity, in all twelve tiles.
+     - low
+     - Stated in the plan. Release 1.2's chains equal release 1.1's.
+     - scan shift of every chain
+   * - 30
+     - 48 spare flops a tile and 72 at the top are clocked every cycle in a design
+       that gates every register group.
+     - low
+     - The power of release 1.2 is compared with release 1.1's.
+     - sign-off power
 
 Results of the runs
 -------------------

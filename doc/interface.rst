@@ -370,6 +370,8 @@ op  name       result
 ==  =========  ==============================================================
 
 Operation 7 is the step from release 1.1 on. In release 1.0 it was a second pass.
+Release 1.1 made the change as an ECO on release 1.0's layout, and release 1.2 carries
+it in the RTL.
 The step makes a binary mask, such as a highlight or defect map, in one tile.
 
 Lookup. With MODE[7] set, each sample s becomes

@@ -100,7 +100,8 @@ registers of the same depth, so the latency never depends on the setting.
   banks, chosen by the Bayer phase of the centre pixel.
 - Pixel ALU. One operation on each of the three samples: pass, add, min, max,
   absolute difference, shift, clamp or step. The step (B where s >= A, else 0) came
-  in release 1.1 as ECO 1, in place of a second pass.
+  in release 1.1 as ECO 1, in place of a second pass, and is part of the RTL from
+  release 1.2 on.
 - Lookup. One 33-knot table per context, with three interpolators that share it. Knot
   selection, difference, product and sum take a stage each.
 - Output format. Each of the five link samples takes one of the three results or zero.
@@ -462,7 +463,8 @@ Each channel's eight SRAMs form four pairs, one pair per row slot, each pair mir
 (FN and N) so that both SRAMs' pins face a 10 um pair channel between them. The SRAM
 is 16.72 x 84 um with all its pins on its left edge on M4. A pair channel holds the
 slot's address, enable, read word and column-pick registers, about 170 flops and 250
-gates in 840 um2, so pin access on M4, not area, sets its width.
+gates, some 90 um2 of cells in the channel's 840 um2, so pin access on M4, not area,
+sets its width.
 
 =============================================  ==========
 item                                           width
@@ -653,6 +655,182 @@ the block, gave 1.74% and bounds the drop for a busier mapping.
 SLVT cells may be at most 35% of the cells of each level, and LVT is unrestricted. We
 synthesize with LVT only and replace cells by SLVT after routing, by slack, starting
 with the tile multipliers. The crossbar and clock figures above close with LVT.
+
+Spare cells
+-----------
+
+From release 1.2 both levels carry spare cells in their base layers, so that a fix
+found after the masks are made can be done by a metal-only ECO. Release 1.1 had no
+spares, and ECO 1 (the ALU step) needed 122 new cells in free sites and a new set of
+masks for every layer.
+
+What the spares are for
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A metal-only fix in a block like this one is small and local. We plan for four kinds:
+
+- A changed condition, such as a decode term or a compare that must also hold in one
+  more case: a NAND2, NOR2, AOI22 or OAI22 rebuilds a term of up to four inputs, and
+  an XOR2 turns an equality into its complement.
+- An extra qualifier on an enable, such as a clock-gate enable that must also wait
+  for a flag. Every context gate's enable holds the gate open during reset
+  (``|| !reset_n``), so the qualifier must keep that term: ENA' = ENA & (q | reset),
+  an OAI22 (A1 = q, A2 = reset, B1 = B2 = ENA) and an inverter. An island serves one
+  such fix.
+- An inverted flag or strobe: an inverter, or an XOR2 where the inversion must follow
+  a register bit.
+- One more pipeline register on a control or flag path that misses timing after a
+  fix: a spare flip-flop and an inverter, because the flop has only the QN output,
+  with a buffer for a long wire. A register that must hold (on a gated path, since
+  spare flops are clocked every cycle) also takes the AO22 as a 2:1 select and a
+  second inverter for the select.
+
+There is no tie-high cell. A fix that needs a constant 1, such as an unused NAND2
+input, takes it from an inverter on the tie net.
+
+A change of the size of ECO 1 (a new operation in a 48-bit datapath) is beyond spare
+cells and still needs a base-layer revision.
+
+Islands
+~~~~~~~
+
+Spares sit in islands of 16 cells in two adjacent rows, the same mix at both levels:
+
+==============  =====  =========  ================================================
+cell            count  width, um  use
+==============  =====  =========  ================================================
+INVx2           3      0.216      inverted flag, flop output, select complement
+BUFx2           1      0.270      long wire after a fix
+NAND2x1         2      0.324      condition, enable qualifier
+NOR2x1          2      0.324      condition
+AOI22x1         1      0.540      four-input condition, qualifier with inversion
+OAI22x1         1      0.540      four-input condition
+AO22x1          1      0.486      2:1 select
+XOR2x1          1      0.648      programmable inversion, compare
+SDFHx1          2      1.350      one more register
+TIELOx1         2      0.162      input ties, one for each row of the island
+==============  =====  =========  ================================================
+
+An island holds 14 spares and two tie cells, 7.45 um of row, and takes 2.01 um2.
+Every cell is LVT, as the design's own logic is. A fix is judged with LVT spares,
+because a swap to SLVT changes the implant masks and is no longer metal-only. The flop
+is the design's own scan flop. A pipeline register costs the flop and one inverter,
+and a holding register the flop, the AO22 and two inverters, so an island's second
+flop can then only be used where its inverted output serves.
+
+- Every input of a spare, the flops' D, SI and SE included, is tied low through the
+  tie cell of its row. Outputs are left open. A fix reconnects inputs from the tie net
+  to the logic and takes the output, in metal only.
+- Spare gates and tie cells, and the tie nets, are dont_touch, so that repair neither
+  sizes nor removes them. Spare flops are not, because the tree builder stops on a
+  dont_touch sink. The supplies are joined before dont_touch is set, because the
+  global connection passes over a dont_touch cell. A metal-only ECO must lift
+  dont_touch from the cells and the tie net that it reconnects, and set it again on
+  the rest.
+- The spare flops' clock pins join the level's clock net before the tree is built.
+  The builder then balances them with the functional registers, so that a flop taken
+  into use sits on a leaf of the tree. A fix can't add a balanced clock branch in
+  metal. The spare flops are ungated, so they arrive later than gated registers
+  nearby (about 15 to 35 ps in the tile), and a fix reads the flop's own arrival from
+  the layout's timing. The cost is 48 clock pins a tile and 72 at the top, under 1% of
+  either level's sinks, clocked every cycle. The sign-off power of release 1.2 against
+  release 1.1 shows it.
+- Spare flops are not on a scan chain. The chains, their lengths and the shift runs
+  stay those of release 1.1, and no chain passes through a flop whose D is a tie. A
+  spare flop taken into use is a non-scan flop for test generation unless the ECO
+  links its SI and SE into a chain, which it can do in metal. That changes the
+  chain's length, and its polarity from that flop on, because the flop has only QN.
+  In the tile the change repeats in all twelve copies and so in every top chain, and
+  the test patterns are generated again either way.
+
+Grid and reach
+~~~~~~~~~~~~~~
+
+Islands stand on a regular grid over each level's placeable area. The distance of a
+cell from an island is measured as on the router's grid: the x distance plus the y
+distance from the cell's centre to the island's box.
+
+=============================  ======================  ============================
+item                           isp_tile                isp_top
+=============================  ======================  ============================
+placeable area                 core, 79.488 x 94.500   spine core, 552.960 x 144.990
+grid                           4 columns x 6 rows      12 columns x 3 rows
+pitch                          19.872 x 15.750 um      46.080 um, rows on the band
+                                                       and spine centre lines
+islands                        24                      36
+spares                         336                     504
+synthesized cells              26,738                  27,551
+spares a synthesized cell      1.26%                   1.83%
+tie cells                      48                      72
+spare area                     48.3 um2                72.4 um2
+reach, to the nearest island   20 um                   65 um
+=============================  ======================  ============================
+
+In the tile every grid point gets an island. A cell lies at most half a pitch from
+its island's centre each way, 9.94 + 7.88 = 17.8 um, and we allow 20 um for an island
+that the site search moves off its point (below). The search moves the tile's islands
+at most 1.6 um, around taps.
+
+In the top the three rows lie on the centre lines of the north logic band, the spine
+and the south logic band. The band rows get 24 islands. On the spine's centre line
+four points fall in the crossbar, and the other eight fall on SRAMs, from where the
+search moves each along its rows to the nearest free sites, at most half a column
+pitch away. That gives six register channels between SRAM pairs, 14 to 18 um from
+their points, and the logic at the west and east ends of the SRAM band, about 3 um
+from theirs. A band cell is at most 23.0 + 15.3 = 38 um from its island, and a
+crossbar cell halfway between rows at most 23.0 + 28.6 = 52 um. The cells of the two
+register channels that no point reaches, the westmost of channel 0 and the eastmost
+of channel 1, are served by the band islands above and below them. On release 1.1's
+placement the farthest such cell lies 51 um from an island. We state 65 um.
+
+A fix wires to the island and back, with an x1 spare as the driver. In the tile that
+is at most about 40 um of wire and 20 ps at SS. At the top's 65 um reach it is up to
+130 um. Over the SRAMs only M6 is free, and 130 um of M6 (11.9 ohm/um, 0.176 fF/um)
+driven by an x1 gate takes about 50 to 70 ps at SS (estimated, not timed), which a fix
+on a control path can take and one on a crossbar hop can't.
+
+The 1 to 2% share of spares follows from these grids and the island mix. It is 1.26%
+in the tile and 1.83% at the top, of the synthesized cells. Of the routed layouts'
+functional cells, which include the tree, repair and hold buffers, it is about 1.0%
+in the tile and 0.9% at the top.
+
+Flow step
+~~~~~~~~~
+
+Spares are made by the placement stage of each level, after global placement and
+scan stitching and before design-rule repair, by ``insert_spare_islands`` in the
+flow's common procedures:
+
+#. The grid points come from the core area and the level's columns and rows.
+#. For each point, the island's two rows are those nearest the point. The procedure
+   collects what already stands in them, the taps, macros with their halos, tiles
+   and earlier islands, and places the island at the free sites nearest the point,
+   along the rows and, failing that, in the rows above and below, up to half a pitch
+   away. No coordinate is typed in.
+#. The cells are created, placed and locked in the rows' orientation, tied and
+   clocked. Once all islands stand, the supplies are joined and dont_touch is set.
+
+Detailed placement then legalizes the functional cells around the islands, and the
+tree, the power grid and the fill all see them. The tile's outline stays at release
+1.1's. Its functional cells start at 68.1% of the core, the 68% of the floorplan
+with ECO 1's cells, and at 68.7% with the spares (48.3 um2 in 7,511.6 um2).
+
+``make spare-census`` counts the spares in each level's final layout: islands,
+spares of each cell type, tie cells, their ties, clocks and supplies, and the largest
+distance from a functional cell to an island. It fails where a count differs from
+this section's or the reach exceeds it.
+
+Metal-only ECOs
+~~~~~~~~~~~~~~~
+
+A metal-only ECO starts from this release's final database, lifts dont_touch from
+what it reconnects, moves spare inputs from their tie nets to the logic and takes
+their outputs, and routes the changed nets again. It must not repair, size, place,
+legalize or fill. Its sign-off configuration takes this release's final layout as
+the start of a ``[frozen]`` table that keeps the placement, with goals of no cell
+added, moved or removed, so the check shows that only wiring changed. Hold fixes in such an
+ECO can use only the spare buffers. That flow is the next ECO's, and is not part of
+this release.
 
 RTL freeze
 ----------

@@ -4,6 +4,7 @@ source [file join $common_dir pins.tcl]
 source [file join $common_dir views.tcl]
 source [file join $common_dir vt.tcl]
 source [file join $common_dir eco.tcl]
+source [file join $common_dir spares.tcl]
 
 proc setting {name default} {
   if {[info exists ::env($name)] && $::env($name) ne ""} {

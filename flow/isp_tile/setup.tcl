@@ -49,8 +49,9 @@ set core_margin_y 1.080
 set core_width [expr {$tile_width - 2 * $core_margin_x}]
 set target_utilization 0.68
 
-# Empty derives the height from the netlist; a number fixes the outline once frozen
-set tile_height [setting ISP_TILE_HEIGHT ""]
+# The outline is frozen at 96.66 um, release 1.1's; empty derives the height from the
+# netlist at the target utilization
+set tile_height [setting ISP_TILE_HEIGHT 96.660]
 
 set tap_distance 25
 
@@ -97,6 +98,19 @@ set scan_in_port scan_in
 set scan_out_port scan_out
 set scan_band_height 4.32
 set synchronizer_pattern {*sync*}
+
+# SPARES
+# Islands of the plan's mix on a grid of 4 x 6 over the core, each point's island
+# within half a pitch of it; a row of an island starts with the tie of its inputs
+set spare_rows {
+  {TIELOx1 SDFHx1 SDFHx1 INVx2 INVx2 INVx2}
+  {TIELOx1 BUFx2 NAND2x1 NAND2x1 NOR2x1 NOR2x1 AOI22x1 OAI22x1 AO22x1 XOR2x1}
+}
+set spare_cells [lmap row $spare_rows {lmap cell $row {string cat $cell _ASAP7_75t_L}}]
+set spare_columns 4
+set spare_grid_rows 6
+set spare_islands 24
+set spare_reach_um 20
 
 # CLOCK
 # The tree is built of SLVT buffers: the 5% derates spread early and late arrivals

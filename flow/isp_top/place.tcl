@@ -19,6 +19,25 @@ set chain_lengths [stitch_top_scan_chains $tiles [expr {$top_scan_chains / 2}] $
   $scan_band_height $scan_in_port $scan_out_port $synchronizer_pattern $pnr_dir/scan_chains.txt]
 puts "top flops a chain: $chain_lengths"
 
+# SPARE ISLANDS
+# After the chains are stitched, so that no spare flop joins one
+set core [[ord::get_db_block] getCoreArea]
+set core_low [ord::dbu_to_microns [$core yMin]]
+set core_high [ord::dbu_to_microns [$core yMax]]
+set srams [instances_of $sram_master]
+set sram_low [tcl::mathfunc::min {*}[lmap inst $srams {ord::dbu_to_microns [[$inst getBBox] yMin]}]]
+set sram_high [tcl::mathfunc::max {*}[lmap inst $srams {ord::dbu_to_microns [[$inst getBBox] yMax]}]]
+set spare_lines [list [expr {($core_low + $sram_low) / 2}] [expr {($core_low + $core_high) / 2}] \
+  [expr {($sram_high + $core_high) / 2}]]
+set spare_points [spare_grid_points $spare_columns $spare_lines]
+set spare_pitch_x [expr {[ord::dbu_to_microns [$core dx]] / $spare_columns}]
+lassign [insert_spare_islands $spare_points $spare_cells [port_net $clock_port] \
+  [expr {$spare_pitch_x / 2}] $spare_reach_y_um $pnr_dir/spare_islands.txt] islands dropped
+puts "spare islands: $islands placed, $dropped dropped"
+if {$islands != $spare_islands} {
+  error "spare islands: $islands placed where the plan has $spare_islands"
+}
+
 # REPAIR
 estimate_parasitics -placement
 buffer_ports -inputs -outputs

@@ -63,6 +63,20 @@ foreach size {12f 10 8 6f 5 4f 4 3 2} {
 }
 set sram_clock_levels 3
 
+# SPARES
+# The tile's islands, in 12 columns on the centre lines of the two logic bands and of
+# the spine. A spine point that falls on an SRAM takes the nearest free sites along
+# its rows, which lie in a register channel, the crossbar or the band's ends.
+set spare_rows {
+  {TIELOx1 SDFHx1 SDFHx1 INVx2 INVx2 INVx2}
+  {TIELOx1 BUFx2 NAND2x1 NAND2x1 NOR2x1 NOR2x1 AOI22x1 OAI22x1 AO22x1 XOR2x1}
+}
+set spare_cells [lmap row $spare_rows {lmap cell $row {string cat $cell _ASAP7_75t_L}}]
+set spare_columns 12
+set spare_islands 36
+set spare_reach_y_um 7.5
+set spare_reach_um 65
+
 # HOLD
 # The kit's delay cells fall under the *xp* pattern of dont_use_cells and are freed
 # for hold repair alone: with buffers only it took 1,466 cells, with them 850.

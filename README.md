@@ -102,7 +102,16 @@ The RTL is frozen at commit 5e8ca2d, and the outline with it: the tile is
 81.216 x 96.660 um (7,850.3 um2) and the top 555.552 x 348.570 um (193,648.8 um2),
 from the 68% tile utilization (see the plan, section "RTL freeze"). The locked limits
 carry the outline as a die-area goal at each level. A later RTL change needs a reason
-from a report, a review or a failing test; none has been made since.
+from a report, a review or a failing test.
+
+One change has been made since. Release 1.2 folds ECO 1 (ALU operation 7 becomes the
+step) into `rtl/`, `model/` and `tb/` at commit 05f2ce7. Release 1.1 had made it as a
+functional ECO on release 1.0's routed tile, from patches kept in `eco/eco1`. The
+reason for folding it now is the base-layer revision that adds the spare cells: the
+layout is built anew, so it is built from the sources that the ECO changed.
+`make eco1-fold-check` applies the three patches to release 1.1's folders and shows
+them equal to the present ones. The outline stays frozen, and the tile's functional
+cells start at 68.1% with ECO 1's cells.
 
 ## What is closed and what is open
 
