@@ -314,12 +314,14 @@ ci-other-checks: ci-build
 	scripts/ci_step floorplan-check-tile -- $(MAKE) --no-print-directory floorplan-check-tile
 	scripts/ci_step floorplan-check-top -- $(MAKE) --no-print-directory floorplan-check-top
 	scripts/ci_step slvt -- $(MAKE) --no-print-directory slvt
+	scripts/ci_step spare-census -- $(MAKE) --no-print-directory spare-census-tile spare-census-top
 
 # SIGN-OFF
 # Whole runs, outside CI, then the project's own scripts: equivalence of the routed
-# netlists, scan shift, flat timing, four-state reset, SLVT share and floorplan. The
-# top's check of levels reads the tile's run. Every part runs, and the target fails
-# at the end if any part failed.
+# netlists, scan shift, flat timing, four-state reset, SLVT share, floorplan, spare
+# census and the abstracts' pins against release 1.1's. The top's check of levels
+# reads the tile's run. Every part runs, and the target fails at the end if any part
+# failed.
 release-layouts: layout-tile layout-top top-gds
 
 signoff: release-layouts
@@ -333,6 +335,8 @@ signoff: release-layouts
 	$(MAKE) --no-print-directory xcheck || failed="$$failed xcheck"; \
 	$(MAKE) --no-print-directory slvt || failed="$$failed slvt"; \
 	$(MAKE) --no-print-directory floorplan-check || failed="$$failed floorplan-check"; \
+	$(MAKE) --no-print-directory spare-census || failed="$$failed spare-census"; \
+	$(MAKE) --no-print-directory abstract-check || failed="$$failed abstract-check"; \
 	if [[ -n $$failed ]]; then echo "signoff: failed:$$failed"; exit 1; fi
 
 # HAND-OFF

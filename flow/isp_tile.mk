@@ -7,6 +7,7 @@ TILE_FLOW_COMMON := $(TILE_FLOW)/setup.tcl $(wildcard flow/common/*.tcl) $(PNR_H
 TILE_VIEW_STAGE := 6_final
 TILE_VIEW_CORNERS := SS TT FF
 TILE_PICTURE := doc/images/isp_tile_placed.png
+TILE_SPARE_PICTURE := doc/images/isp_tile_spares.png
 TILE_GDS := $(TILE_VIEWS)/isp_tile.gds
 TILE_KIT := $(FLOW_HOME)/platforms/asap7
 TILE_VT_FLAVORS := L SL
@@ -25,7 +26,7 @@ tile-final: $(TILE_PNR)/6_final.odb
 tile-views: $(TILE_VIEWS)/isp_tile.lef $(foreach corner,$(TILE_VIEW_CORNERS),$(TILE_VIEWS)/isp_tile_$(corner).lib)
 tile-gds: $(TILE_GDS)
 tile-ir: $(TILE_PNR)/ir/drop.txt
-tile-picture: $(TILE_PICTURE)
+tile-picture: $(TILE_PICTURE) $(TILE_SPARE_PICTURE)
 
 # $(call tile_stage,SCRIPT,LOG,ENVIRONMENT)
 tile_stage = mkdir -p $(TILE_PNR) $(TILE_VIEWS) \
@@ -91,6 +92,14 @@ $(TILE_PICTURE): $(TILE_PNR)/3_place.odb scripts/layout_picture.tcl
 		QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit scripts/layout_picture.tcl \
 		>$(TILE_PNR)/picture.log 2>&1 || { tail -n 30 $(TILE_PNR)/picture.log; exit 1; }
 	convert $(TILE_PNR)/picture.png -colors 16 -strip PNG8:$@
+
+# Generated file, committed: the final tile with its spare islands highlighted
+$(TILE_SPARE_PICTURE): $(TILE_PNR)/6_final.odb scripts/layout_picture.tcl
+	mkdir -p $(dir $@)
+	LAYOUT_DEF=$(TILE_PNR)/6_final.def LAYOUT_PNG=$(TILE_PNR)/picture_spares.png LAYOUT_WIDTH=480 LAYOUT_MARK='spare_*' \
+		QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit scripts/layout_picture.tcl \
+		>$(TILE_PNR)/picture_spares.log 2>&1 || { tail -n 30 $(TILE_PNR)/picture_spares.log; exit 1; }
+	convert $(TILE_PNR)/picture_spares.png -colors 16 -strip PNG8:$@
 
 # CLOCK CENSUS
 # Every clock sink at SS, grouped by its chain of clock cells from the port

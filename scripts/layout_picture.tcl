@@ -7,6 +7,8 @@ read_def $::env(LAYOUT_DEF)
 
 # Display controls work only inside the (headless) viewer, so the drawing runs there.
 # Cells, the M5 and M6 supply straps and the pins are shown; rails, tracks and taps are not.
+# Instances whose names match LAYOUT_MARK, if given, are highlighted, with the straps
+# hidden.
 proc draw_placement {} {
   gui::set_display_controls "*" visible false
   gui::set_display_controls "Instances/*" visible true
@@ -17,6 +19,11 @@ proc draw_placement {} {
   gui::set_display_controls "Shape Types/*" visible true
   gui::set_display_controls "Shape Types/Routing/*" visible false
   gui::set_display_controls "Misc/Scale bar" visible true
+  if {[info exists ::env(LAYOUT_MARK)]} {
+    gui::set_display_controls "Layers/M5" visible false
+    gui::set_display_controls "Layers/M6" visible false
+    select -type Inst -name $::env(LAYOUT_MARK) -highlight 0
+  }
   save_image -width $::env(LAYOUT_WIDTH) $::env(LAYOUT_PNG)
 }
 

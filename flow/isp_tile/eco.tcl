@@ -12,7 +12,7 @@ set_extraction_rules_file $platform/rcx_patterns.rules
 extract_for_timing $pnr_dir/5_route.spef
 set before [net_snapshot]
 global_route -start_incremental
-repair_timing -setup -setup_margin 0 -skip_vt_swap
+repair_timing -setup -setup_margin $setup_margin_ps -skip_vt_swap
 repair_timing -hold -hold_margin $hold_margin_ps
 detailed_placement
 puts "ECO: [unroute_changed_nets $before] nets routed again"

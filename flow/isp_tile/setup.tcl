@@ -89,7 +89,12 @@ set phase_step 2.7
 set signal_layers M2-M6
 set clock_layers M4-M6
 set place_density 0.74
-set setup_margin_ps 0
+
+# Repair aims 10 ps past zero at every stage, the extracted one too. With ECO 1's step
+# in the RTL, the ALU's 16-bit compare chain from the window's samples is the tile's
+# worst path, and at a margin of 0 the tile signed off at +11.4 ps setup and +5.7 ps
+# hold (run R29), under release 1.0's flat margins once flat timing takes its few ps.
+set setup_margin_ps 10
 
 # SCAN
 set scan_chains 4
@@ -123,7 +128,7 @@ set clock_root_buffer BUFx16f_ASAP7_75t_SL
 set clock_wire_layer M5
 set clock_slew_target_ps 50
 set clock_skew_target_ps 10
-set hold_margin_ps 5
+set hold_margin_ps 8
 
 # ROUTING
 set routing_adjustment 0.25
