@@ -385,7 +385,7 @@ $(HANDOFF_WORK)/isp_top/isp_top_%.sdc: $(call handoff_arrivals,isp_top) constrai
 	tclsh scripts/handoff_sdc.tcl isp_top $* build/isp_top/pnr/6_final.def $@ $(filter %.tsv,$^)
 
 handoff: release-layouts top-views $(FLAT)/inputs/isp_tile.v $(FLAT)/inputs/isp_top.v \
-		$(HANDOFF_SDC) $(HANDOFF_REPORTS) $(HANDOFF_NOTE)
+		$(HANDOFF_SDC) $(HANDOFF_REPORTS) $(HANDOFF_NOTE) spare-census
 	rm -rf $(HANDOFF)
 	mkdir -p $(addprefix $(HANDOFF)/,$(HANDOFF_LEVELS))
 	for level in $(HANDOFF_LEVELS); do \
@@ -395,7 +395,7 @@ handoff: release-layouts top-views $(FLAT)/inputs/isp_tile.v $(FLAT)/inputs/isp_
 		cp $(FLAT)/inputs/$$level.v $(FLAT)/inputs/$$level.spef $(HANDOFF)/$$level/; \
 		for mode in $(HANDOFF_MODES); do cp $(HANDOFF_WORK)/$$level/$${level}_$$mode.sdc $(HANDOFF)/$$level/; done; \
 	done
-	cp $(HANDOFF_REPORTS) $(HANDOFF)/
+	cp $(HANDOFF_REPORTS) runs/reports/spare_census.txt $(HANDOFF)/
 	cp $(HANDOFF_NOTE) $(HANDOFF)/handoff.rst
 	echo "release $(RELEASE), commit $$(git rev-parse --short HEAD)" >$(HANDOFF)/release.txt
 	cd $(HANDOFF) && find . -type f ! -name sha256sums.txt | LC_ALL=C sort | xargs sha256sum >sha256sums.txt
@@ -423,9 +423,11 @@ eco1-fold-check:
 		|| { echo "eco1-fold-check: the sources differ from release 1.1's with ECO 1 applied"; exit 1; }
 
 # EARLIER RELEASES
-# A release is rebuilt from its own commit in build/release-NAME: the commit's files in
-# src/, and its own Makefile's sign-off, hand-off and hand-off check run there on an
-# empty build folder. Each goal's log and exit status go to build/release-NAME.
+# A release is rebuilt from its own commit in build/release-NAME: a worktree of the
+# commit in src/, whose own Makefile runs its sign-off, hand-off and hand-off check
+# there on an empty build folder. Its scripts name the commit, so the checkout must be
+# a git worktree, not a bare copy of the files. Each goal's log and exit status go to
+# build/release-NAME.
 RELEASE_COMMITS := 1.0:d1a4281 1.1:75e8204
 RELEASE_GOALS := signoff handoff handoff-check
 release_commit = $(patsubst $(1):%,%,$(filter $(1):%,$(RELEASE_COMMITS)))
@@ -433,9 +435,11 @@ release_commit = $(patsubst $(1):%,%,$(filter $(1):%,$(RELEASE_COMMITS)))
 .PHONY: release-1.0 release-1.1
 
 release-1.0 release-1.1: release-%:
+	git worktree remove --force build/release-$*/src 2>/dev/null || true
 	rm -rf build/release-$*
-	mkdir -p build/release-$*/src
-	git archive $(call release_commit,$*) | tar -x -C build/release-$*/src
+	git worktree prune
+	mkdir -p build/release-$*
+	git worktree add --detach build/release-$*/src $(call release_commit,$*)
 	failed=""; \
 	for goal in $(RELEASE_GOALS); do \
 		start=$$(date +%s); \

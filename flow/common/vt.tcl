@@ -81,14 +81,15 @@ proc cap_flavor_share {flavor base_flavor cap_pct slack_floor {batch_size 400}} 
   }
 }
 
-# Setup repair on LVT alone first, as read_stage bars SLVT. SLVT is then allowed where a
-# miss remains, and its share is brought back under the cap from the cells with most slack.
+# Setup repair on LVT alone first, as read_stage bars SLVT. SLVT is then allowed where the
+# slack stays under the margin, and its share is brought back under the cap from the
+# cells with most slack.
 proc repair_setup_lvt_first {margin cap_pct parasitics} {
   repair_timing -setup -setup_margin $margin -skip_vt_swap
   detailed_placement
   {*}$parasitics
 
-  if {[sta::worst_slack -max] < 0} {
+  if {[sta::worst_slack -max] < $margin} {
     unset_dont_use $::slvt_cells
     set_dont_use $::dont_use_cells
     repair_timing -setup -setup_margin $margin

@@ -90,11 +90,12 @@ set signal_layers M2-M6
 set clock_layers M4-M6
 set place_density 0.74
 
-# Repair aims 10 ps past zero at every stage, the extracted one too. With ECO 1's step
-# in the RTL, the ALU's 16-bit compare chain from the window's samples is the tile's
-# worst path, and at a margin of 0 the tile signed off at +11.4 ps setup and +5.7 ps
-# hold (run R29), under release 1.0's flat margins once flat timing takes its few ps.
-set setup_margin_ps 10
+# Repair aims 30 ps past zero at every stage, the extracted one too, and takes SLVT
+# cells where LVT can't reach that. With ECO 1's step in the RTL, the ALU's 16-bit
+# compare chain is the tile's worst path, and flat timing of the block reads it about
+# 25 ps slower than the tile alone does: at a margin of 10 the tile signed off at
+# +19.5 ps and the block's flat setup was -3.5 ps (run R29).
+set setup_margin_ps 30
 
 # SCAN
 set scan_chains 4
@@ -128,6 +129,7 @@ set clock_root_buffer BUFx16f_ASAP7_75t_SL
 set clock_wire_layer M5
 set clock_slew_target_ps 50
 set clock_skew_target_ps 10
+# At 5 ps the tile signed off at +5.7 ps hold (run R29), under release 1.0's flat +7.9 ps
 set hold_margin_ps 8
 
 # ROUTING

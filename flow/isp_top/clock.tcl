@@ -122,9 +122,9 @@ detailed_placement
 estimate_parasitics -placement
 
 # SETUP AND HOLD
-repair_setup_lvt_first 0 $slvt_cap_pct {estimate_parasitics -placement}
+repair_setup_lvt_first $setup_margin_ps $slvt_cap_pct {estimate_parasitics -placement}
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin_ps
+repair_timing -hold -hold_margin $hold_margin_ps -setup_margin $setup_margin_ps
 set_dont_use $hold_cells
 detailed_placement
 check_placement -verbose

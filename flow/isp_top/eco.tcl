@@ -32,9 +32,9 @@ foreach row [balance_tile_pins $tile_table $tile_target 6.0 $clock_slew_target_p
   puts $row
 }
 
-repair_setup_lvt_first 0 $slvt_cap_pct {}
+repair_setup_lvt_first $setup_margin_ps $slvt_cap_pct {}
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin_ps
+repair_timing -hold -hold_margin $hold_margin_ps -setup_margin $setup_margin_ps
 set_dont_use $hold_cells
 detailed_placement
 filler_placement $fill_cells

@@ -44,7 +44,7 @@ buffer_ports -inputs -outputs
 repair_design
 detailed_placement
 estimate_parasitics -placement
-repair_setup_lvt_first 0 $slvt_cap_pct {estimate_parasitics -placement}
+repair_setup_lvt_first $setup_margin_ps $slvt_cap_pct {estimate_parasitics -placement}
 check_placement
 
 save_stage 3_place

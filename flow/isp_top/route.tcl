@@ -27,9 +27,9 @@ estimate_parasitics -global_routing
 # REPAIR ON GLOBAL ROUTES
 global_route -start_incremental
 repair_design
-repair_setup_lvt_first 0 $slvt_cap_pct {estimate_parasitics -global_routing}
+repair_setup_lvt_first $setup_margin_ps $slvt_cap_pct {estimate_parasitics -global_routing}
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin_ps
+repair_timing -hold -hold_margin $hold_margin_ps -setup_margin $setup_margin_ps
 set_dont_use $hold_cells
 detailed_placement
 global_route -end_incremental

@@ -77,7 +77,12 @@ set spare_islands 36
 set spare_reach_y_um 7.5
 set spare_reach_um 65
 
-# HOLD
+# SETUP AND HOLD
+# Repair aims 10 ps past zero in setup, and hold repair keeps that margin. At 0 the
+# block's flat setup was +6.8 ps (run R29), on a path of the crossbar's configuration
+# receiver that hold repair had padded with 230 ps of delay cells.
+set setup_margin_ps 10
+
 # The kit's delay cells fall under the *xp* pattern of dont_use_cells and are freed
 # for hold repair alone: with buffers only it took 1,466 cells, with them 850.
 set hold_margin_ps 5
