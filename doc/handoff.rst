@@ -7,12 +7,12 @@ team gets the views of both levels, so that the top can be timed flat as well as
 through its own model. ``make handoff`` collects them from the final layouts into
 ``build/handoff/``, and ``make handoff-check`` reads them back.
 
-The current release is 1.1, which is release 1.0 with ECO 1 (the ALU step) in the
-tile. Its tile views come from the ECO database, and its top views are written from
-the unchanged top layout with those tile views. ``make handoff RELEASE=1.0`` builds
-release 1.0's views into ``build/handoff-1.0/`` instead, and ``make handoff-check
-RELEASE=1.0`` reads them back. ``release.txt`` in the folder names the release and the
-commit.
+The current release is 1.2. It is a new layout of both levels from sources that
+carry ECO 1 (the ALU step), with spare cells in the base layers of both, and its pins
+equal release 1.1's. ``release.txt`` in the folder names the release and the commit.
+Earlier releases are built from their own commits: ``make release-1.1`` and ``make
+release-1.0`` check the commit out into ``build/release-NAME/src`` and run its own
+sign-off, hand-off and hand-off check there.
 
 Files
 -----
@@ -52,6 +52,8 @@ file                    content                               made by
                         destination's input registers
 ``flat_timing.rst``     clock insertion of each tile copy     the same runs
                         and of the whole block
+``spare_census.txt``    spare islands of both levels, with    ``scripts/spare_census.tcl``, from the final
+                        their boxes and cell counts           DEFs
 ``handoff.rst``         this note                             copied from the repository
 ``sha256sums.txt``      checksum of every file above          ``make handoff``
 ``readback/``           read-back records                     ``make handoff-check``
@@ -84,8 +86,7 @@ number for each corner instead, so they need nothing outside themselves:
 
 The first lines of each file name the script, the final DEF with its checksum and the
 commit it was generated at. The arrivals themselves, with the register that the
-sign-off command takes as reference, are kept in ``build/eco1/handoff_work/LEVEL/``
-(``build/handoff_work/LEVEL/`` for release 1.0).
+sign-off command takes as reference, are kept in ``build/handoff_work/LEVEL/``.
 
 Sign-off times each budget from that reference register, whose clock path is derated
 like any other: its late arrival counts for setup at an input and its early arrival
@@ -95,6 +96,40 @@ timing. A port's slack in the hand-off form therefore differs from sign-off's by
 about half the spread between the early and late arrival at the reference register,
 and at the inputs it reads better. The SoC's own derate on its clock branches must
 cover that.
+
+Spare cells
+-----------
+
+Both levels carry islands of spare cells for metal-only ECOs, placed and locked in
+the base layers. Every island has the same mix, LVT, with every input tied low
+through a TIELOx1 of the island and every output open. The flops' clock pins are on
+the level's clock tree, and the flops are on no scan chain. Spare gates, ties and tie
+nets are dont_touch, and the flops are not.
+
+==============  =========  ========  =======
+cell            an island  isp_tile  isp_top
+==============  =========  ========  =======
+INVx2           3          72        108
+BUFx2           1          24        36
+NAND2x1         2          48        72
+NOR2x1          2          48        72
+AOI22x1         1          24        36
+OAI22x1         1          24        36
+AO22x1          1          24        36
+XOR2x1          1          24        36
+SDFHx1          2          48        72
+spares          14         336       504
+TIELOx1         2          48        72
+islands                    24        36
+==============  =========  ========  =======
+
+Instances are named ``spare_NN_KIND_I`` (island NN, for example ``spare_07_nand2_1``)
+and the tie nets ``spare_NN_tie_0`` and ``spare_NN_tie_1``. The tile's islands stand
+on a grid of 4 by 6 over its core, and every functional cell lies within 20 um of one
+(x distance plus y distance to the island's box). The top's stand in 12 columns on
+the centre lines of its two logic bands and of the spine, within 65 um of every
+functional cell. ``spare_census.txt`` gives each island's box and the measured reach.
+How the spares serve a fix is in the plan's section "Spare cells".
 
 Estimates
 ---------
