@@ -32,11 +32,9 @@ lint = mkdir -p $(3) \
 		--ours $(3)/kit_cells.v --ours $(FLOW_HOME)/platforms/asap7/verilog/fakeram_256x128.v $(2)
 
 # EQUIVALENCE
-# $(call equivalence,TOP,NETLIST,OUT_DIR,STAGES,SOURCES,REMOVED_PORTS,DROPPED_BOX_PINS,SPARES);
+# $(call equivalence,TOP,NETLIST,OUT_DIR,STAGES,SOURCES,REMOVED_PORTS,DROPPED_BOX_PINS);
 # tools/equiv runs the checker on 8 threads, with the outputs in REMOVED_PORTS and the
-# black-box pins in DROPPED_BOX_PINS (BOX/PIN) left out; SPARES set to 1 lets the
-# layout's unread spare flops stand unmatched
+# black-box pins in DROPPED_BOX_PINS (BOX/PIN) left out
 EQUIV_VERSION := $(shell eqcheck --version)
-equivalence = mkdir -p $(3) && tools/equiv $(addprefix --remove-port ,$(6)) $(addprefix --drop-box-pin ,$(7)) \
-	$(if $(filter 1,$(8)),--spare-registers) $(1) $(2) $(3) $(4) $(5) >$(3)/equiv.log 2>&1 \
+equivalence = mkdir -p $(3) && tools/equiv $(addprefix --remove-port ,$(6)) $(addprefix --drop-box-pin ,$(7)) $(1) $(2) $(3) $(4) $(5) >$(3)/equiv.log 2>&1 \
 	|| { tail -n 30 $(3)/equiv.log; exit 1; }
