@@ -113,14 +113,14 @@ equiv-top: synth-top
 # The routed, scan-stitched netlists against the RTL. The scan outputs, which the
 # RTL ties low and the chains drive, are left out, and so are the tiles' scan
 # inputs at the top, which the tile's own proof shows unread with scan_en low. The
-# spare flops, which nothing reads, stand unmatched.
+# spare flops, which nothing reads, are free registers of the proof and need no match.
 equiv-final: equiv-final-tile equiv-final-top
 
 equiv-final-tile: build/flat/inputs/isp_tile.v build/isp_tile/synth/isp_tile.v
-	$(call equivalence,isp_tile,$<,build/isp_tile/pnr/equiv,build/isp_tile/synth/stages,$(TILE_SOURCES),scan_out,,1)
+	$(call equivalence,isp_tile,$<,build/isp_tile/pnr/equiv,build/isp_tile/synth/stages,$(TILE_SOURCES),scan_out)
 
 equiv-final-top: build/flat/inputs/isp_top.v
-	$(call equivalence,isp_top,$<,build/isp_top/pnr/equiv,build/isp_top/synth/stages,$(TOP_SOURCES),scan_out,isp_tile/scan_in,1)
+	$(call equivalence,isp_top,$<,build/isp_top/pnr/equiv,build/isp_top/synth/stages,$(TOP_SOURCES),scan_out,isp_tile/scan_in)
 
 # LAYOUT
 -include flow/isp_tile.mk
