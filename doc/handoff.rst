@@ -124,7 +124,7 @@ islands                    24        36
 ==============  =========  ========  =======
 
 Instances are named ``spare_NN_KIND_I`` (island NN, for example ``spare_07_nand2_1``)
-and the tie nets ``spare_NN_tie_0`` and ``spare_NN_tie_1``. The tile's islands stand
+and the tie nets ``spare_NN_low_0`` and ``spare_NN_low_1``. The tile's islands stand
 on a grid of 4 by 6 over its core, and every functional cell lies within 20 um of one
 (x distance plus y distance to the island's box). The top's stand in 12 columns on
 the centre lines of its two logic bands and of the spine, within 65 um of every

@@ -215,7 +215,7 @@ proc check_island {block island record} {
     if {![string match ${island}_tie_* [$inst getName]]} {
       continue
     }
-    set net_name [$inst getName]
+    set net_name [regsub {_tie_(\d+)$} [$inst getName] {_low_\1}]
     set net [$block findNet $net_name]
     if {$net eq "NULL"} {
       miss ties "no tie net $net_name"

@@ -198,7 +198,8 @@ proc insert_spare_island {index point row_masters clock_net reach_x reach_y rows
     lassign $row y_low y_high x_origin orient
     set tie_master [lindex $masters 0]
     set tie [odb::dbInst_create $block $tie_master ${name}_tie_$row_number]
-    set tie_net [odb::dbNet_create $block ${name}_tie_$row_number]
+    # A netlist can't give a cell and a wire the same name, so the net has its own
+    set tie_net [odb::dbNet_create $block ${name}_low_$row_number]
     foreach iterm [$tie getITerms] {
       if {[$iterm isOutputSignal]} {
         $iterm connect $tie_net
@@ -274,7 +275,7 @@ proc insert_spare_islands {points row_cells clock_net reach_x reach_y report_fil
     }
   }
   foreach net [$block getNets] {
-    if {[string match spare_*_tie_* [$net getName]]} {
+    if {[string match spare_*_low_* [$net getName]]} {
       $net setDoNotTouch 1
     }
   }
