@@ -26,10 +26,12 @@ set sram_master fakeram_256x128
 set west_ports {s_axis* clk rst_n scan_en scan_in*}
 set east_ports {m_axis* err_* scan_out*}
 
-# Scan: four chains a tile, sixteen at the top, the longest at most 10% above the shortest
+# Scan: four chains a tile, sixteen at the top, the longest at most 10% above the shortest.
+# Spare cells: the spare flops are on no chain, and a spare flop on one fails below.
 set tile_chains 4
 set top_chains 16
 set chain_spread_pct 10.0
+set spare_pattern spare_*
 
 # INPUTS
 proc input_setting {name default} {
@@ -385,10 +387,19 @@ proc trace_chain {block chain tile_name tile_lengths} {
 # Returns the chain lengths, or {} when the chains are not all stitched
 proc check_scan_chains {block chain_count tile_name tile_lengths {item scan}} {
   set scan_flops 0
+  set spare_flops 0
   foreach inst [$block getInsts] {
-    if {[is_scan_flop [$inst getMaster]]} {
+    if {![is_scan_flop [$inst getMaster]]} {
+      continue
+    }
+    if {[string match $::spare_pattern [$inst getName]]} {
+      incr spare_flops
+    } else {
       incr scan_flops
     }
+  }
+  if {$spare_flops > 0} {
+    figure "$spare_flops spare flops, which no chain may take"
   }
   if {$scan_flops == 0} {
     miss $item "chains not stitched in [$block getName]: no scan flops"
@@ -423,7 +434,9 @@ proc check_scan_chains {block chain_count tile_name tile_lengths {item scan}} {
   foreach text $broken {
     miss $item "$text in [$block getName]"
   }
-  if {$chained != $scan_flops} {
+  if {$chained > $scan_flops} {
+    miss $item "[expr {$chained - $scan_flops}] spare flops are on a chain in [$block getName]"
+  } elseif {$chained != $scan_flops} {
     miss $item "[expr {$scan_flops - $chained}] of $scan_flops scan flops are on no chain in [$block getName]"
   }
   if {[llength $broken] > 0} {
