@@ -10,11 +10,57 @@ interface note (*Lyskamm-ISP interface*), the block's sizes and budgets are deri
 in the plan (*Lyskamm-ISP plan*), and the views are described in the hand-off note
 (*Lyskamm-ISP hand-off*). These notes say what the SoC must provide and what it gets.
 
-The figures are from run R19, the sign-off of both levels at commit 8ac0a6c on the
-layouts with the SLVT clock trees, unless a figure names another run. Run R20, the
-sign-off of release 1.0 at commit d1a4281, rebuilt the same layouts byte for byte
-and repeated every figure. Release 1.1 (run R24) moves only the figures named in the
-next section.
+The current release is 1.2. The figures in the sections after the two release
+sections are from run R19, the sign-off of both levels at commit 8ac0a6c, which
+release 1.0 (run R20) repeated byte for byte, unless a figure names another run.
+Releases 1.1 and 1.2 move the figures that their sections name.
+
+Release 1.2
+-----------
+
+Release 1.2 is a new layout of both levels. Its sources carry ECO 1 in the RTL, and
+both levels carry spare cells in their base layers for metal-only ECOs: 24 islands
+of 14 spares in each tile and 36 at the top (the plan's section "Spare cells", and
+the hand-off note's inventory). The function is release 1.1's, and nothing that the
+ports or registers show has changed.
+
+What the SoC must redo:
+
+- Nothing at the pins. Each level's abstract has release 1.1's size and pin shapes,
+  in the same order, which ``make abstract-check`` compares.
+- Load the new GDS, Liberty, netlist and SPEF of both levels. Every layer of both
+  levels is new, so the SoC's DRC and LVS around the block are run again.
+- The hand-off SDC files carry the new mean clock arrivals of the final layouts.
+- A later metal-only ECO of this release changes only the metal and via layers of
+  the GDS, and the netlist, SPEF and Liberty.
+
+Figures that moved, release 1.1 (R24) against release 1.2 (R30):
+
+==============================================  =============  ===============
+figure                                          release 1.1    release 1.2
+==============================================  =============  ===============
+tile cells (layout), without spares             32,505         32,001
+tile spare and tie cells                        none           384
+top spare and tie cells                         none           576
+tile SLVT share                                 5.7%           11.7%
+top SLVT share                                  10.0%          14.7%
+tile setup at SS / hold at FF, sign-off         +13.4 / +7.5   +44.2 / +8.7 ps
+top setup at SS / hold at FF, sign-off          +18.9 / +8.9   +23.0 / +8.7 ps
+tile minimum period in its Liberty, SS          664.8 ps       626.9 ps
+block setup at SS / hold at FF, flat            +2.3 / +7.9    +11.1 / +8.8 ps
+worst crossbar pair setup at SS / hold at FF    +15.8 / +41.4  +48.5 / +44.9 ps
+clock skew at SS, flat                          92.1 ps        97.6 ps
+clock insertion, port to any flop, SS, flat     457.5 ps       462.2 ps
+tile power on the workload, TT                  8.35 mW        8.69 mW
+block power on the workload, TT                 233.7 mW       238.7 mW
+static drop, tile / top                         0.17 / 1.17%   0.23 / 1.14%
+==============================================  =============  ===============
+
+The tile now repairs setup 30 ps past zero and takes SLVT cells for it, which moves
+its worst path (the ALU's compare chain, which ECO 1's step now shares) well clear
+and lowers the period that its Liberty allows. The spare flops are clocked every
+cycle, and together with the SLVT cells they raise a tile's power by 4%. The skew
+stays 22 ps inside its cap.
 
 Release 1.1
 -----------
