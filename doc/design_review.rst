@@ -193,7 +193,9 @@ layouts and working three metal-only fixes through it.
      - The plan states what a metal-only ECO may do and that its sign-off takes this
        release as the start of a ``[frozen]`` table with no cell added, moved or
        removed.
-     - open: the next ECO's flow and its frozen check
+     - trial R33 (one spare wired in metal alone: no instance changed, three nets
+       rerouted, no router violation); open: the next ECO's flow and its frozen
+       check
    * - 19
      - The spares were to be set dont_touch before the supplies were joined, and the
        global connection passes over a dont_touch cell, so spare gates and ties
@@ -202,7 +204,8 @@ layouts and working three metal-only fixes through it.
      - high
      - Supplies are joined first, then dont_touch is set. The plan says that an ECO
        lifts dont_touch from what it reconnects.
-     - spare census (supply pins), sign-off grid and LVS
+     - spare census (supply pins), sign-off grid and LVS; trial R33 lifted
+       dont_touch, reconnected and set it again
    * - 20
      - An extra qualifier on the WIDTH pending clock gate as a NAND2 and an inverter
        blocks the reset load, because every context gate's enable holds the gate open
