@@ -34,7 +34,7 @@ Sign-off
         note: survivor 15 (all): ... coefficient_word[0].gate.clk inverted at pin CLK of g_tile[10]...
    figures: ... power_mw=233.72 ... setup_slack_ns=0.018889 hold_slack_ns=0.008891 ...
 
-The verdict lines are in ``runs/reports/isp_tile-eco1_signoff.txt`` and
+The verdict lines are in ``runs/reports/release-1.1/isp_tile-eco1_signoff.txt`` and
 ``isp_top-eco1_signoff.txt``. The tile's frozen check kept ports, pins, pin order,
 outline, placement and clock tree, with 122 cells added, none moved or removed, 304
 resized (the flavor swaps) and 635 nets rerouted. The top has no ``[frozen]`` table,
