@@ -46,6 +46,16 @@ R25    75e8204     both      release bars        +13.4     0        +7.5     0  
 R26    2c8bda1     both      CI, fresh clone     +18.9     0        +8.9     --        0      8,130        `r26_ci_fresh_clone.rst`_
 R27    62d56a4     both      make signoff, PASS  +13.3     0        +7.5     0         0      5,756 tile,  `r27_release_1_0_again.rst`_
                              release 1.0 again                                                 8,130 top
+R28    75e8204     both      release 1.1         +13.4     0        +7.5     0         0      5,770 tile,  `r28_release_1_1_rebuilt.rst`_
+                             rebuilt, PASS                                                     8,130 top
+R29    6915c86     both      spares, closure     +11.1     0        +8.8     0         0      5,753 tile,  `r29_spares_closure.rst`_
+                                                                                               8,330 top
+R30    d396e3a     both      make signoff, PASS  +23.0     0        +8.7     0         0      5,753 tile,  `r30_release_1_2.rst`_
+                             release 1.2                                                       8,330 top
+R31    d396e3a     both      release bars        +23.0     0        +8.7     0         0      5,753 tile,  `r31_release_bars.rst`_
+                                                                                               8,330 top
+R32    eb5c55d     both      CI, fresh clone     +23.0     0        +8.7     --        0      8,330        `r32_ci_fresh_clone.rst`_
+R33    03b4fb2     isp_tile  metal-only trial    +40.6     0        +9.1     --        0      5,753        `r33_metal_trial.rst`_
 =====  ==========  ========  ==================  ========  =======  =======  ========  =====  ===========  ==============================
 
 R03's -5.8 ps is a scan path from the west to the east end timed at 667 ps, and its
@@ -59,7 +69,11 @@ and renewed ``signoff.csv``, and R20 is the sign-off and release 1.0 of the bloc
 R22's figures are the ECO stage's own on the tile, whose worst path is the ALU path
 that the ECO lengthened. R24's and R25's are the worse of the two levels by sign-off,
 both the tile's, and R26's are the top's as CI rebuilt it. R24 and R25 sign off
-release 1.1.
+release 1.1, and R28 rebuilt it from its commit (run at commit 3c90c94). R29's setup
+and hold are the block's flat figures; R30's and R31's are the worse of the two
+levels by sign-off, setup the top's and hold the tile's; R32's are the top's as CI
+rebuilt it; R33's are the router's on its own extraction of the trial. R30 and R31
+sign off release 1.2.
 
 .. _r01_first_synthesis.rst: r01_first_synthesis.rst
 .. _r02_tile_layout_first.rst: r02_tile_layout_first.rst
@@ -88,5 +102,11 @@ release 1.1.
 .. _r25_release_bars.rst: r25_release_bars.rst
 .. _r26_ci_fresh_clone.rst: r26_ci_fresh_clone.rst
 .. _r27_release_1_0_again.rst: r27_release_1_0_again.rst
+.. _r28_release_1_1_rebuilt.rst: r28_release_1_1_rebuilt.rst
+.. _r29_spares_closure.rst: r29_spares_closure.rst
+.. _r30_release_1_2.rst: r30_release_1_2.rst
+.. _r31_release_bars.rst: r31_release_bars.rst
+.. _r32_ci_fresh_clone.rst: r32_ci_fresh_clone.rst
+.. _r33_metal_trial.rst: r33_metal_trial.rst
 
 The project's own checks have their records in ``checks/``.

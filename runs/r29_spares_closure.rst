@@ -90,7 +90,7 @@ block hold at FF, flat                 +7.9 ps            +8.8 ps
 worst crossbar pair, setup / hold      +15.8 / +41.4 ps   +48.5 / +44.9 ps
 skew at SS / FF, flat                  92.1 / 64.6 ps     97.6 / 70.0 ps
 insertion, port to any flop, SS        457.5 ps           462.2 ps
-tile cells, routed, without spares    32,505             32,001
+tile cells, routed, without spares     32,505             32,001
 tile spare and tie cells               none               384
 tile SLVT share                        5.7%               11.7%
 top SLVT share                         10.0%              14.7%
