@@ -854,10 +854,16 @@ isp_top    555.552     348.570      193,648.8
 Each outline is a goal in its level's sign-off configuration, so a run fails if it
 moves.
 
+Release 1.2 folds ECO 1 into the RTL (commit 05f2ce7), at the base-layer revision
+that adds the spare cells. The outline stays frozen, so the tile's height is now a
+fixed setting, and its functional cells start at 68.1% of the core with ECO 1's
+cells.
+
 What rests on estimates
 -----------------------
 
 - Paths into and out of the SRAMs rest on a typical-only model with a 10% derate.
 - SRAM power is the 3 mW a macro given for IR analysis and what the model's Liberty
   states, so the block's power and IR figures are estimates.
-- The flat skew of 118.9 ps (run R11) meets its 120 ps cap by 1.1 ps.
+- The flat skew of release 1.2 is 97.6 ps at SS (run R30), 22 ps inside its 120 ps
+  cap.
