@@ -183,7 +183,7 @@ foreach mode $modes {
       "[figure $mode $corner max top] / [figure $mode $corner min top]"]
   }
 }
-lappend rst [rst_table {5 6 9 9 10 8 13 13 13} $rows] ""
+lappend rst [rst_table {5 6 9 9 10 8 15 15 15} $rows] ""
 
 # WORST PAIRS
 # Columns of a pair: source, destination, setup SS, hold SS, setup FF, hold FF
