@@ -8,14 +8,14 @@ The core was sized at 68% of the cell area after the scan swap (4,510.7 um2 plus
 583.9 um2 for 8,010 scan flops), with the width held at 75.168 um so that six tiles
 and five 12 um channels fit the plan's 520 um.
 
-============  ==========  ===========  ===========  ======  =====
+============  ==========  ============  ===========  ======  =====
 stage         setup (ps)  hold FF (ps)  utilization  SLVT    DRC
-============  ==========  ===========  ===========  ======  =====
-placed        +37.1       --           71.6%        3.3%    --
-clock tree    +16.9       +6.0         --           --      --
-routed        +11.8       +7.4         --           --      0
-final         +17.7       +9.0         75.1%        2.9%    0
-============  ==========  ===========  ===========  ======  =====
+============  ==========  ============  ===========  ======  =====
+placed        +37.1       --            71.6%        3.3%    --
+clock tree    +16.9       +6.0          --           --      --
+routed        +11.8       +7.4          --           --      0
+final         +17.7       +9.0          75.1%        2.9%    0
+============  ==========  ============  ===========  ======  =====
 
 Insertion delay inside the tile was 158 to 210 ps at SS, within the 300 ps budget.
 Stitching the four chains by location alone needed 5,302 hold buffers after the
