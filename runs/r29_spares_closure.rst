@@ -10,6 +10,11 @@ census.
 Sources and floorplan
 ---------------------
 
+``make eco1-fold-check`` applied ECO 1's three patches to release 1.1's ``rtl``,
+``model`` and ``tb`` folders and found them equal to the folded ones; with the RTL
+patch alone it failed on the model and bench. The ``alu,step`` run of the bench
+passed on the folded sources.
+
 Synthesis of the folded tile gave 26,738 cells (26,450 in release 1.1's synthesis,
 whose ECO then added 122 in the layout) and 4,533.3 um2. The outline stays at release
 1.1's, so the height is now fixed at 96.66 um in the tile's settings. Derived from the
@@ -37,6 +42,12 @@ tie cells              48                  72
 all LVT, none in use   yes                 yes
 reach                  16.2 um (plan 20)   51.1 um (plan 65)
 =====================  ==================  ==================
+
+Before the layouts, the census was run on placed test layouts of both levels with
+the islands inserted, where it passed, and on copies made bad on purpose, where it
+failed: with island 05 removed (14 misses at each level), with one NAND2 input moved
+to a functional net, with one XOR2 swapped for an XNOR2, with one flop's clock on a
+data net, with one inverter swapped to SLVT and with the supply connection taken off.
 
 The top's worst cell lies in the east part of channel 1's SRAM band, as the plan's
 review had found on release 1.1's placement (51 um). ``doc/images/isp_tile_spares.png``

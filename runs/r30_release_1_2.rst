@@ -66,6 +66,21 @@ abstract-check      both abstracts' size and pins (272 and 951 shapes) equal
                     release 1.1's
 ==================  ==============================================================
 
+Figures worse than release 1.1's
+--------------------------------
+
+- Skew at SS, 97.6 against 92.1 ps, and insertion from the port, 462.2 against
+  457.5 ps: the top's tree is built anew on a new placement, with 72 spare flops and
+  each tile's 48 among the sinks, and the top registers' window is 5 ps wider (R29).
+- Top hold at sign-off, +8.7 against +8.9 ps: a new tree and new hold repair, which
+  aims at +5 ps; the block's flat hold rose from +7.9 to +8.8 ps.
+- Tile power, 8.69 against 8.35 mW, and block power, 238.7 against 233.7 mW: the
+  tile's SLVT share doubled to reach its 30 ps margin, and the spare flops are
+  clocked every cycle. The two parts were not separated.
+- Tile static drop, 0.23 against 0.17%: the tile draws 4% more, and the worst point
+  is now a clock leaf buffer at (5.2, 3.0) um, near the core's south-west corner. We
+  did not look further into that point's feed.
+
 Hand-off
 --------
 
