@@ -141,11 +141,13 @@ off.
 
 Open or thin, each written down where it belongs:
 
-- The spares serve a metal-only ECO on paper and in their census, but no metal-only
-  ECO has been run on them. The flow for one, and the sign-off `[frozen]` table that
-  would show that only wiring changed, are the next ECO's (design review, case 18).
-  The review's worked fixes (an enable qualifier in a tile, an inverted flag and a
-  pipeline stage at the top) were estimated, not timed after the change.
+- One trial (R33) wired a spare inverter into a tile register in metal alone: no
+  instance changed, three nets were rerouted, and the router found no violation. No
+  metal-only ECO has been released, and the flow for one, with the sign-off
+  `[frozen]` table that would show that only wiring changed, is the next ECO's
+  (design review, case 18). The review's worked fixes (an enable qualifier in a
+  tile, an inverted flag and a pipeline stage at the top) were estimated, not timed
+  after the change.
 - Flat timing reads the tile's ALU compare chain about 25 ps slower inside the block
   than the tile alone does, on the same cells and slews. The router's delay report
   showed a larger table value and a term for inputs that switch together in the
