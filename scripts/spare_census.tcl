@@ -9,10 +9,9 @@ set plan [dict create \
   isp_top {islands 36 spares 504 ties 72 reach_um 65}]
 
 # Spare cells, islands: spare flops join the clock net of the level's clock port,
-# every spare and tie is LVT, and none is in use before the first metal-only ECO
+# and every spare and tie is LVT
 set clock_port clk
 set spare_flavor L
-set used_spares 0
 
 # INPUTS
 proc input_setting {name default} {
@@ -29,6 +28,7 @@ if {![dict exists $plan $level]} {
 }
 set final_def [input_setting CENSUS_DEF build/$level/pnr/6_final.def]
 set report_file [input_setting CENSUS_REPORT build/$level/pnr/spare_census.txt]
+set used_list [input_setting CENSUS_USED ""]
 set platform_lef [input_setting FLOW_HOME /opt/orfs/flow]/platforms/asap7/lef
 set kit_lefs [list $platform_lef/asap7_tech_1x_201209.lef \
   $platform_lef/asap7sc7p5t_28_L_1x_220121a.lef \
@@ -64,6 +64,35 @@ proc read_block {def lefs} {
     error "cannot read $def"
   }
   return [$chip getBlock]
+}
+
+# Spares a metal-only ECO takes into use, one "LEVEL INSTANCE" a line
+proc read_used_list {file level} {
+  set expected {}
+  if {$file eq ""} {
+    return $expected
+  }
+  if {![file readable $file]} {
+    error "cannot read $file"
+  }
+  set channel [open $file r]
+  set number 0
+  while {[gets $channel text] >= 0} {
+    incr number
+    set fields [regexp -all -inline {\S+} [regsub {#.*$} $text ""]]
+    if {[llength $fields] == 0} {
+      continue
+    }
+    if {[llength $fields] != 2 || ![dict exists $::plan [lindex $fields 0]]} {
+      close $channel
+      error "cannot read $file line $number: [string trim $text]"
+    }
+    if {[lindex $fields 0] eq $level && [lindex $fields 1] ni $expected} {
+      lappend expected [lindex $fields 1]
+    }
+  }
+  close $channel
+  return $expected
 }
 
 proc microns {value} {
@@ -179,9 +208,11 @@ proc census_islands {block} {
   return [list $islands $type_counts $flavor_counts $functional]
 }
 
-# Tie cells drive their own tie net; spares take every input from their island's tie
-# nets, or the clock for a flop's clock pin, and leave outputs open. The DEF reader
-# gives a FIXED component the status FIRM.
+# Tie cells drive their own tie net. A free spare takes every input from its island's
+# tie nets and leaves its output open; a spare with an input on any other net or a
+# connected output is in use. A flop's clock pin must reach the clock port, free or in
+# use, so it is left out of the use test; a clock pin on another net is a miss and
+# counts as use. The DEF reader gives a FIXED component the status FIRM.
 proc check_island {block island record} {
   foreach inst [dict get $record insts] {
     set name [$inst getName]
@@ -250,14 +281,13 @@ proc check_island {block island record} {
     if {[string match ${island}_tie_* $name]} {
       continue
     }
-    set used 0
+    set connections {}
     foreach iterm [$inst getITerms] {
       set pin [[$iterm getMTerm] getName]
       set net [$iterm getNet]
       if {[$iterm isOutputSignal]} {
         if {$net ne "NULL"} {
-          miss pins "$name/$pin drives [$net getName], not left open"
-          set used 1
+          lappend connections "$pin [$net getName]"
         }
       } elseif {[$iterm isInputSignal]} {
         if {$net eq "NULL"} {
@@ -265,14 +295,16 @@ proc check_island {block island record} {
         } elseif {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
           if {![on_clock $net]} {
             miss pins "$name/$pin is on [$net getName], which does not reach port $::clock_port"
+            lappend connections "$pin [$net getName]"
           }
         } elseif {[$net getName] ni $tie_nets} {
-          miss pins "$name/$pin is on [$net getName], not a tie net of $island"
-          set used 1
+          lappend connections "$pin [$net getName]"
         }
       }
     }
-    incr ::used_count $used
+    if {[llength $connections] > 0} {
+      dict set ::in_use $name [list $island [lindex [cell_type [$inst getMaster]] 0] $connections]
+    }
   }
 }
 
@@ -343,11 +375,12 @@ proc census {level def} {
     lappend lefs $::platform_lef/fakeram_256x128.lef \
       [input_setting CENSUS_TILE_LEF build/isp_tile/views/isp_tile.lef]
   }
+  set expected [read_used_list $::used_list $level]
   set block [read_block $def $lefs]
   set ::dbu [$block getDbUnitsPerMicron]
   set limits [dict get $::plan $level]
 
-  set ::used_count 0
+  set ::in_use [dict create]
   lassign [census_islands $block] islands type_counts flavor_counts functional
   if {[dict size $islands] == 0} {
     error "no spare cells in $def"
@@ -416,11 +449,65 @@ proc census {level def} {
     check_island $block $island $record
   }
 
+  # Spares in use
   line ""
-  line "spares in use $::used_count (plan $::used_spares), free [expr {$spares - $::used_count}]"
-  if {$::used_count != $::used_spares} {
-    miss used "$::used_count spares in use, plan $::used_spares"
+  line "spares in use [dict size $::in_use], expected [llength $expected]\
+    ([expr {$::used_list eq "" ? "no list" : $::used_list}])"
+  if {[dict size $::in_use] > 0} {
+    line [format "%-9s %-20s %-8s %s" island instance cell "pins in use"]
   }
+  foreach name [lsort [dict keys $::in_use]] {
+    lassign [dict get $::in_use $name] island type connections
+    line [format "%-9s %-20s %-8s %s" $island $name $type [join $connections {, }]]
+  }
+  foreach name [lsort [dict keys $::in_use]] {
+    if {$name ni $expected} {
+      miss used "$name is in use, not on the expected list"
+    }
+  }
+  foreach name [lsort $expected] {
+    if {[dict exists $::in_use $name]} {
+      continue
+    }
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      miss used "$name is on the expected list, no such instance in $level"
+    } elseif {![regexp {^(spare_\d+)_[a-z0-9]+_\d+$} $name -> island]
+        || ![dict exists $islands $island] || [string match ${island}_tie_* $name]} {
+      miss used "$name is on the expected list, not a spare"
+    } else {
+      miss used "$name is on the expected list, not in use"
+    }
+  }
+
+  # Spares left
+  line ""
+  set types [dict keys $::island_spares]
+  line "spares left"
+  line [format "%-9s [string repeat { %7s} [llength $types]] %5s %5s" island {*}$types left used]
+  set type_left [dict create]
+  set left_total 0
+  foreach island [lsort [dict keys $islands]] {
+    set left [dict create]
+    set used 0
+    foreach inst [dict get $islands $island insts] {
+      set name [$inst getName]
+      set type [lindex [cell_type [$inst getMaster]] 0]
+      if {[dict exists $::in_use $name]} {
+        incr used
+      } elseif {[dict exists $::island_spares $type] && ![string match ${island}_tie_* $name]} {
+        dict incr left $type
+        dict incr type_left $type
+        incr left_total
+      }
+    }
+    set counts [lmap type $types {expr {[dict exists $left $type] ? [dict get $left $type] : 0}}]
+    line [format "%-9s [string repeat { %7d} [llength $types]] %5d %5d" \
+      $island {*}$counts [tcl::mathop::+ 0 {*}$counts] $used]
+  }
+  set counts [lmap type $types {expr {[dict exists $type_left $type] ? [dict get $type_left $type] : 0}}]
+  line [format "%-9s [string repeat { %7d} [llength $types]] %5d %5d" \
+    total {*}$counts $left_total [dict size $::in_use]]
 
   # Reach
   line ""
