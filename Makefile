@@ -20,19 +20,62 @@ TOP_SOURCES := $(call design_field,design.json,files)
 TILE_SOURCES := $(call design_field,designs/isp_tile.json,files)
 
 # RELEASE
-# The sources here build release 1.2; earlier releases are rebuilt from their own
-# commits (see EARLIER RELEASES)
-RELEASE := 1.2
+# Release 1.3 is release 1.2's layout with ECO 2 in metal (flow/eco2.mk). Simulation,
+# the routed-netlist proofs, scan shift, flat timing, sign-off and the hand-off take the
+# release named here; RELEASE=1.2 takes release 1.2 itself, which the sources and the
+# layout stages build. Earlier releases are rebuilt from their own commits (see
+# EARLIER RELEASES).
+RELEASE ?= 1.3
+ifeq ($(RELEASE),1.2)
+REL_SOURCE :=
+REL_SOURCES_READY :=
+REL_TILE_DESIGN := designs/isp_tile.json
+REL_TOP_DESIGN := design.json
+REL_BUILD := build
+REL_TILE_SYNTH := build/isp_tile/synth
+REL_TOP_SYNTH := build/isp_top/synth
+REL_TILE_PNR := build/isp_tile/pnr
+REL_TOP_PNR := build/isp_top/pnr
+REL_TILE_VIEWS := build/isp_tile/views
+REL_TOP_VIEWS := build/isp_top/views
+REL_SIGNOFF := isp_tile isp_top
+REL_LAYOUTS := layout-tile layout-top top-gds top-views
+REL_SPARES :=
+HANDOFF := build/handoff-1.2
+else ifeq ($(RELEASE),1.3)
+REL_SOURCE := build/eco2/src/
+REL_SOURCES_READY := build/eco2/src/applied
+REL_TILE_DESIGN := designs/isp_tile-eco2.json
+REL_TOP_DESIGN := designs/isp_top-eco2.json
+REL_BUILD := build/eco2
+REL_TILE_SYNTH := build/eco2/isp_tile/synth
+REL_TOP_SYNTH := build/eco2/isp_top/synth
+REL_TILE_PNR := build/eco2/isp_tile/pnr
+REL_TOP_PNR := build/eco2/isp_top/pnr
+REL_TILE_VIEWS := build/eco2/isp_tile/views
+REL_TOP_VIEWS := build/eco2/isp_top/views
+REL_SIGNOFF := isp_tile-eco2 isp_top-eco2
+REL_LAYOUTS := layout-tile layout-top top-gds eco2 eco2-top-views
+REL_SPARES := eco/eco2/spares_used.txt
+HANDOFF := build/handoff
+else
+$(error RELEASE must be 1.3 or 1.2, not $(RELEASE); earlier releases build with make release-1.1 or release-1.0)
+endif
+REL_TILE_SOURCES := $(addprefix $(REL_SOURCE),$(TILE_SOURCES))
+FLAT := $(REL_BUILD)/flat
+REL_TOP_SOURCES := $(addprefix $(REL_SOURCE),$(TOP_SOURCES))
 
-BENCH_LIST := tb/isp_tb.f
-BENCH_TOP = $(call design_field,design.json,bench.top)
-BENCH_MODELS := tb/models/ICGx2_ASAP7_75t_L.sv tb/models/fakeram_256x128.sv
-BENCH_SOURCES = $(addprefix -I ,$(call design_field,design.json,bench.inc)) $(BENCH_MODELS) $(TOP_SOURCES)
+BENCH_LIST := $(REL_SOURCE)tb/isp_tb.f
+BENCH_TOP = $(call design_field,$(REL_TOP_DESIGN),bench.top)
+BENCH_MODELS := $(REL_SOURCE)tb/models/ICGx2_ASAP7_75t_L.sv $(REL_SOURCE)tb/models/fakeram_256x128.sv
+BENCH_SOURCES = $(addprefix -I ,$(call design_field,$(REL_TOP_DESIGN),bench.inc)) $(BENCH_MODELS) $(REL_TOP_SOURCES)
 CLOCK_PERIOD_NS := 0.667
 NUM_TILES ?=
 TEST ?= workload
 # Name of the run that the flat timing reports are recorded under, if any
 RUN ?=
+# More options of the whole sign-off runs, such as --record
+SIGNOFF_FLAGS ?=
 SEED ?= 1
 
 .PHONY: FORCE synth synth-tile synth-top equiv equiv-tile equiv-top equiv-final equiv-final-tile equiv-final-top lint sim bench xcheck \
@@ -40,16 +83,16 @@ SEED ?= 1
 	scan-shift scan-shift-tile scan-shift-top flat-timing release-layouts model-test
 
 # LINT
-lint:
-	$(call lint,isp_top,$(TOP_SOURCES),build/signoff-work/lint)
+lint: $(REL_SOURCES_READY)
+	$(call lint,isp_top,$(REL_TOP_SOURCES),build/signoff-work/lint)
 
 # SIMULATION
 # The bench's own models of the clock gate and the SRAM serve these runs;
 # sign-off takes the kit's
-sim:
+sim: $(REL_SOURCES_READY)
 	$(call simulate,$(BENCH_LIST),$(BENCH_TOP),+test=$(TEST) +period_ns=$(CLOCK_PERIOD_NS),$(SEED),$(BENCH_SOURCES))
 
-bench:
+bench: $(REL_SOURCES_READY)
 	failed=0; \
 	while read -r plusargs; do \
 		echo "== bench $$plusargs"; \
@@ -62,18 +105,18 @@ bench:
 			failed=$$((failed + 1)); \
 		fi; \
 		rm -f $$log; \
-	done < <(scripts/design_field design.json bench.plusargs --lines); \
+	done < <(scripts/design_field $(REL_TOP_DESIGN) bench.plusargs --lines); \
 	[[ $$failed -eq 0 ]]
 
 # Known-answer cases of the reference model
-model-test:
-	mkdir -p build/model
-	printf '%s\n' model/isp_model_pkg.sv model/isp_model_test.sv >build/model/test.f
-	$(call simulate,build/model/test.f,isp_model_test,,1,-I model)
+model-test: $(REL_SOURCES_READY)
+	mkdir -p $(REL_BUILD)/model
+	printf '%s\n' $(REL_SOURCE)model/isp_model_pkg.sv $(REL_SOURCE)model/isp_model_test.sv >$(REL_BUILD)/model/test.f
+	$(call simulate,$(REL_BUILD)/model/test.f,isp_model_test,,1,-I $(REL_SOURCE)model)
 
 # Four-state run: no control output is unknown after reset
-xcheck:
-	$(call simulate,tb/isp_xcheck_tb.f,isp_xcheck_tb,,1,$(TOP_SOURCES))
+xcheck: $(REL_SOURCES_READY)
+	$(call simulate,$(REL_SOURCE)tb/isp_xcheck_tb.f,isp_xcheck_tb,,1,$(REL_TOP_SOURCES))
 
 # SYNTHESIS
 # The top is timed with the tile's slow view and abstract, so the tile's layout
@@ -116,15 +159,18 @@ equiv-top: synth-top
 # spare flops, which nothing reads, are free registers of the proof and need no match.
 equiv-final: equiv-final-tile equiv-final-top
 
-equiv-final-tile: build/flat/inputs/isp_tile.v build/isp_tile/synth/isp_tile.v
-	$(call equivalence,isp_tile,$<,build/isp_tile/pnr/equiv,build/isp_tile/synth/stages,$(TILE_SOURCES),scan_out)
+# Release 1.3's netlists are release 1.2's with the metal patch, so release 1.2's
+# synthesis stages give the proofs' hints at both releases.
+equiv-final-tile: $(FLAT)/inputs/isp_tile.v build/isp_tile/synth/isp_tile.v $(REL_SOURCES_READY)
+	$(call equivalence,isp_tile,$<,$(REL_TILE_PNR)/equiv,build/isp_tile/synth/stages,$(REL_TILE_SOURCES),scan_out)
 
-equiv-final-top: build/flat/inputs/isp_top.v
-	$(call equivalence,isp_top,$<,build/isp_top/pnr/equiv,build/isp_top/synth/stages,$(TOP_SOURCES),scan_out,isp_tile/scan_in)
+equiv-final-top: $(FLAT)/inputs/isp_top.v build/isp_top/synth/isp_top.v $(REL_SOURCES_READY)
+	$(call equivalence,isp_top,$<,$(REL_TOP_PNR)/equiv,build/isp_top/synth/stages,$(REL_TOP_SOURCES),scan_out,isp_tile/scan_in)
 
 # LAYOUT
 -include flow/isp_tile.mk
 -include flow/isp_top.mk
+include flow/eco2.mk
 
 # EARLY CHECKS
 # On the placed DEF once the flow has placed the level, else on its netlist
@@ -152,24 +198,27 @@ floorplan-check-top:
 slvt:
 	scripts/slvt_share.tcl $(call PLACED_DEF,isp_tile)
 	scripts/slvt_share.tcl $(call PLACED_DEF,isp_top)
-	scripts/slvt_share.tcl build/isp_tile/pnr/6_final.def
-	scripts/slvt_share.tcl build/isp_top/pnr/6_final.def
+	scripts/slvt_share.tcl $(REL_TILE_PNR)/6_final.def
+	scripts/slvt_share.tcl $(REL_TOP_PNR)/6_final.def
 
 # SPARE CENSUS
 # Islands, spares by cell type, tie cells and reach of each level's final layout
-# against the plan
+# against the plan, and the spares in use against the release's list
+census = CENSUS_LEVEL=$(1) CENSUS_DEF=$(2)/6_final.def CENSUS_REPORT=$(2)/spare_census.txt CENSUS_USED=$(REL_SPARES) \
+	openroad -exit -no_init -no_splash scripts/spare_census.tcl
+
 spare-census-tile:
-	CENSUS_LEVEL=isp_tile openroad -exit -no_init -no_splash scripts/spare_census.tcl
+	$(call census,isp_tile,$(REL_TILE_PNR))
 
 spare-census-top:
-	CENSUS_LEVEL=isp_top openroad -exit -no_init -no_splash scripts/spare_census.tcl
+	$(call census,isp_top,$(REL_TOP_PNR))
 
 # Generated file, committed: both levels' reports of scripts/spare_census.tcl
 spare-census: spare-census-tile spare-census-top
 	mkdir -p runs/reports
-	{ echo "generated by scripts/spare_census.tcl$(if $(RUN), in run $(RUN)), commit $$(git rev-parse --short HEAD), final DEF sha256" \
-		"isp_tile $$(sha256sum build/isp_tile/pnr/6_final.def | cut -c1-12), isp_top $$(sha256sum build/isp_top/pnr/6_final.def | cut -c1-12)"; \
-		cat build/isp_tile/pnr/spare_census.txt build/isp_top/pnr/spare_census.txt; } >runs/reports/spare_census.txt
+	{ echo "generated by scripts/spare_census.tcl$(if $(RUN), in run $(RUN)), release $(RELEASE), commit $$(git rev-parse --short HEAD), final DEF sha256" \
+		"isp_tile $$(sha256sum $(REL_TILE_PNR)/6_final.def | cut -c1-12), isp_top $$(sha256sum $(REL_TOP_PNR)/6_final.def | cut -c1-12)"; \
+		cat $(REL_TILE_PNR)/spare_census.txt $(REL_TOP_PNR)/spare_census.txt; } >runs/reports/spare_census.txt
 
 # ABSTRACTS
 # The SoC must see no change at the pins, so each level's abstract has release 1.1's
@@ -179,14 +228,15 @@ ABSTRACT_HANDOFF ?= build/release-1.1/src/build/handoff
 
 .PHONY: abstract-check abstract-reference
 
-abstract-check: build/isp_tile/views/isp_tile.lef build/isp_top/views/isp_top.lef
+abstract-check: $(REL_TILE_VIEWS)/isp_tile.lef $(REL_TOP_VIEWS)/isp_top.lef
 	failed=""; \
 	for level in isp_tile isp_top; do \
-		python3 scripts/abstract_pins.py build/$$level/views/$$level.lef --macro $$level >build/$$level/views/$$level.pins; \
-		if diff $(ABSTRACT_REFERENCE)/$$level.pins build/$$level/views/$$level.pins >build/$$level/views/pins.diff; then \
-			echo "abstract-check $$level: size and $$(grep -c '^pin' build/$$level/views/$$level.pins) pin shapes equal release 1.1's"; \
+		views=$$([[ $$level == isp_tile ]] && echo $(REL_TILE_VIEWS) || echo $(REL_TOP_VIEWS)); \
+		python3 scripts/abstract_pins.py $$views/$$level.lef --macro $$level >$$views/$$level.pins; \
+		if diff $(ABSTRACT_REFERENCE)/$$level.pins $$views/$$level.pins >$$views/pins.diff; then \
+			echo "abstract-check $$level: size and $$(grep -c '^pin' $$views/$$level.pins) pin shapes equal release 1.1's"; \
 		else \
-			echo "abstract-check $$level: differs from release 1.1's"; head -n 20 build/$$level/views/pins.diff; failed="$$failed $$level"; \
+			echo "abstract-check $$level: differs from release 1.1's"; head -n 20 $$views/pins.diff; failed="$$failed $$level"; \
 		fi; \
 	done; \
 	[[ -z $$failed ]]
@@ -202,7 +252,7 @@ abstract-reference:
 # SCAN SHIFT
 # Every chain of the routed netlists in four states: the tile whole, and the top with
 # both levels cut to the fan-in of the scan pins, which is all that shift mode reads
-SCAN_DIR := build/scan
+SCAN_DIR := $(REL_BUILD)/scan
 SCAN_MODELS := $(SCAN_DIR)/cells.v
 SCAN_TILE_CHAINS := build/isp_tile/pnr/scan_chains.txt
 SCAN_TOP_CHAINS := build/isp_top/pnr/scan_chains.txt
@@ -212,23 +262,23 @@ SCAN_SRAM_MODEL := tb/models/fakeram_256x128.sv
 
 # $(call scan_netlist,LEVEL,CONE,DEF) writes the target from the level's final DEF
 scan_netlist = mkdir -p $(SCAN_DIR) && SCAN_LEVEL=$(1) SCAN_CONE=$(2) SCAN_NETLIST=$@ SCAN_DEF=$(3) \
-	SCAN_TILE_LEF=build/isp_tile/views/isp_tile.lef openroad -exit -no_init -no_splash scripts/scan_netlist.tcl >$(basename $@).log 2>&1 \
+	SCAN_TILE_LEF=$(REL_TILE_VIEWS)/isp_tile.lef openroad -exit -no_init -no_splash scripts/scan_netlist.tcl >$(basename $@).log 2>&1 \
 	|| { tail -n 20 $(basename $@).log; exit 1; }
 
 $(SCAN_MODELS): scripts/scan_models.tcl
 	mkdir -p $(SCAN_DIR)
 	SCAN_MODELS=$@ tclsh scripts/scan_models.tcl
 
-$(SCAN_DIR)/isp_tile.v: build/isp_tile/pnr/6_final.def scripts/scan_netlist.tcl
+$(SCAN_DIR)/isp_tile.v: $(REL_TILE_PNR)/6_final.def scripts/scan_netlist.tcl
 	$(call scan_netlist,isp_tile,0,$<)
 
-$(SCAN_DIR)/isp_tile_shift_cone.v: build/isp_tile/pnr/6_final.def scripts/scan_netlist.tcl
+$(SCAN_DIR)/isp_tile_shift_cone.v: $(REL_TILE_PNR)/6_final.def scripts/scan_netlist.tcl
 	$(call scan_netlist,isp_tile,1,$<)
 
-$(SCAN_DIR)/isp_top.v: build/isp_top/pnr/6_final.def build/isp_tile/views/isp_tile.lef scripts/scan_netlist.tcl
+$(SCAN_DIR)/isp_top.v: $(REL_TOP_PNR)/6_final.def $(REL_TILE_VIEWS)/isp_tile.lef scripts/scan_netlist.tcl
 	$(call scan_netlist,isp_top,0,$<)
 
-$(SCAN_DIR)/isp_top_shift_cone.v: build/isp_top/pnr/6_final.def build/isp_tile/views/isp_tile.lef scripts/scan_netlist.tcl
+$(SCAN_DIR)/isp_top_shift_cone.v: $(REL_TOP_PNR)/6_final.def $(REL_TILE_VIEWS)/isp_tile.lef scripts/scan_netlist.tcl
 	$(call scan_netlist,isp_top,1,$<)
 
 scan-shift: scan-shift-tile scan-shift-top
@@ -244,21 +294,21 @@ scan-shift-top: $(SCAN_MODELS) $(SCAN_TOP_NETLISTS)
 # FLAT TIMING
 # Both levels' final layouts as netlists, each tile copy with its own SPEF path, one
 # mode and corner a session; the crossbar pair and insertion tables go to runs/reports
-FLAT := build/flat
 FLAT_RUNS := func/SS func/FF shift/SS shift/FF
 FLAT_REPORTS := crossbar_pairs.tsv crossbar_legs.tsv flat_timing.rst
 
 flat-timing: $(addprefix runs/reports/,$(FLAT_REPORTS))
 
-$(FLAT)/inputs/isp_tile.v: build/isp_tile/pnr/6_final.odb scripts/flat_inputs.tcl
+$(FLAT)/inputs/isp_tile.v: $(REL_TILE_PNR)/6_final.odb scripts/flat_inputs.tcl
 	mkdir -p $(FLAT)
-	FLAT_LEVEL=isp_tile FLAT_DEF=build/isp_tile/pnr/6_final.def FLAT_SPEF=build/isp_tile/pnr/6_final.spef \
+	FLAT_LEVEL=isp_tile FLAT_DEF=$(REL_TILE_PNR)/6_final.def FLAT_SPEF=$(REL_TILE_PNR)/6_final.spef \
 		FLAT_INPUT_DIR=$(FLAT)/inputs openroad -no_init -no_splash -exit scripts/flat_inputs.tcl >$(FLAT)/inputs_isp_tile.log 2>&1 \
 		|| { tail -n 30 $(FLAT)/inputs_isp_tile.log; exit 1; }
 
-$(FLAT)/inputs/isp_top.v: build/isp_top/pnr/6_final.odb build/isp_tile/views/isp_tile.lef scripts/flat_inputs.tcl
+$(FLAT)/inputs/isp_top.v: $(REL_TOP_PNR)/6_final.odb $(REL_TILE_VIEWS)/isp_tile.lef scripts/flat_inputs.tcl
 	mkdir -p $(FLAT)
-	FLAT_LEVEL=isp_top FLAT_TILE_LEF=build/isp_tile/views/isp_tile.lef FLAT_INPUT_DIR=$(FLAT)/inputs openroad -no_init -no_splash -exit scripts/flat_inputs.tcl >$(FLAT)/inputs_isp_top.log 2>&1 \
+	FLAT_LEVEL=isp_top FLAT_DEF=$(REL_TOP_PNR)/6_final.def FLAT_SPEF=$(REL_TOP_PNR)/6_final.spef \
+		FLAT_TILE_LEF=$(REL_TILE_VIEWS)/isp_tile.lef FLAT_INPUT_DIR=$(FLAT)/inputs openroad -no_init -no_splash -exit scripts/flat_inputs.tcl >$(FLAT)/inputs_isp_top.log 2>&1 \
 		|| { tail -n 30 $(FLAT)/inputs_isp_top.log; exit 1; }
 
 $(FLAT)/%/summary.tsv: $(FLAT)/inputs/isp_tile.v $(FLAT)/inputs/isp_top.v scripts/flat_timing.tcl \
@@ -269,7 +319,7 @@ $(FLAT)/%/summary.tsv: $(FLAT)/inputs/isp_tile.v $(FLAT)/inputs/isp_top.v script
 
 # Generated files, committed: the pair, leg and insertion tables of the runs above
 $(addprefix runs/reports/,$(FLAT_REPORTS)) &: $(foreach run,$(FLAT_RUNS),$(FLAT)/$(run)/summary.tsv) scripts/flat_report.tcl
-	FLAT_RUN_NAME=$(RUN) FLAT_RUN_DIR=$(FLAT) FLAT_TILE_DEF=build/isp_tile/pnr/6_final.def \
+	FLAT_RUN_NAME=$(RUN) FLAT_RUN_DIR=$(FLAT) FLAT_TILE_DEF=$(REL_TILE_PNR)/6_final.def \
 		FLAT_RELEASE=$(RELEASE) tclsh scripts/flat_report.tcl >$(FLAT)/report.log
 	mkdir -p runs/reports
 	cp $(addprefix $(FLAT)/report/,$(FLAT_REPORTS)) runs/reports/
@@ -281,18 +331,22 @@ CI_TOP_CHECKS := $(CI_CHECKS),mutants,coverage
 # The routed layout of each level: unconstrained endpoints, constraints that match
 # nothing, illegal macros, unconnected supplies, unrouted nets, router violations
 # and negative slack fail CI unless signoff/pending lists them
-CI_LAYOUT_CHECKS := placement,macros,grid,routing,sdc,constrained,exceptions,slack
+comma := ,
+CI_LAYOUT_CHECKS := placement,macros,grid,routing,sdc,constrained,exceptions,slack$(if $(filter 1.3,$(RELEASE)),$(comma)frozen)
+REL_TILE_SIGNOFF := $(word 1,$(REL_SIGNOFF))
+REL_TOP_SIGNOFF := $(word 2,$(REL_SIGNOFF))
 
 # The bench lane runs beside the build, and the top's layout checks, the longest
 # step, beside the other checks of the built layouts
 ci:
 	scripts/ci_step --start
+	$(if $(REL_SOURCES_READY),scripts/ci_step release-sources -- $(MAKE) --no-print-directory $(REL_SOURCES_READY))
 	$(MAKE) --no-print-directory --output-sync=target -j 3 ci-bench ci-top-layout-checks ci-other-checks
 	scripts/ci_step --summary
 
 ci-bench:
-	scripts/ci_step signoff-tile -- signoff run signoff/isp_tile.toml --only $(CI_CHECKS) --out build/signoff-work/ci-isp_tile
-	scripts/ci_step signoff-top -- signoff run signoff/isp_top.toml --only $(CI_TOP_CHECKS) --out build/signoff-work/ci-isp_top
+	scripts/ci_step signoff-tile -- signoff run signoff/$(REL_TILE_SIGNOFF).toml --only $(CI_CHECKS) --out build/signoff-work/ci-isp_tile
+	scripts/ci_step signoff-top -- signoff run signoff/$(REL_TOP_SIGNOFF).toml --only $(CI_TOP_CHECKS) --out build/signoff-work/ci-isp_top
 	scripts/ci_step xcheck -- $(MAKE) --no-print-directory xcheck
 	scripts/ci_step model-test -- $(MAKE) --no-print-directory model-test
 
@@ -300,36 +354,38 @@ ci-build:
 	scripts/ci_step synth-tile -- $(MAKE) --no-print-directory synth-tile
 	scripts/ci_step equiv-tile -- $(MAKE) --no-print-directory equiv-tile
 	scripts/ci_step layout-tile -- $(MAKE) --no-print-directory layout-tile
-	scripts/ci_step equiv-final-tile -- $(MAKE) --no-print-directory equiv-final-tile
 	scripts/ci_step synth-top -- $(MAKE) --no-print-directory synth-top
 	scripts/ci_step equiv-top -- $(MAKE) --no-print-directory equiv-top
 	scripts/ci_step layout-top -- $(MAKE) --no-print-directory layout-top
+	$(if $(filter 1.3,$(RELEASE)),scripts/ci_step eco2 -- $(MAKE) --no-print-directory eco2)
+	scripts/ci_step equiv-final-tile -- $(MAKE) --no-print-directory equiv-final-tile
 	scripts/ci_step equiv-final-top -- $(MAKE) --no-print-directory equiv-final-top
 
 ci-top-layout-checks: ci-build
-	scripts/ci_step layout-signoff-top -- signoff run signoff/isp_top.toml --only $(CI_LAYOUT_CHECKS) --out build/signoff-work/ci-layout-isp_top
+	scripts/ci_step layout-signoff-top -- signoff run signoff/$(REL_TOP_SIGNOFF).toml --only $(CI_LAYOUT_CHECKS) --out build/signoff-work/ci-layout-isp_top
 
 ci-other-checks: ci-build
-	scripts/ci_step layout-signoff-tile -- signoff run signoff/isp_tile.toml --only $(CI_LAYOUT_CHECKS) --out build/signoff-work/ci-layout-isp_tile
+	scripts/ci_step layout-signoff-tile -- signoff run signoff/$(REL_TILE_SIGNOFF).toml --only $(CI_LAYOUT_CHECKS) --out build/signoff-work/ci-layout-isp_tile
 	scripts/ci_step early-tile -- $(MAKE) --no-print-directory early-tile
 	scripts/ci_step early-top -- $(MAKE) --no-print-directory early-top
 	scripts/ci_step floorplan-check-tile -- $(MAKE) --no-print-directory floorplan-check-tile
 	scripts/ci_step floorplan-check-top -- $(MAKE) --no-print-directory floorplan-check-top
 	scripts/ci_step slvt -- $(MAKE) --no-print-directory slvt
 	scripts/ci_step spare-census -- $(MAKE) --no-print-directory spare-census-tile spare-census-top
+	$(if $(filter 1.3,$(RELEASE)),scripts/ci_step gds-compare -- $(MAKE) --no-print-directory eco2-gds-compare)
 
 # SIGN-OFF
 # Whole runs, outside CI, then the project's own scripts: equivalence of the routed
 # netlists, scan shift, flat timing, four-state reset, SLVT share, floorplan, spare
-# census and the abstracts' pins against release 1.1's. The top's check of levels
-# reads the tile's run. Every part runs, and the target fails at the end if any part
-# failed.
-release-layouts: layout-tile layout-top top-gds
+# census, the abstracts' pins against release 1.1's and, at release 1.3, the GDS
+# layer compare against release 1.2. The top's check of levels reads the tile's run.
+# Every part runs, and the target fails at the end if any part failed.
+release-layouts: $(REL_LAYOUTS)
 
 signoff: release-layouts
 	failed=""; \
-	for config in isp_tile isp_top; do \
-		signoff run signoff/$$config.toml --out build/signoff/$$config || failed="$$failed $$config"; \
+	for config in $(REL_SIGNOFF); do \
+		signoff run signoff/$$config.toml --out build/signoff/$$config $(SIGNOFF_FLAGS) || failed="$$failed $$config"; \
 	done; \
 	$(MAKE) --no-print-directory equiv-final || failed="$$failed equiv-final"; \
 	$(MAKE) --no-print-directory scan-shift || failed="$$failed scan-shift"; \
@@ -339,14 +395,14 @@ signoff: release-layouts
 	$(MAKE) --no-print-directory floorplan-check || failed="$$failed floorplan-check"; \
 	$(MAKE) --no-print-directory spare-census || failed="$$failed spare-census"; \
 	$(MAKE) --no-print-directory abstract-check || failed="$$failed abstract-check"; \
+	$(if $(filter 1.3,$(RELEASE)),$(MAKE) --no-print-directory eco2-gds-compare || failed="$$failed eco2-gds-compare";) \
 	if [[ -n $$failed ]]; then echo "signoff: failed:$$failed"; exit 1; fi
 
 # HAND-OFF
 # GDS, netlist, SPEF, abstract and timing views of both levels of the release, and the
 # constraints by mode, in build/handoff/LEVEL; the reports and the hand-off note
 # beside them
-HANDOFF := build/handoff
-HANDOFF_WORK := build/handoff_work
+HANDOFF_WORK := $(REL_BUILD)/handoff_work
 HANDOFF_LEVELS := isp_tile isp_top
 HANDOFF_MODES := func shift
 HANDOFF_CORNERS := SS TT FF
@@ -354,7 +410,7 @@ HANDOFF_SDC := $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES)
 HANDOFF_REPORTS := $(addprefix runs/reports/,$(FLAT_REPORTS))
 HANDOFF_NOTE := doc/handoff.rst
 HANDOFF_PYTHON := $(or $(PYTHON_EXE),python3)
-handoff_pnr = $(if $(filter isp_tile,$(1)),build/isp_tile/pnr,build/isp_top/pnr)
+handoff_pnr = $(if $(filter isp_tile,$(1)),$(REL_TILE_PNR),$(REL_TOP_PNR))
 
 .PHONY: handoff-check
 
@@ -364,7 +420,7 @@ handoff_pnr = $(if $(filter isp_tile,$(1)),build/isp_tile/pnr,build/isp_top/pnr)
 # its SPEF; the target's stem is MODE_CORNER.
 handoff_arrival = mkdir -p $(dir $@) && HANDOFF_LEVEL=$(1) HANDOFF_MODE=$(word 1,$(subst _, ,$*)) \
 	HANDOFF_CORNER=$(word 2,$(subst _, ,$*)) HANDOFF_ARRIVAL=$@ HANDOFF_PNR_DIR=$(call handoff_pnr,$(1)) \
-	HANDOFF_TILE_VIEWS=build/isp_tile/views $(PNR) scripts/handoff_arrival.tcl \
+	HANDOFF_TILE_VIEWS=$(REL_TILE_VIEWS) $(PNR) scripts/handoff_arrival.tcl \
 	>$(basename $@).log 2>&1 || { tail -n 30 $(basename $@).log; exit 1; }
 handoff_arrival_inputs = $(call handoff_pnr,$(1))/6_final.odb constraints/$(1).sdc \
 	$(foreach mode,$(HANDOFF_MODES),constraints/$(1)_$(mode).sdc) /opt/signoff/sdc.tcl scripts/handoff_arrival.tcl
@@ -375,29 +431,30 @@ $(HANDOFF_WORK)/isp_tile/arrival_%.tsv: $(call handoff_arrival_inputs,isp_tile)
 	$(call handoff_arrival,isp_tile)
 
 $(HANDOFF_WORK)/isp_top/arrival_%.tsv: $(call handoff_arrival_inputs,isp_top) \
-		$(foreach corner,$(HANDOFF_CORNERS),build/isp_tile/views/isp_tile_$(corner).lib)
+		$(foreach corner,$(HANDOFF_CORNERS),$(REL_TILE_VIEWS)/isp_tile_$(corner).lib)
 	$(call handoff_arrival,isp_top)
 
 $(HANDOFF_WORK)/isp_tile/isp_tile_%.sdc: $(call handoff_arrivals,isp_tile) constraints/isp_tile_%.sdc constraints/isp_tile.sdc \
-		build/isp_tile/pnr/6_final.odb scripts/handoff_sdc.tcl
-	tclsh scripts/handoff_sdc.tcl isp_tile $* build/isp_tile/pnr/6_final.def $@ $(filter %.tsv,$^)
+		$(REL_TILE_PNR)/6_final.odb scripts/handoff_sdc.tcl
+	tclsh scripts/handoff_sdc.tcl isp_tile $* $(REL_TILE_PNR)/6_final.def $@ $(filter %.tsv,$^)
 
 $(HANDOFF_WORK)/isp_top/isp_top_%.sdc: $(call handoff_arrivals,isp_top) constraints/isp_top_%.sdc constraints/isp_top.sdc \
-		build/isp_top/pnr/6_final.odb scripts/handoff_sdc.tcl
-	tclsh scripts/handoff_sdc.tcl isp_top $* build/isp_top/pnr/6_final.def $@ $(filter %.tsv,$^)
+		$(REL_TOP_PNR)/6_final.odb scripts/handoff_sdc.tcl
+	tclsh scripts/handoff_sdc.tcl isp_top $* $(REL_TOP_PNR)/6_final.def $@ $(filter %.tsv,$^)
 
-handoff: release-layouts top-views $(FLAT)/inputs/isp_tile.v $(FLAT)/inputs/isp_top.v \
-		$(HANDOFF_SDC) $(HANDOFF_REPORTS) $(HANDOFF_NOTE) spare-census
+handoff: release-layouts $(FLAT)/inputs/isp_tile.v $(FLAT)/inputs/isp_top.v \
+		$(HANDOFF_SDC) $(HANDOFF_REPORTS) $(HANDOFF_NOTE) spare-census $(if $(filter 1.3,$(RELEASE)),$(ECO2_MASK_REPORT))
 	rm -rf $(HANDOFF)
 	mkdir -p $(addprefix $(HANDOFF)/,$(HANDOFF_LEVELS))
 	for level in $(HANDOFF_LEVELS); do \
-		views=$$([[ $$level == isp_tile ]] && echo build/isp_tile/views || echo build/isp_top/views); \
+		views=$$([[ $$level == isp_tile ]] && echo $(REL_TILE_VIEWS) || echo $(REL_TOP_VIEWS)); \
 		cp $$views/$$level.gds $$views/$$level.lef $(HANDOFF)/$$level/; \
 		for corner in $(HANDOFF_CORNERS); do cp $$views/$${level}_$$corner.lib $(HANDOFF)/$$level/; done; \
 		cp $(FLAT)/inputs/$$level.v $(FLAT)/inputs/$$level.spef $(HANDOFF)/$$level/; \
 		for mode in $(HANDOFF_MODES); do cp $(HANDOFF_WORK)/$$level/$${level}_$$mode.sdc $(HANDOFF)/$$level/; done; \
 	done
 	cp $(HANDOFF_REPORTS) runs/reports/spare_census.txt $(HANDOFF)/
+	$(if $(filter 1.3,$(RELEASE)),cp $(ECO2_MASK_REPORT) $(HANDOFF)/)
 	cp $(HANDOFF_NOTE) $(HANDOFF)/handoff.rst
 	echo "release $(RELEASE), commit $$(git rev-parse --short HEAD)" >$(HANDOFF)/release.txt
 	cd $(HANDOFF) && find . -type f ! -name sha256sums.txt | LC_ALL=C sort | xargs sha256sum >sha256sums.txt
