@@ -251,14 +251,17 @@ Stream geometry, unit 48 (one set a stream):
 ========  ======  ===========  =============================================
 register  name    reset        meaning
 ========  ======  ===========  =============================================
-0         WIDTH   8            pixels a line, 8 to 4096
-1         HEIGHT  4            lines a frame, 4 to 4096
+0         WIDTH   8            pixels a line, even, 8 to 4096
+1         HEIGHT  4            lines a frame, even, 4 to 4096
 2         DRAIN   0            slots to wait after a frame, 0 to 65535
 ========  ======  ===========  =============================================
 
 WIDTH and HEIGHT are written as 16-bit words. A write of WIDTH or HEIGHT outside
-its range is refused: the pending value stays as
-it was, err_format is set at once, and it is set again at the stream's next apply.
+its range, or odd, is refused: the pending value stays as it was, err_format is set
+at once, and it is set again at the stream's next apply. The output compressor codes
+2 x 2 blocks, so the geometry must be even. Odd values are refused from release 1.3
+on; releases 1.0 to 1.2 take them. The tiles keep their own range check, and since
+the top forwards no refused value to them, an odd value never reaches a tile.
 DRAIN must cover the time from the input stage's last pixel of a frame to that
 pixel's arrival at the output stage: the chain's hop and unit latencies in slots,
 two rows of WIDTH for each line-buffer channel in it, two slots for each 5x5 tile
@@ -313,8 +316,12 @@ A tile is a fixed chain: input register, window, MAC, ALU, lookup, output format
 output register. Every setting gives the same 16-cycle latency. The tile counts its
 input pixels of each stream as columns and rows against WIDTH and HEIGHT.
 
-Settings marked reserved give unspecified results. Window. MODE[1:0] is 0 (off),
-1 (3x3) or 2 (5x5), and 3 is reserved. Each stream has its own 5x5 array
+Settings marked reserved give unspecified results, so a stream must never run them.
+From release 1.3 on, a MODE write whose window or MAC setting is 3 is refused: that
+stream's pending MODE keeps its value, the other stream's is untouched, and no error
+flag is set. Releases 1.0 to 1.2 take such a write. The kernel setting with the
+window off is still taken and stays reserved. Window. MODE[1:0] is 0 (off), 1 (3x3)
+or 2 (5x5), and 3 is reserved. Each stream has its own 5x5 array
 of 16-bit samples, which shifts in the five samples of each valid pixel of that
 stream as a new column. Let W[j][k] be the sample in row j (link sample j) and
 column k, with column 2 the centre in 5x5 mode. With the window off, the centre

@@ -832,6 +832,170 @@ added, moved or removed, so the check shows that only wiring changed. Hold fixes
 ECO can use only the spare buffers. That flow is the next ECO's, and is not part of
 this release.
 
+ECO 2 patch plan
+----------------
+
+ECO 2 makes release 1.3 from release 1.2's final databases in metal alone, with two
+changes that the customer asked for after the masks were made:
+
+- Tile. A MODE write (tile register 0) with MODE[1:0] = 3 or MODE[3:2] = 3 is
+  refused, and that stream's pending MODE keeps its value. Reserved settings give
+  unspecified results, so a stream must never run them. The kernel setting with the
+  window off stays reserved and is taken as before.
+- Top. A WIDTH or HEIGHT write with bit 0 set is refused as an out-of-range one is,
+  with err_format set at once and again at the stream's next apply. The output
+  compressor codes 2 x 2 blocks and needs even geometry.
+
+We wrote this plan from release 1.2's routed netlists (the final DEFs, checksums
+a8c4d0988f90 and 267347f2c56b) and their timing at SS and FF in the router's own
+analysis. The netlists name registers after the RTL but not gates, so each net below
+was found by simulating the cone from random register states and comparing every net
+with the RTL's term (8,192 states at the top; the tile's cone was read by hand).
+
+Tile: MODE refusal
+~~~~~~~~~~~~~~~~~~
+
+Each stream's MODE clock gate takes its enable from one AO32:
+
+===========================  ================================================  ==============
+cell or net                  function                                          place (um)
+===========================  ================================================  ==============
+``_29932_`` (AO32x1)         stream 0 gate enable: A1 stream 0 write           42.2, 34.8
+                             (``_08196_``), A2 address[3:0] = 0
+                             (``_08215_``), A3 address[7:4] = 0
+                             (``_08197_``), B1 = B2 = not reset_n
+``_29933_`` (AO32x1)         stream 1 gate enable: A1 ``_08215_``, A2          42.1, 33.2
+                             ``_08197_``, A3 stream 1 write, B reset term
+``_08197_``                  address[7:4] = 0, AND4 ``_29786_``, 14 loads      41.5, 27.5
+``_00313_`` to ``_00316_``   bus data bits 0 to 3, inverted (the bus data      41.2 to 42.6,
+                             flops' QN), 3 to 5 loads each                      5.4 to 22.1
+===========================  ================================================  ==============
+
+The refusal qualifies the shared address term, so one patch serves both streams and
+leaves the reset term (B1, B2) where it is:
+
+- ``spare_06_oai22_0``: A1 ``_00314_``, A2 ``_00313_``, B1 ``_00316_``, B2
+  ``_00315_``, Y new net ``eco2_mode_reserved``. With inverted inputs the OAI22 gives
+  (d1 d0) + (d3 d2), the reserved setting.
+- ``spare_06_inv_0``: A ``_08197_``, Y new net ``eco2_upper_address_n``.
+- ``spare_06_nor2_0``: A ``eco2_upper_address_n``, B ``eco2_mode_reserved``, Y new net
+  ``eco2_mode_address``, which is address[7:4] = 0 with a setting that isn't reserved.
+- Cut ``_29932_/A3`` and ``_29933_/A2`` from ``_08197_`` and put them on
+  ``eco2_mode_address``.
+
+The RTL's check reads the context's data input, which is the tile's bus data
+register, and the patch reads the same flops' QN outputs, so the two agree in every
+cycle, reset included.
+
+Island 06 (48.3 to 50.5 um, 24.6 um) is the nearest to the bus data nets' loads and
+to ``_08197_``'s driver: 6.3 to 8.2 um to each input net and 14.6 and 16.1 um to the
+two AO32s, about 70 um of new wire. Islands 05 and 10 are 4 to 10 um farther from one
+side or the other.
+
+At SS the path through ``_29932_/A3`` has 293.8 ps of slack in release 1.2, and
+through ``_29933_/A2`` 293.7 ps; the bus data nets' worst paths have 206 to 260 ps.
+We estimate the OAI22 and NOR2 at 30 and 25 ps at SS and the wire at 0.5 ps/um behind
+x1 drivers, so about 225 ps after the patch. Hold at FF through the AO32s is 94.5 ps
+or more in release 1.2. The new paths start at the bus data flops instead, whose
+clock leaves differ, and pass the OAI22, the NOR2 and the AO32, so we expect their
+hold far above the 8 ps margin rather than at a given figure.
+
+Top: odd WIDTH and HEIGHT
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The decoder's range check has been merged by synthesis into two nets:
+
+=============  ==================  ===========================================  ==========================
+net            driver              function                                     loads
+=============  ==================  ===========================================  ==========================
+``_25187_``    AO21 remap16420     WIDTH or HEIGHT outside its range (exactly)  range_error[0] and [1]
+                                                                                (``_46196_/C``,
+                                                                                ``_46197_/C``)
+``_25188_``    AOI21 remap21086    its complement (exactly)                     the geometry write strobe
+                                                                                (``_43680_/B``)
+``net36224``   BUFx6f              word bit 0                                   2
+``net16163``   BUFx6f              register pointer bit 1, inverted             2
+=============  ==================  ===========================================  ==========================
+
+Both nets are used only under ``_25172_`` (a geometry data word, target register 0
+to 2), so within that term register 0 or 1 is pointer bit 1 low. The new term is
+outside' = outside + (word[0] and not pointer[1]):
+
+- ``spare_24_ao22_0``: A1 = A2 = ``_25187_``, B1 ``net36224``, B2 ``net16163``, Y new
+  net ``eco2_geometry_outside``, which takes ``_46196_/C`` and ``_46197_/C``.
+- ``spare_24_aoi22_0``: the same inputs, Y new net ``eco2_geometry_inside``, which
+  takes ``_43680_/B``.
+- ``remap21086`` keeps its inputs and drives nothing. Cells are never removed in this
+  ECO.
+
+The refused write then sets range_error (err_format at once) and ``refused``, which
+the stream's next apply carries to err_format again, as for an out-of-range value.
+No strobe reaches the tiles, so their own range check needs no change.
+``eco2_geometry_outside`` and ``eco2_geometry_inside`` are exact only where
+``_25172_`` holds (for a pointer of 4 or more, bit 1 low doesn't mean register 0 or
+1), so a later ECO must not take them outside that term.
+
+Island 24 (22.4 to 25.7 um, 230.9 to 231.1 um) is the nearest to the decoder's cells
+at about (33, 217.6): 20.5 to 22.5 um to each input and output, about 130 um of new
+wire. The next islands (12 and 25) are 45 um or more away.
+
+At SS the paths through ``_46196_/C`` and ``_46197_/C`` (to range_error and the
+refused flags) have 140.5 ps of slack in release 1.2, and the strobe path through
+``_43680_/B`` 110.3 ps. With the AO22 and AOI22 at
+35 and 30 ps, ``remap16420`` driving four more pins over 21 um, and the wire at
+0.5 ps/um, we estimate about 80 ps and 45 ps after the patch, above the top's worst
+slack of 11.1 ps. The word bit's own worst path (110.3 ps) loses a few ps to the added
+load. Hold at FF through these pins is 76.2 ps or more.
+
+Routing and masks
+~~~~~~~~~~~~~~~~~
+
+Each level's ECO stage keeps every wire of the touched nets and lets the router add
+the new branches and take off the stubs of cut pins, in its incremental mode on the
+routed database. We tried other ways on the tile first (run R34):
+
+- A layer cap on the detailed router (M2 to M3, or M2 to M4) treats every wire above
+  the cap as a violation and rips it up: 10,561 nets changed in the first trial.
+- Global guides held to M2 and M3 keep the global router's new guides there, but the
+  detailed router still draws the new branches on M4 to M6 wherever they are shorter.
+- Routing the touched nets again from scratch changes their wiring on every layer
+  that they use (M1 to M6), and moved a neighbouring net.
+
+So the masks follow the router's choice, and we state them from the tile trial and
+the first top run:
+
+=========  ===================================  ===================================
+level      masks drawn again                    masks kept as release 1.2 drew them
+=========  ===================================  ===================================
+isp_tile   M1 to M6, V1 to V5 (11)              every base layer, V0; the tile has
+                                                no M7 to M9
+isp_top    M1 to M7, V1 to V6 (13), the tile's  every base layer, V0, V7, M8, V8, M9
+           included
+=========  ===================================  ===================================
+
+M1 changes with every new V1 via, whose cell carries its M1 pad. Fewer masks would
+need the new branches drawn on M2 and M3 alone while every other wire is held, for
+example by routing the changed nets in a scratch database with all other nets held as
+fixed shapes and splicing the result back. We have not built that, and the list
+above is what ``make eco2-gds-compare`` holds each layout to (``eco/eco2/masks.txt``).
+The base layers, cells and places are what the sign-off's ``[frozen]`` check keeps.
+
+dont_touch and the spares left
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The stage lifts dont_touch from the spares that it reconnects and from their
+island's tie nets, makes the connections, and sets dont_touch again on the same cells
+and nets. The other spares of each island stay on their tie nets, which keep their
+tie cells. ``eco/eco2/spares_used.txt`` lists the five spares in use, and the spare
+census fails where the layout uses others.
+
+=========  ============  ==========  ============  =========================
+level      spares        in use      left          island used, spares left
+=========  ============  ==========  ============  =========================
+isp_tile   336           3           333           06, 11 of 14
+isp_top    504           2           502           24, 12 of 14
+=========  ============  ==========  ============  =========================
+
 RTL freeze
 ----------
 
