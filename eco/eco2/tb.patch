@@ -1,16 +1,26 @@
 diff --git a/tb/isp_tb.sv b/tb/isp_tb.sv
-index 7ea3fd6..16ed1ad 100644
+index 7ea3fd6..76fc2d5 100644
 --- a/tb/isp_tb.sv
 +++ b/tb/isp_tb.sv
-@@ -110,6 +110,7 @@ module isp_tb;
+@@ -110,6 +110,9 @@ module isp_tb;
    int output_frames [2] = '{default: 0};
    int output_row [2] = '{default: 0};
    int output_column [2] = '{default: 0};
 +  int output_line_beats [2] = '{default: 0};  // beats of the last line that ended
++  longint last_output_cycle [2] = '{default: -1};
++  longint output_frame_gap [2] = '{default: -1};  // cycles from a frame's last beat to the next frame start
    bit flat_check [2] = '{default: 1'b0};
    logic [47:0] flat_color [2][$];
    logic [47:0] current_flat [2];
-@@ -234,6 +235,7 @@ module isp_tb;
+@@ -219,6 +222,7 @@ module isp_tb;
+     // position and flat fields
+     if (beat.user === 1'b1) begin
+       output_frames[s]++;
++      output_frame_gap[s] = last_output_cycle[s] < 0 ? -1 : cycle - last_output_cycle[s];
+       output_row[s] = 0;
+       output_column[s] = 0;
+       if (flat_check[s]) begin
+@@ -234,9 +238,11 @@ module isp_tb;
                       beat_text(beat.data, beat.last, beat.user)));
      output_column[s]++;
      if (beat.last === 1'b1) begin
@@ -18,7 +28,19 @@ index 7ea3fd6..16ed1ad 100644
        output_row[s]++;
        output_column[s] = 0;
      end
-@@ -676,6 +678,8 @@ module isp_tb;
++    last_output_cycle[s] = cycle;
+ 
+     // cycles a pixel over each line
+     if (line_first_cycle[s] < 0 || beat.user === 1'b1) begin
+@@ -316,6 +322,7 @@ module isp_tb;
+         skipping[s] = 1'b0;
+         await_frame_start[s] = 1'b1;
+         line_first_cycle[s] = -1;
++        last_output_cycle[s] = -1;
+         previous_stall[s] = 1'b0;
+       end
+       reset_guard = 1'b0;
+@@ -676,6 +683,8 @@ module isp_tb;
          "binding": test_binding();
          "alu": test_alu();
          "step": test_step();
@@ -28,7 +50,7 @@ index 7ea3fd6..16ed1ad 100644
          default: fail($sformatf("unknown test %s", tests[i]));
        endcase
 diff --git a/tb/isp_tb_tests.svh b/tb/isp_tb_tests.svh
-index de24ff4..260c453 100644
+index de24ff4..1b6740e 100644
 --- a/tb/isp_tb_tests.svh
 +++ b/tb/isp_tb_tests.svh
 @@ -245,8 +245,8 @@
@@ -150,7 +172,7 @@ index de24ff4..260c453 100644
      end
      wait_quiet();
      frames += 2;
-@@ -1008,6 +1008,199 @@
+@@ -1008,6 +1008,301 @@
      end
    endtask
  
@@ -173,8 +195,13 @@ index de24ff4..260c453 100644
 +        '{8'h28, 8'h7F}, '{0, 0}, '{8'h74, 0}, '{8'h2F, 0}, '{8'h28, 0}, '{8'h08, 0}}
 +    };
 +    logic [15:0] lanes [$];
++    int base [2];
 +    tile_setting setting;
 +    stream_chain chain;
++
++    clear_flags_seen();
++    for (int s = 0; s < 2; s++)
++      base[s] = output_frames[s];
 +
 +    // every tile, both contexts at once
 +    for (int tile = 0; tile < TILE_COUNT; tile++) begin
@@ -212,8 +239,8 @@ index de24ff4..260c453 100644
 +    end
 +
 +    for (int s = 0; s < 2; s++) begin
-+      if (output_frames[s] != TILE_COUNT * (RESERVED_FRAMES + 1))
-+        fail($sformatf("stream %0d: %0d frames out, expected %0d", s, output_frames[s],
++      if (output_frames[s] - base[s] != TILE_COUNT * (RESERVED_FRAMES + 1))
++        fail($sformatf("stream %0d: %0d frames out, expected %0d", s, output_frames[s] - base[s],
 +                       TILE_COUNT * (RESERVED_FRAMES + 1)));
 +      // a refused MODE sets no flag
 +      if (format_seen[s] || overflow_seen[s])
@@ -278,8 +305,16 @@ index de24ff4..260c453 100644
 +    int frames [2];
 +    geometry_step_t current;
 +    string name;
++    int drain_even [2];
++    int drain_odd [2];
++    longint gap_even [2];
++    stream_chain other_chain [2];
++    logic [15:0] select [PORT_COUNT];
++    int other_width [2] = '{12, 10};
++    int other_height [2] = '{6, 4};
 +
 +    watchdog_cycles = cycle + 800000;
++    clear_flags_seen();
 +    chain[0] = new();
 +    chain[0].add_channel(0);
 +    chain[0].add_tile(2, random_kernel(5));
@@ -339,6 +374,95 @@ index de24ff4..260c453 100644
 +      end
 +    end
 +
++    // ODD DRAIN
++    // DRAIN has no parity rule. Each stream sends two frame pairs back to back, the
++    // first under an even DRAIN and the second under an odd one 37 slots longer. The
++    // odd write must leave err_format clear, and the gap at the output before the
++    // second frame of a pair must grow by two cycles a slot. The receivers are held
++    // ready, since a stall would change the gap.
++    for (int s = 0; s < 2; s++) begin
++      ready_percent[s] = 100;
++      ready_burst[s] = 0;
++      format_seen[s] = 1'b0;
++      current = steps[s][GEOMETRY_STEPS - 1];
++      drain_even[s] = 2 * (chain[s].drain_slots(current.width) / 2) + 20;
++      drain_odd[s] = drain_even[s] + 37;
++      send_packet(s, UNIT_GEOMETRY, REG_DRAIN, '{16'(drain_even[s])});
++      for (int f = 0; f < 2; f++)
++        send_frame(s, scene(current.width, current.height, 300 + 10 * f + s));
++      frames[s] += 2;
++    end
++    wait_quiet();
++    for (int s = 0; s < 2; s++) begin
++      gap_even[s] = output_frame_gap[s];
++      send_packet(s, UNIT_GEOMETRY, REG_DRAIN, '{16'(drain_odd[s])});
++    end
++    wait_sent(0);
++    wait_sent(1);
++    step(20);
++    for (int s = 0; s < 2; s++) begin
++      current = steps[s][GEOMETRY_STEPS - 1];
++      check_format_flag(s, 0, $sformatf("right after DRAIN %0d", drain_odd[s]));
++      for (int f = 0; f < 2; f++)
++        send_frame(s, scene(current.width, current.height, 320 + 10 * f + s));
++      frames[s] += 2;
++    end
++    wait_quiet();
++    for (int s = 0; s < 2; s++) begin
++      current = steps[s][GEOMETRY_STEPS - 1];
++      check_format_flag(s, 0, $sformatf("after the applies that follow DRAIN %0d", drain_odd[s]));
++      check_output_size(s, current.width, current.height, $sformatf("after DRAIN %0d", drain_odd[s]));
++      if (format_seen[s])
++        fail($sformatf("err_format[%0d] set while DRAIN %0d was pending or in force", s, drain_odd[s]));
++      if (gap_even[s] < 0 || output_frame_gap[s] - gap_even[s] != 2 * (drain_odd[s] - drain_even[s]))
++        fail($sformatf("stream %0d: frame gap %0d cycles under DRAIN %0d and %0d under DRAIN %0d, expected %0d more",
++                       s, gap_even[s], drain_even[s], output_frame_gap[s], drain_odd[s],
++                       2 * (drain_odd[s] - drain_even[s])));
++    end
++
++    // ODD WORDS IN OTHER UNITS
++    // Registers 0 and 1 of the crossbar and the channels take odd words. Stream 0 runs
++    // channel 0, tile 1 and tile 0, so crossbar register 0 selects tile 1 (0x11).
++    // Stream 1 runs tile 1, channel 1 and tile 9, so register 1 selects stream input 1
++    // (0x1F). Each BIND packet carries an odd word on to register 1, which names no
++    // register and is ignored.
++    other_chain[0] = new();
++    other_chain[0].add_channel(0);
++    other_chain[0].add_tile(1, random_kernel(5));
++    other_chain[0].add_tile(0, matrix_setting(64));
++    other_chain[1] = new();
++    other_chain[1].add_tile(1, alu_setting(ALU_ADD, 100, 0));
++    other_chain[1].add_channel(1);
++    other_chain[1].add_tile(9, random_kernel(3));
++    for (int s = 0; s < 2; s++) begin
++      format_seen[s] = 1'b0;
++      other_chain[s].selects(s, select);
++      if (select[s][0] !== 1'b1)
++        fail($sformatf("stream %0d: crossbar register %0d select 0x%0h is even", s, s, select[s]));
++      send_geometry(s, other_width[s], other_height[s], other_chain[s].drain_slots(other_width[s]));
++      send_packet(s, UNIT_CHANNEL + s, 0, '{16'd1, 16'h0A5B});
++      send_selects(s, other_chain[s]);
++      foreach (other_chain[s].unit[i])
++        if (other_chain[s].unit[i] < TILE_COUNT)
++          send_tile(s, other_chain[s].unit[i], other_chain[s].setting[other_chain[s].unit[i]]);
++    end
++    wait_sent(0);
++    wait_sent(1);
++    step(20);
++    for (int s = 0; s < 2; s++) begin
++      check_format_flag(s, 0, "right after odd crossbar and channel words");
++      for (int f = 0; f < 2; f++)
++        send_frame(s, scene(other_width[s], other_height[s], 340 + 10 * f + s));
++      frames[s] += 2;
++    end
++    wait_quiet();
++    for (int s = 0; s < 2; s++) begin
++      check_format_flag(s, 0, "after the applies that follow odd crossbar and channel words");
++      check_output_size(s, other_width[s], other_height[s], "after odd crossbar and channel words");
++      if (format_seen[s])
++        fail($sformatf("err_format[%0d] set by odd crossbar and channel words", s));
++    end
++
 +    for (int s = 0; s < 2; s++) begin
 +      if (output_frames[s] != frames[s])
 +        fail($sformatf("stream %0d: %0d frames out, expected %0d", s, output_frames[s], frames[s]));
@@ -350,7 +474,7 @@ index de24ff4..260c453 100644
    // RANDOM
  
    // Every tile in both contexts behind a line buffer, with two further tiles in bypass
-@@ -1060,7 +1253,7 @@
+@@ -1060,7 +1355,7 @@
          chain.add_tile(tile, setting);
          chain.add_tile(pass_first, bypass);
          chain.add_tile(pass_second, bypass);
@@ -359,7 +483,7 @@ index de24ff4..260c453 100644
  
          // kernel
          send_geometry(s, width, 4, chain.drain_slots(12));
-@@ -1218,8 +1411,8 @@
+@@ -1218,8 +1513,8 @@
            chain[s].push_back(chain[s][f - 1]);
          else
            chain[s].push_back(random_chain(s, channel[s]));
