@@ -9,7 +9,11 @@ column names the bench run (``+test=NAME``) or the implementation run that cover
 Cases 14 and 15 come from a second review, and case 16 from a mutant that survived
 the tile's sign-off. Cases 17 to 30 come from a review of the spare-cell plan of
 release 1.2, made before its layout runs by reading the plan against release 1.1's
-layouts and working three metal-only fixes through it.
+layouts and working three metal-only fixes through it. Cases 31 to 43 come from a review of
+ECO 2's patch plan (release 1.3), made after the first ECO runs of both levels and
+before their sign-off, by someone with no part in the patch: it read the plan against
+release 1.2's routed netlists and the ECO layouts and worked both changes gate by
+gate, simulating each cone from the cells' Liberty functions.
 
 .. list-table::
    :header-rows: 1
@@ -280,6 +284,94 @@ layouts and working three metal-only fixes through it.
      - low
      - The power of release 1.2 is compared with release 1.1's.
      - sign-off power
+   * - 31
+     - At the time of the review the top's patched netlist had no equivalence proof
+       and no sign-off, so the top change rested on simulation of the cones alone.
+     - high
+     - Release 1.3's ``make signoff`` proves both routed netlists equal to the patched
+       RTL and signs off both levels, the top with the odd-geometry fault caught.
+     - ``make equiv-final``, sign-off of both levels
+   * - 32
+     - The plan's top estimate missed the worst endpoint through ``_46196_/C``
+       (``refused[0]``, not range_error) and took the AO22 at 35 ps. With ``_25187_``
+       now driving four pins over 22.5 um, the AO22 takes 66.3 ps and the AOI22
+       44.1 ps: 49.7 and 28.8 ps of slack against estimates of 80 and 45 ps.
+     - medium
+     - The plan names the endpoint, and the run record gives the measured slacks
+       against the estimates. All paths meet timing, and the top's worst slack is
+       unchanged within 0.1 ps.
+     - ECO stage path report, sign-off timing, flat timing
+   * - 33
+     - About 24 um of the top's new wire lies on M7, so the top draws V6 and M7 again
+       for it: 13 masks where the tile needs 11.
+     - medium
+     - None in this release. A layer cap on the router rips up every wire above it,
+       and holding all other nets while routing the changed ones in a scratch
+       database is not built. The plan's mask list states the 13.
+     - ``make eco2-gds-compare``
+   * - 34
+     - The stages started the global router's incremental mode after the edits, so
+       the comment that the changed nets' guides are held to M2 and M3 was not borne
+       out.
+     - low
+     - The incremental mode now starts before the edits. The detailed router still
+       draws the branches on any layer, as the plan says.
+     - the ECO stage logs
+   * - 35
+     - The plan said hold through the AO32s could only grow. The new paths start at
+       other flops (bus data, other clock leaves); stream 1's hold is 94.8 ps against
+       94.5 ps before.
+     - low
+     - The plan no longer claims growth; the run record gives the measured hold.
+     - ECO stage path report, sign-off hold
+   * - 36
+     - The plan said the RTL and the patch differ in reset. Both read the bus data
+       flops, so they agree in every cycle.
+     - low
+     - The plan is corrected.
+     - tile equivalence proof
+   * - 37
+     - The plan cited run R34 before its record existed.
+     - low
+     - The record is written.
+     - run R34
+   * - 38
+     - The ECO stages ran no antenna check, which release 1.2's final stage runs.
+     - low
+     - Both stages run it; the kit has no antenna rules, so it reports nothing.
+     - the ECO stage reports
+   * - 39
+     - The ECO paths were reported in functional mode only; two changed nets are scan
+       inputs of other flops. ``remap21086`` drives nothing after the patch, so its
+       output faults can't be observed.
+     - low
+     - Flat timing and sign-off time both modes. The cell stays, because a
+       metal-only ECO removes none, and the test patterns are made again anyway.
+     - flat timing in shift mode, sign-off
+   * - 40
+     - ``eco2_geometry_outside`` equals the new term only under ``_25172_``; all its
+       loads are gated by that term.
+     - low
+     - Stated in the plan, so that no later ECO takes the net outside that term.
+     - top equivalence proof
+   * - 41
+     - The ECO stages and the proofs run on 8 threads.
+     - low
+     - None. The project pins its tools at 8 threads, so that runs repeat (tools
+       note).
+     - the stage logs
+   * - 42
+     - No test wrote an odd DRAIN (geometry register 2) or an odd word to register
+       0 or 1 of another unit and checked that err_format stays clear.
+     - low
+     - Directed cases for both in the geometry test.
+     - ``+test=framing,geometry``
+   * - 43
+     - ``_25188_`` keeps its driver and loses its only load; the reconnected spares
+       and their tie nets get dont_touch again.
+     - low
+     - None needed: an unloaded output is harmless, and no later step optimizes.
+     - spare census
 
 Results of the runs
 -------------------
