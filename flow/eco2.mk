@@ -164,3 +164,20 @@ eco2-gds-compare-fault: $(TILE_VIEWS)/isp_tile.gds $(ECO2_TILE_VIEWS)/isp_tile.g
 		[[ $$status -eq 1 ]] || { echo "eco2-gds-compare-fault: the compare stopped with status $$status"; exit 1; }; \
 		echo "eco2-gds-compare-fault: the moved cell fails the compare, as it must"; \
 	fi
+
+# PICTURE
+# Generated file, committed: the patched tile with island 06's spares and the nets that
+# the patch touched highlighted
+ECO2_PICTURE := doc/images/isp_tile_eco2.png
+ECO2_TILE_NETS := _00313_ _00314_ _00315_ _00316_ _08197_ eco2_mode_address eco2_mode_reserved eco2_upper_address_n
+
+.PHONY: eco2-picture
+eco2-picture: $(ECO2_PICTURE)
+
+$(ECO2_PICTURE): $(ECO2_TILE_PNR)/6_final.odb scripts/layout_picture.tcl
+	mkdir -p $(dir $@)
+	LAYOUT_DEF=$(ECO2_TILE_PNR)/6_final.def LAYOUT_PNG=$(ECO2_TILE_PNR)/picture.png LAYOUT_WIDTH=480 \
+		LAYOUT_MARK='spare_06_*' LAYOUT_MARK_NETS="$(ECO2_TILE_NETS)" QT_QPA_PLATFORM=offscreen \
+		openroad -no_init -no_splash -exit scripts/layout_picture.tcl >$(ECO2_TILE_PNR)/picture.log 2>&1 \
+		|| { tail -n 30 $(ECO2_TILE_PNR)/picture.log; exit 1; }
+	convert $(ECO2_TILE_PNR)/picture.png -colors 16 -strip PNG8:$@

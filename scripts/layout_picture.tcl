@@ -8,7 +8,7 @@ read_def $::env(LAYOUT_DEF)
 # Display controls work only inside the (headless) viewer, so the drawing runs there.
 # Cells, the M5 and M6 supply straps and the pins are shown; rails, tracks and taps are not.
 # Instances whose names match LAYOUT_MARK, if given, are highlighted, with the straps
-# hidden.
+# hidden, and so are the nets that LAYOUT_MARK_NETS names, in a second colour.
 proc draw_placement {} {
   gui::set_display_controls "*" visible false
   gui::set_display_controls "Instances/*" visible true
@@ -23,6 +23,11 @@ proc draw_placement {} {
     gui::set_display_controls "Layers/M5" visible false
     gui::set_display_controls "Layers/M6" visible false
     select -type Inst -name $::env(LAYOUT_MARK) -highlight 0
+  }
+  if {[info exists ::env(LAYOUT_MARK_NETS)]} {
+    foreach name $::env(LAYOUT_MARK_NETS) {
+      select -type Net -name $name -highlight 1
+    }
   }
   save_image -width $::env(LAYOUT_WIDTH) $::env(LAYOUT_PNG)
 }
