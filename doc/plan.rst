@@ -829,8 +829,8 @@ their outputs, and routes the changed nets again. It must not repair, size, plac
 legalize or fill. Its sign-off configuration takes this release's final layout as
 the start of a ``[frozen]`` table that keeps the placement, with goals of no cell
 added, moved or removed, so the check shows that only wiring changed. Hold fixes in such an
-ECO can use only the spare buffers. That flow is the next ECO's, and is not part of
-this release.
+ECO can use only the spare buffers. ECO 2 (release 1.3) is the first such ECO, planned
+in the next section.
 
 ECO 2 patch plan
 ----------------
