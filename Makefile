@@ -322,7 +322,7 @@ $(FLAT)/%/summary.tsv: $(FLAT)/inputs/isp_tile.v $(FLAT)/inputs/isp_top.v script
 
 # Generated files, committed: the pair, leg and insertion tables of the runs above
 $(addprefix $(REL_REPORTS)/,$(FLAT_REPORTS)) &: $(foreach run,$(FLAT_RUNS),$(FLAT)/$(run)/summary.tsv) scripts/flat_report.tcl
-	FLAT_RUN_NAME=$(RUN) FLAT_RUN_DIR=$(FLAT) FLAT_TILE_DEF=$(REL_TILE_PNR)/6_final.def \
+	FLAT_RUN_NAME=$(RUN) FLAT_RUN_DIR=$(FLAT) FLAT_TILE_DEF=$(REL_TILE_PNR)/6_final.def FLAT_TOP_DEF=$(REL_TOP_PNR)/6_final.def \
 		FLAT_RELEASE=$(RELEASE) tclsh scripts/flat_report.tcl >$(FLAT)/report.log
 	mkdir -p $(REL_REPORTS)
 	cp $(addprefix $(FLAT)/report/,$(FLAT_REPORTS)) $(REL_REPORTS)/

@@ -23,6 +23,8 @@ foreach level {isp_tile isp_top} {
   set def build/$level/pnr/6_final.def
   if {$level eq "isp_tile"} {
     set def [input_setting FLAT_TILE_DEF $def]
+  } else {
+    set def [input_setting FLAT_TOP_DEF $def]
   }
   if {![file readable $def]} {
     error "missing $def"
