@@ -10,10 +10,56 @@ interface note (*Lyskamm-ISP interface*), the block's sizes and budgets are deri
 in the plan (*Lyskamm-ISP plan*), and the views are described in the hand-off note
 (*Lyskamm-ISP hand-off*). These notes say what the SoC must provide and what it gets.
 
-The current release is 1.2. The figures in the sections after the two release
-sections are from run R19, the sign-off of both levels at commit 8ac0a6c, which
-release 1.0 (run R20) repeated byte for byte, unless a figure names another run.
-Releases 1.1 and 1.2 move the figures that their sections name.
+The current release is 1.3. The figures in the sections after the release sections
+are from run R19, the sign-off of both levels at commit 8ac0a6c, which release 1.0
+(run R20) repeated byte for byte, unless a figure names another run. Releases 1.1 to
+1.3 move the figures that their sections name.
+
+Release 1.3
+-----------
+
+Release 1.3 is release 1.2's layout of both levels with ECO 2 made in metal alone. A
+tile MODE write with a reserved window or MAC setting is refused, and so is an odd
+WIDTH or HEIGHT at the top, as the interface note gives from release 1.3 on. Five
+spare cells of release 1.2's islands do the work (three in the tile, in each of the
+twelve copies, and two at the top). Every cell, its place and its orientation, and
+every base layer, is release 1.2's, which the sign-off's ``[frozen]`` check shows at
+both levels.
+
+What the SoC must redo:
+
+- Nothing at the pins. Each level's abstract has release 1.1's size and pin shapes,
+  in the same order, which ``make abstract-check`` compares.
+- The masks that ``gds_masks.txt`` in the hand-off lists, from the layer compare of
+  each level's GDS with release 1.2's: M1 to M7 and V1 to V6 for the block (the
+  tile's M1 to M6 and V1 to V5 included). Every base layer, V0, V7, M8, V8 and M9 stay
+  as release 1.2 drew them.
+- Load the new GDS, Liberty, netlist and SPEF of both levels, and run the SoC's DRC
+  and LVS around the block again on those layers.
+- The hand-off SDC files are written again from the final layouts. The tile's mean
+  clock arrivals are unchanged; the top's are unchanged at SS and TT and 0.1 ps later
+  at FF (280.4 to 280.5 ps), from ``make handoff`` of both releases at commit 78afa80
+  (R36).
+
+Figures that moved, release 1.2 (R30) against release 1.3 (R36):
+
+==============================================  =============  ===============
+figure                                          release 1.2    release 1.3
+==============================================  =============  ===============
+spares in use, tile / top                       0 / 0          3 / 2
+spares left, tile / top                         336 / 504      333 / 502
+top setup at SS, sign-off                       +23.0 ps       +22.1 ps
+block setup at SS, flat                         +11.1 ps       +11.0 ps
+clock insertion, port to any flop, SS, flat     462.2 ps       462.3 ps
+==============================================  =============  ===============
+
+The tile's sign-off figures, its power, both levels' hold, the crossbar pairs, the
+skew, the SLVT shares and the drop are release 1.2's to the digits given. The new top
+wires lie beside the north clock trunk's first net, whose capacitance rises by
+0.04 fF, so the top's clock arrives about 0.1 ps later. The sign-off's reference
+register for the port budgets then becomes another one, 1.1 ps later, which costs the
+worst port path (``m_axis0_tready``) 0.9 ps, and flat timing's worst path (the same
+crossbar path as in release 1.2) loses 0.1 ps. No patched path is among the worst.
 
 Release 1.2
 -----------

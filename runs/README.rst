@@ -56,6 +56,16 @@ R31    d396e3a     both      release bars        +23.0     0        +8.7     0  
                                                                                                8,330 top
 R32    eb5c55d     both      CI, fresh clone     +23.0     0        +8.7     --        0      8,330        `r32_ci_fresh_clone.rst`_
 R33    03b4fb2     isp_tile  metal-only trial    +40.6     0        +9.1     --        0      5,753        `r33_metal_trial.rst`_
+R34    901c017     both      ECO 2 trials,       +11.0     0        +8.8     --        0      5,753 tile,  `r34_eco2_trials.rst`_
+                             stage scripts                                                     8,330 top
+R35    3e1d47e     both      make signoff, PASS  +22.1     0        +8.7     0         0      5,753 tile,  `r35_eco2_signoff_working.rst`_
+                             release 1.3,                                                      8,330 top
+                             working copy
+R36    78afa80     both      make signoff, PASS  +22.1     0        +8.7     0         0      5,753 tile,  `r36_eco2_signoff_clean.rst`_
+                             release 1.3,                                                      8,330 top
+                             clean checkout
+R37    d1a4281     both      make release-1.0,   +13.3     0        +7.5     0         0      5,753 tile,  `r37_release10_rebuild.rst`_
+                             PASS                                                              --
 =====  ==========  ========  ==================  ========  =======  =======  ========  =====  ===========  ==============================
 
 R03's -5.8 ps is a scan path from the west to the east end timed at 667 ps, and its
@@ -73,7 +83,10 @@ release 1.1, and R28 rebuilt it from its commit (run at commit 3c90c94). R29's s
 and hold are the block's flat figures; R30's and R31's are the worse of the two
 levels by sign-off, setup the top's and hold the tile's; R32's are the top's as CI
 rebuilt it; R33's are the router's on its own extraction of the trial. R30 and R31
-sign off release 1.2.
+sign off release 1.2. R34's setup and hold are the top's in the router's own figures
+after the ECO stage; R35's and R36's are the worse of the two levels by sign-off, setup the
+top's and hold the tile's; R37's are release 1.0's rebuilt, setup and hold both the
+tile's (the top's: +19.0 and +8.9 ps).
 
 .. _r01_first_synthesis.rst: r01_first_synthesis.rst
 .. _r02_tile_layout_first.rst: r02_tile_layout_first.rst
@@ -108,5 +121,9 @@ sign off release 1.2.
 .. _r31_release_bars.rst: r31_release_bars.rst
 .. _r32_ci_fresh_clone.rst: r32_ci_fresh_clone.rst
 .. _r33_metal_trial.rst: r33_metal_trial.rst
+.. _r34_eco2_trials.rst: r34_eco2_trials.rst
+.. _r35_eco2_signoff_working.rst: r35_eco2_signoff_working.rst
+.. _r36_eco2_signoff_clean.rst: r36_eco2_signoff_clean.rst
+.. _r37_release10_rebuild.rst: r37_release10_rebuild.rst
 
 The project's own checks have their records in ``checks/``.

@@ -14,72 +14,87 @@ the stream stages and the configuration decoder.
 
 The routed top of release 1.2 (run R30, commit d396e3a), 555.6 x 348.6 um, wires on M5
 to M7: tiles north and south, the spine with the SRAM pairs west and east of the
-crossbar.
+crossbar. Release 1.3 keeps this layout and adds 130 um of wire at the top and 70 um
+in each tile.
 
-## Release 1.2
+## Release 1.3
 
-Release 1.2 is commit d396e3a. It is a new layout of both levels, with spare cells in
-the base layers of both, so that a fix found late can be made in metal alone. Its
-function is release 1.1's, and its pins are release 1.1's: both abstracts have the
-same size and pin shapes in the same order (`make abstract-check`).
+Release 1.3 is commit 78afa80, the commit that run R36 signed off from a clean checkout. It is release 1.2's layout of both levels with ECO 2
+made in metal alone: five spare cells of release 1.2's islands are wired into the
+logic, and every cell, its place and every base layer stay as release 1.2 drew them.
+It refuses two configuration writes that release 1.2 took:
 
-- ECO 1 (ALU operation 7 is the step) is now in `rtl/`, `model/` and `tb/`, and the
-  step test runs with the main bench. `make eco1-fold-check` shows the sources equal
-  to release 1.1's with ECO 1's patches applied (see "RTL freeze" below).
-- Each tile has 24 islands of 14 spare cells (inverters, a buffer, NAND2, NOR2, AOI22,
-  OAI22, AO22, XOR2 and two scan flops) with two tie cells, on a 4 x 6 grid; the top
-  has 36 islands over its spine. Every functional cell lies within 16.2 um of an
-  island in the tile and 51.1 um at the top (plan: 20 and 65 um). The plan's section
-  "Spare cells" derives the grid, the mix and what fixes they serve, and the design
-  review's cases 17 to 30 are the findings of its review before layout.
-- The placement stage makes the islands after global placement and scan stitching,
-  by a query of free sites, and `make spare-census` counts them in the final layouts
-  against the plan ([runs/reports/spare_census.txt](runs/reports/spare_census.txt)).
-- The tile now repairs setup 30 ps past zero and the top 10 ps, which took the
-  block's flat setup from -3.5 ps on the first layout to +11.1 ps
-  ([runs/r29_spares_closure.rst](runs/r29_spares_closure.rst)).
+- A tile MODE write with a reserved window or MAC setting (MODE[1:0] or MODE[3:2] is
+  3). Reserved settings give unspecified results, so a stream must never run them.
+  The stream's pending MODE keeps its value, and the other stream's is untouched.
+- An odd WIDTH or HEIGHT, refused as one out of range is, with err_format set at once
+  and again at the next apply. The output compressor codes 2 x 2 blocks and takes only
+  even geometry.
 
-<img src="doc/images/isp_tile_spares.png" width="240" alt="Final isp_tile with its 24 spare islands highlighted">
+<img src="doc/images/isp_tile_eco2.png" width="240" alt="Release 1.3 tile with island 06 and the nets that ECO 2 touched highlighted">
 
-The final tile of run R30 with its spare islands highlighted.
+The tile of release 1.3 (run R36) with island 06's spares and the ten nets that the
+patch touched highlighted.
 
-From a clean checkout at that commit, run R30 gave `make signoff` with SIGNOFF PASS
-for `isp_tile` and then `isp_top` and every script of the project's own passing,
-then `make handoff` with its read-back. `signoff run --release` passed at both levels
-(R31), and CI passed from a fresh clone (R32). The runs are in
-[runs/](runs/README.rst).
+- The patch plan (plan, section "ECO 2 patch plan") gives, for each change, the nets
+  of release 1.2's routed netlists, the spares and their connections, the nets cut
+  and made, the island, the slack before and after, and the masks. A review of it
+  against the netlists and the layouts, gate by gate, gave the design review's cases
+  31 to 43.
+- The tile uses `spare_06_oai22_0`, `spare_06_inv_0` and `spare_06_nor2_0`, which
+  qualify both mode gates' shared address term; the top uses `spare_24_ao22_0` and
+  `spare_24_aoi22_0`, which add the odd term to the decoder's range check. 333 of 336
+  spares are left in the tile and 502 of 504 at the top.
+- The masks drawn again are M1 to M6 and V1 to V5 in the tile, and at the top M1 to M7
+  and V1 to V6 with the tile's ([runs/reports/gds_masks.txt](runs/reports/gds_masks.txt)).
+  The router's incremental mode draws the new branches on any signal layer; the
+  trials that led there are in [runs/r34_eco2_trials.rst](runs/r34_eco2_trials.rst).
+- The sources stay at release 1.2, so that make builds release 1.2's databases from
+  them; ECO 2 is three patches in [eco/eco2](eco/eco2/README.rst), which make applies
+  to a copy in `build/eco2/src`.
+
+From a clean checkout at that commit, run R36 gave `make signoff` with SIGNOFF PASS
+for `isp_tile-eco2` and then `isp_top-eco2`, with `[frozen]` keeping release 1.2's
+base layers, pins, pin order, outline and clock tree at both levels, no cell added,
+removed, moved or resized, the three `[[fault]]` entries caught, and every script of
+the project's own passing; then `make handoff` with its read-back. `signoff run
+--release` and CI from a fresh clone have not been run on release 1.3 (see the open
+items). The runs are in [runs/](runs/README.rst).
 
 The hand-off (`make handoff`, in `build/handoff/`) holds, for each level, the GDS,
 the routed scan-stitched netlist, its SPEF (one extraction set serves the slow and the
 fast RC), the LEF abstract, Liberty at SS, TT and FF, and self-contained SDC files for
 `func` and `shift` with the mean clock arrival written in per corner; beside them the
-crossbar pair report, the per-tile insertion report, the spare census and a note
-([doc/handoff.rst](doc/handoff.rst)) with each level's spare inventory. The
-integration notes ([doc/integration.rst](doc/integration.rst)) say what the SoC must
-redo and which figures moved.
+crossbar pair report, the per-tile insertion report, the spare census, the list of
+masks to make again and a note ([doc/handoff.rst](doc/handoff.rst)) with each level's
+spares left. The integration notes ([doc/integration.rst](doc/integration.rst)) say
+what the SoC must redo and which figures moved.
 
 ## Earlier releases
 
-Each earlier release is built from its own commit by one command, which checks the
-commit out as a git worktree in `build/release-NAME/src` and runs that commit's own
-`make signoff`, `make handoff` and `make handoff-check` there, with the verdicts in
-`build/release-NAME/verdicts.txt`:
+Release 1.2 is built from the present sources by `make signoff RELEASE=1.2`, `make
+handoff RELEASE=1.2` (into `build/handoff-1.2/`) and so on; its reports are in
+`runs/reports/release-1.2`. Each release before it is built from its own commit by
+one command, which checks the commit out as a git worktree in
+`build/release-NAME/src` and runs that commit's own `make signoff`, `make handoff` and
+`make handoff-check` there, with the verdicts in `build/release-NAME/verdicts.txt`:
 
 | release | commit | signed off by | command |
 |---|---|---|---|
+| 1.2 | d396e3a | R30, release bars R31 | `make signoff RELEASE=1.2` |
 | 1.1 | 75e8204 | R24, release bars R25; rebuilt by R28 | `make release-1.1` |
-| 1.0 | d1a4281 | R20, again R27 | `make release-1.0` |
+| 1.0 | d1a4281 | R20, again R27; rebuilt by R37 (SIGNOFF PASS at both levels) | `make release-1.0` |
 
-Release 1.1 is release 1.0 with ECO 1, a scripted functional ECO of 122 cells on
-release 1.0's routed tile ([eco/eco1](eco/eco1/README.rst)); its top layout is release
-1.0's. Release 1.0 is the first signed-off layout of both levels. `make release-1.1`
-ran once (R28, every goal passed, both final DEFs as R24's); `make release-1.0` has
-not been run, and release 1.0 was last signed off by R27 from release 1.1's commit.
+Release 1.2 is a new layout of both levels with ECO 1 folded into the sources and
+spare islands in the base layers of both (plan, section "Spare cells"; design review,
+cases 17 to 30). Release 1.1 is release 1.0 with ECO 1, a scripted functional ECO of
+122 cells on release 1.0's routed tile ([eco/eco1](eco/eco1/README.rst)); its top
+layout is release 1.0's. Release 1.0 is the first signed-off layout of both levels.
 
 ## Targets and results
 
-Every figure is from run R30 at commit d396e3a (release 1.2) unless another run is
-named; release 1.1's figure (R24) is given in brackets where it differs. Timing is
+Every figure is from run R36 at commit 78afa80 (release 1.3) unless another run is
+named; release 1.2's figure (R30) is given in brackets where it differs. Timing is
 sign-off's at each level, where the top reads the tile's timing views, and the
 project's flat timing of both levels together (every tile copy on its own
 parasitics); the flat figures are the block's. Paths into and out of the SRAMs and
@@ -87,33 +102,36 @@ their power rest on a typical-only model with a derate, so they are estimates.
 
 | target | specification | measured | run (commit) |
 |---|---|---|---|
-| whole sign-off, tile | SIGNOFF PASS | SIGNOFF PASS, 28 checks; release bars passed (R31) | R30 (d396e3a) |
-| whole sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 30 checks; release bars passed (R31) | R30 (d396e3a) |
-| pins against release 1.1 | equal, so the SoC sees no change | both abstracts: same size and pin shapes in the same order (272 tile, 951 top) | R30 (d396e3a) |
-| spare islands | a regular grid, every functional cell within reach | tile 24 of 24, reach 16.2 um (plan 20); top 36 of 36, reach 51.1 um (plan 65) | R30 (d396e3a) |
-| spare cells | about 1 to 2% of synthesized cells | tile 336 (1.26% of 26,738), top 504 (1.83% of 27,576), with 48 and 72 tie cells; all free, all LVT | R30 (d396e3a) |
-| setup at SS, 667 ps, 5% OCV, 20 ps | slack >= 0; flat aim >= +9.1 ps (release 1.0) | tile +44.2 ps [+13.4], top +23.0 ps [+18.9] (sign-off); block +11.1 ps [+2.3] (flat) | R30 (d396e3a) |
-| hold at FF, 8 ps | slack >= 0; flat aim >= +7.9 ps | tile +8.7 ps [+7.5], top +8.7 ps [+8.9] (sign-off); block +8.8 ps [+7.9] (flat) | R30 (d396e3a) |
-| every crossbar pair, 256 | slack >= 0 | worst setup +48.5 ps [+15.8] at SS, worst hold +44.9 ps [+41.4] at FF (flat) | R30 (d396e3a) |
-| clock insertion inside a tile | <= 380 ps | 182.2 ps [181.7] at SS, 115.9 ps [117.2] at FF (flat) | R30 (d396e3a) |
-| clock insertion, port to any flop | <= 640 ps | 462.2 ps [457.5] at SS, 315.2 ps [309.8] at FF (flat) | R30 (d396e3a) |
-| clock skew, with 5% OCV | <= 120 ps | 97.6 ps [92.1] at SS, 70.0 ps [64.6] at FF (flat) | R30 (d396e3a) |
-| stream throughput | <= 2.0 cycles a pixel | 2.000 (workload run of the bench) | R30 (d396e3a) |
-| SLVT share | <= 35% of cells | tile 11.7% [5.7%], top 14.7% [10.0%] (routed) | R30 (d396e3a) |
-| static IR drop, tile | <= 1% | 0.23% [0.17%] on the workload | R30 (d396e3a) |
-| static IR drop, top | <= 2% | 1.14% [1.17%] on the workload, SRAMs at about 7.2 mW each | R30 (d396e3a) |
-| power on the workload, TT | estimate | tile 8.69 mW [8.35], block 238.7 mW [233.7] | R30 (d396e3a) |
+| whole sign-off, tile | SIGNOFF PASS | SIGNOFF PASS, 30 checks; `--release` not run | R36 (78afa80) |
+| whole sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 32 checks; `--release` not run | R36 (78afa80) |
+| metal only, against release 1.2 | base layers, pins, pin order, outline and clock tree unchanged | `[frozen]` passed at both levels; cells added, removed, moved and resized 0; nets rerouted 10 tile, 7 top | R36 (78afa80) |
+| masks drawn again | only the patch plan's | tile M1 to M6, V1 to V5; top M1 to M7, V1 to V6 (tile's included); every base layer kept | R36 (78afa80) |
+| ECO 2 function | refused writes at the pins | the reserved and geometry tests and three sign-off faults (each change taken back, the step's low side) | R36 (78afa80) |
+| routed netlists equal to the patched RTL | proved | both levels, with scan_en low (scan paths by the shift run) and the spare flops as free registers | R36 (78afa80) |
+| pins against release 1.1 | equal, so the SoC sees no change | both abstracts: same size and pin shapes in the same order (272 tile, 951 top) | R36 (78afa80) |
+| spares | the plan's in use, the rest free | tile 3 in use, 333 left of 336; top 2 in use, 502 left of 504; reach 16.2 and 51.1 um | R36 (78afa80) |
+| setup at SS, 667 ps, 5% OCV, 20 ps | slack >= 0; flat aim >= +11.1 ps (release 1.2) | tile +44.2 ps, top +22.1 ps [+23.0] (sign-off); block +11.0 ps [+11.1] (flat) | R36 (78afa80) |
+| hold at FF, 8 ps | slack >= 0; flat aim >= +8.8 ps | tile +8.7 ps, top +8.7 ps (sign-off); block +8.8 ps (flat) | R36 (78afa80) |
+| patched paths | slack >= 0 | tile +248.5 / +250.1 ps at SS, +95.6 / +93.8 ps at FF; top +50.5 / +51.0 / +30.2 ps at SS, +77.8 / +78.0 / +84.0 ps at FF (the router's figures) | R36 (78afa80) |
+| every crossbar pair, 256 | slack >= 0 | worst setup +48.5 ps at SS, worst hold +44.9 ps at FF (flat) | R36 (78afa80) |
+| clock insertion inside a tile | <= 380 ps | 182.2 ps at SS, 115.9 ps at FF (flat) | R36 (78afa80) |
+| clock insertion, port to any flop | <= 640 ps | 462.3 ps [462.2] at SS, 315.2 ps at FF (flat) | R36 (78afa80) |
+| clock skew, with 5% OCV | <= 120 ps | 97.6 ps at SS, 70.0 ps at FF (flat) | R36 (78afa80) |
+| stream throughput | <= 2.0 cycles a pixel | 2.000 (workload run of the bench) | R36 (78afa80) |
+| SLVT share | <= 35% of cells | tile 11.7%, top 14.7% (routed) | R36 (78afa80) |
+| static IR drop, tile | <= 1% | 0.23% on the workload | R36 (78afa80) |
+| static IR drop, top | <= 2% | 1.14% on the workload, SRAMs at about 7.2 mW each | R36 (78afa80) |
+| power on the workload, TT | estimate | tile 8.69 mW, block 238.7 mW | R36 (78afa80) |
 | tile utilization at start | 68% | 68.1% of functional cells, 68.7% with the spares (outline of release 1.1) | R30 (d396e3a) |
 | channels between tiles | <= 12 um | 11.664 um | R20 (d1a4281) |
-| outline | about 1.6:1; locked die area | 555.552 x 348.570 um, 1.59:1; tile 7,850.3 um2 (at most 7,850.5), top 193,648.8 um2 (at most 193,649.0) | R30 (d396e3a) |
-| router violations | 0 | tile 0, top 0 | R30 (d396e3a) |
-| DRC and LVS | no error beyond a stock block's | both pass; DRC on 36 of 90 tile windows and 392 of 1,960 top windows | R30 (d396e3a) |
-| routed netlists equal to the RTL | proved | both levels, with scan_en low (scan paths by the shift run) and the spare flops as free registers | R30 (d396e3a) |
-| scan chains shift | every chain | 4 tile chains, 16 top chains, the same lengths as release 1.1 | R30 (d396e3a) |
-| coverage, lines and branches | >= 90% | 100% at both levels | R30 (d396e3a) |
-| mutants caught by the benches | >= 85% of all, >= 70% of control | tile 30 of 30 and control 20 of 20 with its extra benches, 29 and 19 by the main bench alone (the release count, R31); top 29 of 30, control 20 of 20 | R30 (d396e3a) |
-| cells | about 333,000 | 348,432 synthesized [348,407], NUM_TILES = 12; and in the layouts 4,536 spares and 648 tie cells | R30 (d396e3a) |
-| CI from a fresh clone | about 30 minutes | 12.3 minutes, 20 steps | R32 (eb5c55d) |
+| outline | about 1.6:1; locked die area | 555.552 x 348.570 um, 1.59:1; tile 7,850.3 um2 (at most 7,850.5), top 193,648.8 um2 (at most 193,649.0) | R36 (78afa80) |
+| router violations | 0 | tile 0, top 0 | R36 (78afa80) |
+| DRC and LVS | no error beyond a stock block's | both pass; DRC on 36 of 90 tile windows and 392 of 1,960 top windows | R36 (78afa80) |
+| scan chains shift | every chain | 4 tile chains, 16 top chains, the same lengths as release 1.1 | R36 (78afa80) |
+| coverage, lines and branches | >= 90% | 100% at both levels | R36 (78afa80) |
+| mutants caught by the benches | >= 85% of all, >= 70% of control | tile 30 of 30 and control 20 of 20 with its extra benches, 96.7% and 95.0% by the main bench alone; top 29 of 30, control 20 of 20 | R36 (78afa80) |
+| cells | about 333,000 | 348,432 synthesized for the layouts, NUM_TILES = 12; in the layouts 4,536 spares and 648 tie cells, of which 38 spares in use (3 in each tile copy and 2 at the top) | R30 (d396e3a) |
+| CI from a fresh clone | about 30 minutes | not run on release 1.3; release 1.2's CI took 12.3 minutes | R32 (eb5c55d) |
 
 ## RTL freeze
 
@@ -133,28 +151,58 @@ them equal to the present ones (and fails without the model and bench patches). 
 outline stays frozen, now as a fixed height in the tile's settings, and the tile's
 functional cells start at 68.1% with ECO 1's cells, 68.7% with the spares.
 
+Release 1.3 changes the function again, by ECO 2, and leaves `rtl/`, `model/` and
+`tb/` at release 1.2 so that make still builds release 1.2's databases: the RTL,
+model and bench changes are patches in `eco/eco2`, applied to a copy. The reasons
+come from the block's use: a stream must never run a reserved MODE setting, whose
+results are unspecified, and the output compressor takes only even geometry, so an
+odd WIDTH or HEIGHT must be refused before it reaches the tiles. Both were found
+after release 1.2's masks were made, so the change is made in metal with the spare
+cells, and release 1.2's base layers stay frozen.
+
 ## What is closed and what is open
 
-Release 1.2 is signed off at both levels (R30, R31), and release 1.1 was rebuilt from
-its commit and signed off again by name (R28). Release 1.0 (R20, R27) stays signed
-off.
+Release 1.3 has SIGNOFF PASS at both levels from a clean `make signoff` (R36), as a
+metal-only change of release 1.2 whose base layers the sign-off's `[frozen]` check
+keeps. Its release bars (`signoff run --release`) and CI from a fresh clone have not
+been run. Release 1.2 stays signed
+off (R30, R31) and is built by name from the tree; release 1.1 was rebuilt from its
+commit (R28) and release 1.0 from its own (R37).
 
 Open or thin, each written down where it belongs:
 
-- One trial (R33) wired a spare inverter into a tile register in metal alone: no
-  instance changed, three nets were rerouted, and the router found no violation. No
-  metal-only ECO has been released, and the flow for one, with the sign-off
-  `[frozen]` table that would show that only wiring changed, is the next ECO's
-  (design review, case 18). The review's worked fixes (an enable qualifier in a
-  tile, an inverted flag and a pipeline stage at the top) were estimated, not timed
-  after the change.
+- `signoff run --release` has not been run on release 1.3 at either level, and CI has
+  not been run from a fresh clone on it: the session ended before them. R36 ran with
+  the release bars' figures (coverage and mutants by the main bench alone are over
+  the bars), but only `--release` judges them.
+- The flat timing reports of R36 name release 1.2's top DEF (267347f2c56b) in their
+  header, though the timing ran on the patched top (2b52b422810f); commit 559cca1
+  corrects the header, and the committed reports are R36's as generated.
+
+- The release draws 13 masks again at the top and 11 in the tile for about 200 um of
+  new wire. The router's incremental mode draws the new branches on any signal layer,
+  and a cap on its layers rips up every wire above the cap (R34). Holding every other
+  net as fixed shapes in a scratch database, routing the changed nets on M2 and M3
+  and splicing them back would need only the lower masks; that was not built (design
+  review, case 33).
+- The flat setup aim of +11.1 ps (release 1.2) is missed by 0.1 ps (+11.0 ps), and the
+  top's sign-off setup is +22.1 ps against +23.0: the new top wires pass beside the
+  north clock trunk's first net, whose arrivals move by about 0.1 ps, and the port
+  budgets now count from another reference register (R35). No patched path is among
+  the worst.
+- The top's patched paths came out 15 to 30 ps below the plan's estimate, because the
+  decoder's AO21 now drives both spares' paired inputs over 22 um (design review, case
+  32); they keep 30 ps or more.
+- The first metal-only trial (R33) and the fixes that the spare plan's review worked
+  through (an inverted flag and a pipeline stage at the top) were not released; ECO 2
+  used the enable-qualifier and changed-condition kinds.
 - Flat timing reads the tile's ALU compare chain about 25 ps slower inside the block
   than the tile alone does, on the same cells and slews. The router's delay report
   showed a larger table value and a term for inputs that switch together in the
   block's session only; which setting of its timer makes the sessions differ was not
   found. The tile carries a 30 ps setup margin for it (R29).
-- Skew at SS is 97.6 ps of 120 (92.1 in release 1.1), since the top's new tree spreads
-  its registers 5 ps wider; insertion is 462.2 ps of 640.
+- Skew at SS is 97.6 ps of 120 (92.1 in release 1.1), since release 1.2's new tree
+  spreads its registers 5 ps wider; insertion is 462.3 ps of 640.
 - Tile power on the workload rose from 8.35 to 8.69 mW, with the SLVT share of the
   tile from 5.7% to 11.7% and 48 spare flops a tile clocked every cycle; the two
   shares of the rise were not separated.
@@ -175,9 +223,10 @@ Open or thin, each written down where it belongs:
 - The clock-gate inversion mutant still survives at the top (29 of 30): the top's
   decoder never issues a write and an apply in one cycle, so no top-level bench that
   stays within the bench rules can show it (design review, case 16). At a release
-  only the main bench counts, and at the tile it misses that mutant and a lost reset
-  of the MAC's stream tag, which the tile's tag bench catches (29 of 30 and 19 of 20
-  there, over the bars). No mutant of either draw fell in the step's line of the ALU.
+  only the main bench counts, and at the tile it misses one mutant of all and one of
+  control that the tile's extra benches catch (96.7% and 95.0% there, over the
+  bars). No mutant of either draw fell in the step's low side; a sign-off fault now
+  breaks it, and the main bench catches that.
 - CI runs the main bench and the top's mutants, not the tile's extra benches; those
   run in the tile's sign-off within `make signoff`.
 - The project's own SDC files source the sign-off command's Tcl procedures for the
@@ -193,32 +242,40 @@ Open or thin, each written down where it belongs:
   ceilings at twice each estimate, and the size check passes against them.
 - The equivalence proofs hold scan_en low and leave the scan outputs to the shift
   simulation; the spare flops are free registers of the proofs.
+- `remap21086` at the top drives nothing after ECO 2 and stays, since a metal-only
+  change removes no cell; its output faults can't be observed. The spares in use are
+  now functional logic that the scan test reaches like any other gate.
 
 ## Using it
 
 `make ci` is the test command; `.ci/run` installs what it needs and calls it. It runs
 three lanes side by side: the sign-off command's lock, design and bench checks at both
 levels, with mutants and coverage at the top, the four-state reset run and the
-model's known-answer cases; synthesis, the equivalence of each synthesized netlist to
-the RTL, the layout of both levels through detailed routing and the equivalence of
-each routed netlist to the RTL; then sign-off's layout and timing groups on each
-routed level, the early constraint checks, and the project's own floorplan, SLVT and
-spare census checks. It fails on a router violation or negative slack that
+model's known-answer cases, all on release 1.3's patched sources; synthesis, the
+equivalence of each synthesized netlist to the RTL, the layout of both levels of
+release 1.2 through detailed routing, both ECO 2 stages on it and the equivalence of
+each patched routed netlist to the patched RTL; then sign-off's layout, timing and
+`[frozen]` checks on each level of release 1.3, the early constraint checks, and the
+project's own floorplan, SLVT and spare census checks and the GDS layer compare. It fails on a router violation or negative slack that
 `signoff/pending` does not list.
 
 | target | what it does |
 |---|---|
 | `make ci` | the test command above |
-| `make signoff` | both levels' layouts and GDS, the whole sign-off of the tile, then the top, then the project's own scripts: routed-netlist equivalence, scan shift, flat timing with the two reports, four-state reset, SLVT share, floorplan, spare census, and the abstracts' pins against release 1.1's; fails at the end if any part failed |
+| `make signoff` | release 1.3: both levels' layouts of release 1.2, both ECO 2 stages with views and GDS, the whole sign-off of the tile, then the top, then the project's own scripts: routed-netlist equivalence, scan shift, flat timing with the two reports, four-state reset, SLVT share, floorplan, spare census, the abstracts' pins against release 1.1's and the GDS layer compare against release 1.2; fails at the end if any part failed. `RELEASE=1.2` signs off release 1.2 |
+| `make eco2` | both ECO 2 stages on release 1.2's final databases, after checking them against release 1.2's checksums, with the tile's views and GDS and the top's GDS |
+| `make eco2-gds-compare` | each level's GDS against release 1.2's, layer by layer, failing on a layer outside the patch plan's masks; the report goes to `runs/reports/gds_masks.txt` |
+| `make eco2-gds-compare-fault` | shows that compare failing on a copy of the tile with one cell moved |
+| `make eco2-picture` | the patched tile with the used spares and the touched nets highlighted |
 | `make release-1.1`, `make release-1.0` | an earlier release from its commit, in `build/release-NAME/` |
 | `make eco1-fold-check` | the sources against release 1.1's with ECO 1's patches applied |
-| `make spare-census` | the spare islands of both final layouts against the plan, into `runs/reports/spare_census.txt` |
+| `make spare-census` | the spare islands of both final layouts against the plan, and the spares in use against `eco/eco2/spares_used.txt`, into `runs/reports/spare_census.txt` |
 | `make abstract-check` | both abstracts' size and pins against release 1.1's lists in `runs/reports/release-1.1/` |
 | `make model-test` | the reference model's known-answer cases |
 | `make equiv-final` | proves each level's routed, scan-stitched netlist equal to the RTL |
 | `make scan-shift` | shifts every scan chain of the routed netlists in simulation |
 | `make flat-timing` | times both levels flat at SS and FF in both modes and writes the crossbar pair and insertion reports to `runs/reports/` |
-| `make handoff` | collects, for each level, the GDS, routed netlist, SPEF, LEF abstract, Liberty at SS, TT and FF and self-contained SDC files by mode, with both reports, the spare census and the hand-off note, in `build/handoff/` |
+| `make handoff` | collects, for each level, the GDS, routed netlist, SPEF, LEF abstract, Liberty at SS, TT and FF and self-contained SDC files by mode, with both reports, the spare census, the list of masks to make again and the hand-off note, in `build/handoff/` (`RELEASE=1.2`: release 1.2's, in `build/handoff-1.2/`) |
 | `make handoff-check` | reads the hand-off back: each level's LEF and Liberty timed in a small wrapper with the hand-off SDC at each corner, the GDS against the LEF's size and pins, the SDC without the sign-off command |
 | `make tile-picture` | the placed tile, and the final tile with its spare islands highlighted |
 | `make tile-clock-census`, `make top-clock-census` | every clock sink of a level's final layout at SS, grouped by its chain of clock cells from the port |
@@ -244,7 +301,7 @@ other. `make signoff RUN=NAME` names the run in the flat timing reports.
 | `doc/` | the plan (specification, floorplan, clocking, spare cells), the interface note, integration notes, the hand-off note, the design review |
 | `rtl/` | SystemVerilog, one module per file: `tile/`, `top/`, and the wrappers in `common/` |
 | `model/` | the bit-exact reference model and its known-answer test |
-| `eco/` | ECO 1's patches of release 1.1, with a note; folded into the sources in release 1.2 |
+| `eco/` | ECO 2's patches of release 1.3 with its masks, spares and faults; ECO 1's patches of release 1.1, folded into the sources in release 1.2 |
 | `tb/` | the top-level testbench, the tile's tag and write-with-apply benches, the four-state reset and scan shift benches, own simulation models |
 | `constraints/` | SDC by level and mode |
 | `flow/` | the layout flow: setup, floorplan, grid, placement with the spare islands, clock, routing and the final stage per level |
