@@ -64,7 +64,7 @@ R35    3e1d47e     both      make signoff, PASS  +22.1     0        +8.7     0  
 R36    78afa80     both      make signoff, PASS  +22.1     0        +8.7     0         0      5,753 tile,  `r36_eco2_signoff_clean.rst`_
                              release 1.3,                                                      8,330 top
                              clean checkout
-R37    d1a4281     both      make release-1.0,   +13.3     0        +7.5     0         0      5,753 tile,  `r37_release10_rebuild.rst`_
+R37    d1a4281     both      make release-1.0,   +13.3     0        +7.5     0         0      --           `r37_release10_rebuild.rst`_
                              PASS                                                              --
 =====  ==========  ========  ==================  ========  =======  =======  ========  =====  ===========  ==============================
 
