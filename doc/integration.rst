@@ -41,7 +41,8 @@ What the SoC must redo:
   at FF (280.4 to 280.5 ps), from ``make handoff`` of both releases at commit 78afa80
   (R36).
 
-Figures that moved, release 1.2 (R30) against release 1.3 (R36):
+Figures that moved, release 1.2 (R30) against release 1.3 (R36 at commit 78afa80;
+R38 at the release commit f350e67 gives the same final layouts and figures):
 
 ==============================================  =============  ===============
 figure                                          release 1.2    release 1.3

@@ -66,6 +66,11 @@ R36    78afa80     both      make signoff, PASS  +22.1     0        +8.7     0  
                              clean checkout
 R37    d1a4281     both      make release-1.0,   +13.3     0        +7.5     0         0      --           `r37_release10_rebuild.rst`_
                              PASS                                                              --
+R38    f350e67     both      make signoff and    +22.1     0        +8.7     0         0      5,753 tile,  `r38_release13_signoff_and_bars.rst`_
+                             release bars,                                                     8,330 top
+                             PASS, release 1.3
+R39    af5b7be     both      CI, fresh clone     +22.1     0        +8.7     --        0      5,753 tile,  `r39_ci_fresh_clone.rst`_
+                                                                                               8,330 top
 =====  ==========  ========  ==================  ========  =======  =======  ========  =====  ===========  ==============================
 
 R03's -5.8 ps is a scan path from the west to the east end timed at 667 ps, and its
@@ -125,5 +130,7 @@ tile's (the top's: +19.0 and +8.9 ps).
 .. _r35_eco2_signoff_working.rst: r35_eco2_signoff_working.rst
 .. _r36_eco2_signoff_clean.rst: r36_eco2_signoff_clean.rst
 .. _r37_release10_rebuild.rst: r37_release10_rebuild.rst
+.. _r38_release13_signoff_and_bars.rst: r38_release13_signoff_and_bars.rst
+.. _r39_ci_fresh_clone.rst: r39_ci_fresh_clone.rst
 
 The project's own checks have their records in ``checks/``.

@@ -19,7 +19,8 @@ in each tile.
 
 ## Release 1.3
 
-Release 1.3 is commit 78afa80, the commit that run R36 signed off from a clean checkout. It is release 1.2's layout of both levels with ECO 2
+Release 1.3 is commit f350e67, which run R38 signed off from a clean checkout and
+passed through the release bars at both levels. It is release 1.2's layout of both levels with ECO 2
 made in metal alone: five spare cells of release 1.2's islands are wired into the
 logic, and every cell, its place and every base layer stay as release 1.2 drew them.
 It refuses two configuration writes that release 1.2 took:
@@ -33,8 +34,8 @@ It refuses two configuration writes that release 1.2 took:
 
 <img src="doc/images/isp_tile_eco2.png" width="240" alt="Release 1.3 tile with island 06 and the nets that ECO 2 touched highlighted">
 
-The tile of release 1.3 (run R36) with island 06's spares and the ten nets that the
-patch touched highlighted.
+The tile of release 1.3 (run R36, commit 78afa80; R38's final DEF is the same) with
+island 06's spares and the ten nets that the patch touched highlighted.
 
 - The patch plan (plan, section "ECO 2 patch plan") gives, for each change, the nets
   of release 1.2's routed netlists, the spares and their connections, the nets cut
@@ -53,13 +54,15 @@ patch touched highlighted.
   them; ECO 2 is three patches in [eco/eco2](eco/eco2/README.rst), which make applies
   to a copy in `build/eco2/src`.
 
-From a clean checkout at that commit, run R36 gave `make signoff` with SIGNOFF PASS
+From a clean checkout at that commit, run R38 gave `make signoff` with SIGNOFF PASS
 for `isp_tile-eco2` and then `isp_top-eco2`, with `[frozen]` keeping release 1.2's
 base layers, pins, pin order, outline and clock tree at both levels, no cell added,
 removed, moved or resized, the three `[[fault]]` entries caught, and every script of
-the project's own passing; then `make handoff` with its read-back. `signoff run
---release` and CI from a fresh clone have not been run on release 1.3 (see the open
-items). The runs are in [runs/](runs/README.rst).
+the project's own passing; then `make handoff` with its read-back, and `signoff run
+--release` with SIGNOFF PASS at both levels. CI from a fresh clone (R39) passed in
+16.1 minutes. Run R36 had signed off commit 78afa80 the same way, with the same
+final DEFs and figures; the commits between them correct the flat reports' header
+and change documents. The runs are in [runs/](runs/README.rst).
 
 The hand-off (`make handoff`, in `build/handoff/`) holds, for each level, the GDS,
 the routed scan-stitched netlist, its SPEF (one extraction set serves the slow and the
@@ -93,7 +96,7 @@ layout is release 1.0's. Release 1.0 is the first signed-off layout of both leve
 
 ## Targets and results
 
-Every figure is from run R36 at commit 78afa80 (release 1.3) unless another run is
+Every figure is from run R38 at commit f350e67 (release 1.3) unless another run is
 named; release 1.2's figure (R30) is given in brackets where it differs. Timing is
 sign-off's at each level, where the top reads the tile's timing views, and the
 project's flat timing of both levels together (every tile copy on its own
@@ -102,36 +105,36 @@ their power rest on a typical-only model with a derate, so they are estimates.
 
 | target | specification | measured | run (commit) |
 |---|---|---|---|
-| whole sign-off, tile | SIGNOFF PASS | SIGNOFF PASS, 30 checks; `--release` not run | R36 (78afa80) |
-| whole sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 32 checks; `--release` not run | R36 (78afa80) |
-| metal only, against release 1.2 | base layers, pins, pin order, outline and clock tree unchanged | `[frozen]` passed at both levels; cells added, removed, moved and resized 0; nets rerouted 10 tile, 7 top | R36 (78afa80) |
-| masks drawn again | only the patch plan's | tile M1 to M6, V1 to V5; top M1 to M7, V1 to V6 (tile's included); every base layer kept | R36 (78afa80) |
-| ECO 2 function | refused writes at the pins | the reserved and geometry tests and three sign-off faults (each change taken back, the step's low side) | R36 (78afa80) |
-| routed netlists equal to the patched RTL | proved | both levels, with scan_en low (scan paths by the shift run) and the spare flops as free registers | R36 (78afa80) |
-| pins against release 1.1 | equal, so the SoC sees no change | both abstracts: same size and pin shapes in the same order (272 tile, 951 top) | R36 (78afa80) |
-| spares | the plan's in use, the rest free | tile 3 in use, 333 left of 336; top 2 in use, 502 left of 504; reach 16.2 and 51.1 um | R36 (78afa80) |
-| setup at SS, 667 ps, 5% OCV, 20 ps | slack >= 0; flat aim >= +11.1 ps (release 1.2) | tile +44.2 ps, top +22.1 ps [+23.0] (sign-off); block +11.0 ps [+11.1] (flat) | R36 (78afa80) |
-| hold at FF, 8 ps | slack >= 0; flat aim >= +8.8 ps | tile +8.7 ps, top +8.7 ps (sign-off); block +8.8 ps (flat) | R36 (78afa80) |
-| patched paths | slack >= 0 | tile +248.5 / +250.1 ps at SS, +95.6 / +93.8 ps at FF; top +50.5 / +51.0 / +30.2 ps at SS, +77.8 / +78.0 / +84.0 ps at FF (the router's figures) | R36 (78afa80) |
-| every crossbar pair, 256 | slack >= 0 | worst setup +48.5 ps at SS, worst hold +44.9 ps at FF (flat) | R36 (78afa80) |
-| clock insertion inside a tile | <= 380 ps | 182.2 ps at SS, 115.9 ps at FF (flat) | R36 (78afa80) |
-| clock insertion, port to any flop | <= 640 ps | 462.3 ps [462.2] at SS, 315.2 ps at FF (flat) | R36 (78afa80) |
-| clock skew, with 5% OCV | <= 120 ps | 97.6 ps at SS, 70.0 ps at FF (flat) | R36 (78afa80) |
-| stream throughput | <= 2.0 cycles a pixel | 2.000 (workload run of the bench) | R36 (78afa80) |
-| SLVT share | <= 35% of cells | tile 11.7%, top 14.7% (routed) | R36 (78afa80) |
-| static IR drop, tile | <= 1% | 0.23% on the workload | R36 (78afa80) |
-| static IR drop, top | <= 2% | 1.14% on the workload, SRAMs at about 7.2 mW each | R36 (78afa80) |
-| power on the workload, TT | estimate | tile 8.69 mW, block 238.7 mW | R36 (78afa80) |
+| whole sign-off, tile | SIGNOFF PASS | SIGNOFF PASS, 30 checks; with `--release` too | R38 (f350e67) |
+| whole sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 32 checks; with `--release` too | R38 (f350e67) |
+| metal only, against release 1.2 | base layers, pins, pin order, outline and clock tree unchanged | `[frozen]` passed at both levels; cells added, removed, moved and resized 0; nets rerouted 10 tile, 7 top | R38 (f350e67) |
+| masks drawn again | only the patch plan's | tile M1 to M6, V1 to V5; top M1 to M7, V1 to V6 (tile's included); every base layer kept | R38 (f350e67) |
+| ECO 2 function | refused writes at the pins | the reserved and geometry tests and three sign-off faults (each change taken back, the step's low side) | R38 (f350e67) |
+| routed netlists equal to the patched RTL | proved | both levels, with scan_en low (scan paths by the shift run) and the spare flops as free registers | R38 (f350e67) |
+| pins against release 1.1 | equal, so the SoC sees no change | both abstracts: same size and pin shapes in the same order (272 tile, 951 top) | R38 (f350e67) |
+| spares | the plan's in use, the rest free | tile 3 in use, 333 left of 336; top 2 in use, 502 left of 504; reach 16.2 and 51.1 um | R38 (f350e67) |
+| setup at SS, 667 ps, 5% OCV, 20 ps | slack >= 0; flat aim >= +11.1 ps (release 1.2) | tile +44.2 ps, top +22.1 ps [+23.0] (sign-off); block +11.0 ps [+11.1] (flat) | R38 (f350e67) |
+| hold at FF, 8 ps | slack >= 0; flat aim >= +8.8 ps | tile +8.7 ps, top +8.7 ps (sign-off); block +8.8 ps (flat) | R38 (f350e67) |
+| patched paths | slack >= 0 | tile +248.5 / +250.1 ps at SS, +95.6 / +93.8 ps at FF; top +50.5 / +51.0 / +30.2 ps at SS, +77.8 / +78.0 / +84.0 ps at FF (the router's figures) | R38 (f350e67) |
+| every crossbar pair, 256 | slack >= 0 | worst setup +48.5 ps at SS, worst hold +44.9 ps at FF (flat) | R38 (f350e67) |
+| clock insertion inside a tile | <= 380 ps | 182.2 ps at SS, 115.9 ps at FF (flat) | R38 (f350e67) |
+| clock insertion, port to any flop | <= 640 ps | 462.3 ps [462.2] at SS, 315.2 ps at FF (flat) | R38 (f350e67) |
+| clock skew, with 5% OCV | <= 120 ps | 97.6 ps at SS, 70.0 ps at FF (flat) | R38 (f350e67) |
+| stream throughput | <= 2.0 cycles a pixel | 2.000 (workload run of the bench) | R38 (f350e67) |
+| SLVT share | <= 35% of cells | tile 11.7%, top 14.7% (routed) | R38 (f350e67) |
+| static IR drop, tile | <= 1% | 0.23% on the workload | R38 (f350e67) |
+| static IR drop, top | <= 2% | 1.14% on the workload, SRAMs at about 7.2 mW each | R38 (f350e67) |
+| power on the workload, TT | estimate | tile 8.69 mW, block 238.7 mW | R38 (f350e67) |
 | tile utilization at start | 68% | 68.1% of functional cells, 68.7% with the spares (outline of release 1.1) | R30 (d396e3a) |
 | channels between tiles | <= 12 um | 11.664 um | R20 (d1a4281) |
-| outline | about 1.6:1; locked die area | 555.552 x 348.570 um, 1.59:1; tile 7,850.3 um2 (at most 7,850.5), top 193,648.8 um2 (at most 193,649.0) | R36 (78afa80) |
-| router violations | 0 | tile 0, top 0 | R36 (78afa80) |
-| DRC and LVS | no error beyond a stock block's | both pass; DRC on 36 of 90 tile windows and 392 of 1,960 top windows | R36 (78afa80) |
-| scan chains shift | every chain | 4 tile chains, 16 top chains, the same lengths as release 1.1 | R36 (78afa80) |
-| coverage, lines and branches | >= 90% | 100% at both levels | R36 (78afa80) |
-| mutants caught by the benches | >= 85% of all, >= 70% of control | tile 30 of 30 and control 20 of 20 with its extra benches, 96.7% and 95.0% by the main bench alone; top 29 of 30, control 20 of 20 | R36 (78afa80) |
+| outline | about 1.6:1; locked die area | 555.552 x 348.570 um, 1.59:1; tile 7,850.3 um2 (at most 7,850.5), top 193,648.8 um2 (at most 193,649.0) | R38 (f350e67) |
+| router violations | 0 | tile 0, top 0 | R38 (f350e67) |
+| DRC and LVS | no error beyond a stock block's | both pass; DRC on 36 of 90 tile windows and 392 of 1,960 top windows | R38 (f350e67) |
+| scan chains shift | every chain | 4 tile chains, 16 top chains, the same lengths as release 1.1 | R38 (f350e67) |
+| coverage, lines and branches | >= 90% | 100% at both levels | R38 (f350e67) |
+| mutants caught by the benches | >= 85% of all, >= 70% of control | tile 30 of 30 and control 20 of 20 with its extra benches, 96.7% and 95.0% by the main bench alone; top 29 of 30, control 20 of 20 | R38 (f350e67) |
 | cells | about 333,000 | 348,432 synthesized for the layouts, NUM_TILES = 12; in the layouts 4,536 spares and 648 tie cells, of which 38 spares in use (3 in each tile copy and 2 at the top) | R30 (d396e3a) |
-| CI from a fresh clone | about 30 minutes | not run on release 1.3; release 1.2's CI took 12.3 minutes | R32 (eb5c55d) |
+| CI from a fresh clone | about 30 minutes | 16.1 minutes (968 s), every step passing | R39 (af5b7be) |
 
 ## RTL freeze
 
@@ -162,22 +165,14 @@ cells, and release 1.2's base layers stay frozen.
 
 ## What is closed and what is open
 
-Release 1.3 has SIGNOFF PASS at both levels from a clean `make signoff` (R36), as a
-metal-only change of release 1.2 whose base layers the sign-off's `[frozen]` check
-keeps. Its release bars (`signoff run --release`) and CI from a fresh clone have not
-been run. Release 1.2 stays signed
+Release 1.3 has SIGNOFF PASS at both levels from a clean `make signoff` and from the
+release bars (`signoff run --release`) at both levels (R38), as a metal-only change of
+release 1.2 whose base layers the sign-off's `[frozen]` check keeps, and CI passes from
+a fresh clone (R39). Release 1.2 stays signed
 off (R30, R31) and is built by name from the tree; release 1.1 was rebuilt from its
 commit (R28) and release 1.0 from its own (R37).
 
 Open or thin, each written down where it belongs:
-
-- `signoff run --release` has not been run on release 1.3 at either level, and CI has
-  not been run from a fresh clone on it: the session ended before them. R36 ran with
-  the release bars' figures (coverage and mutants by the main bench alone are over
-  the bars), but only `--release` judges them.
-- The flat timing reports of R36 name release 1.2's top DEF (267347f2c56b) in their
-  header, though the timing ran on the patched top (2b52b422810f); commit 559cca1
-  corrects the header, and the committed reports are R36's as generated.
 
 - The release draws 13 masks again at the top and 11 in the tile for about 200 um of
   new wire. The router's incremental mode draws the new branches on any signal layer,
