@@ -54,12 +54,12 @@
       "+test=workload",
       "+test=reset",
       "+test=frames",
-      "+test=framing",
+      "+test=framing,geometry",
       "+test=borders",
       "+test=backpressure",
       "+test=chain",
       "+test=binding",
-      "+test=alu,step",
+      "+test=alu,step,reserved",
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=random +seed=3"

@@ -158,8 +158,9 @@ class isp_model;
     end
   endfunction
 
+  // WIDTH and HEIGHT must be even, because the output compressor codes 2 x 2 blocks
   function void write_geometry(int stream, string name, int minimum, bit [15:0] data, ref int pending);
-    if (int'(data) < minimum || int'(data) > 4096) begin
+    if (int'(data) < minimum || int'(data) > 4096 || data[0]) begin
       geometry_refused[stream] = 1;
       set_format_error(stream, $sformatf("%s %0d refused", name, data));
     end else begin

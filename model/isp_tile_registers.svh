@@ -24,10 +24,16 @@ class isp_tile_registers;
       knot[k] = 0;
   endfunction
 
+  // Window or MAC setting 3 is reserved, and a MODE write that holds it is refused
+  static function bit reserved_mode(bit [15:0] data);
+    return data[1:0] == 2'd3 || data[3:2] == 2'd3;
+  endfunction
+
   function void write(int address, bit [15:0] data);
-    if (address == 0)
-      mode = data[7:0];
-    else if (address >= 1 && address <= 3)
+    if (address == 0) begin
+      if (!reserved_mode(data))
+        mode = data[7:0];
+    end else if (address >= 1 && address <= 3)
       shift[address - 1] = data[4:0];
     else if (address == 4)
       alu_a = data;
@@ -114,8 +120,8 @@ class isp_tile_registers;
 
   // FRAME
 
-  // Window mode 3 is taken as off, MAC mode 3 as bypass, and a kernel with the
-  // window off sees the centre column in all three columns.
+  // Writes never set window or MAC setting 3. The kernel with the window off,
+  // which stays reserved, sees the centre column in all three columns.
   function isp_frame process(isp_frame in);
     int width = in.width;
     int height = in.height;

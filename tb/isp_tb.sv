@@ -110,6 +110,9 @@ module isp_tb;
   int output_frames [2] = '{default: 0};
   int output_row [2] = '{default: 0};
   int output_column [2] = '{default: 0};
+  int output_line_beats [2] = '{default: 0};  // beats of the last line that ended
+  longint last_output_cycle [2] = '{default: -1};
+  longint output_frame_gap [2] = '{default: -1};  // cycles from a frame's last beat to the next frame start
   bit flat_check [2] = '{default: 1'b0};
   logic [47:0] flat_color [2][$];
   logic [47:0] current_flat [2];
@@ -219,6 +222,7 @@ module isp_tb;
     // position and flat fields
     if (beat.user === 1'b1) begin
       output_frames[s]++;
+      output_frame_gap[s] = last_output_cycle[s] < 0 ? -1 : cycle - last_output_cycle[s];
       output_row[s] = 0;
       output_column[s] = 0;
       if (flat_check[s]) begin
@@ -234,9 +238,11 @@ module isp_tb;
                      beat_text(beat.data, beat.last, beat.user)));
     output_column[s]++;
     if (beat.last === 1'b1) begin
+      output_line_beats[s] = output_column[s];
       output_row[s]++;
       output_column[s] = 0;
     end
+    last_output_cycle[s] = cycle;
 
     // cycles a pixel over each line
     if (line_first_cycle[s] < 0 || beat.user === 1'b1) begin
@@ -316,6 +322,7 @@ module isp_tb;
         skipping[s] = 1'b0;
         await_frame_start[s] = 1'b1;
         line_first_cycle[s] = -1;
+        last_output_cycle[s] = -1;
         previous_stall[s] = 1'b0;
       end
       reset_guard = 1'b0;
@@ -676,6 +683,8 @@ module isp_tb;
         "binding": test_binding();
         "alu": test_alu();
         "step": test_step();
+        "reserved": test_reserved();
+        "geometry": test_geometry();
         "random": test_random();
         default: fail($sformatf("unknown test %s", tests[i]));
       endcase

@@ -38,6 +38,7 @@ module isp_tile_context (
   logic [12:0] height_data;
   logic width_in_range;
   logic height_in_range;
+  logic mode_reserved;
 
   // WRITE DATA WITH RESET VALUES
   // Each word loads through its own clock gate, so the reset value is
@@ -59,9 +60,13 @@ module isp_tile_context (
   logic width_clock;
   logic height_clock;
 
+  // A MODE write with a reserved window or MAC setting is refused (release 1.3):
+  // the pending MODE keeps its value
+  assign mode_reserved = data[1:0] == 2'd3 || data[3:2] == 2'd3;
+
   isp_clock_gate mode_gate (
     .clk         (clk),
-    .enable      ((write && address == 8'd0) || !reset_n),
+    .enable      ((write && address == 8'd0 && !mode_reserved) || !reset_n),
     .test_enable (test_enable),
     .clk_gated   (mode_clock)
   );

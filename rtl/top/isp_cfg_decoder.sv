@@ -125,8 +125,10 @@ module isp_cfg_decoder #(
   assign tile_unit = (target_unit < 8'(NUM_TILES));
   assign geometry_unit = (target_unit == GEOMETRY_UNIT) & (target_register < 8'd3);
 
-  assign width_outside = (target_register == 8'd0) & ((word < 16'd8) | (word > 16'd4096));
-  assign height_outside = (target_register == 8'd1) & ((word < 16'd4) | (word > 16'd4096));
+  // An odd WIDTH or HEIGHT is refused as one out of range is (release 1.3): the
+  // output compressor codes 2 x 2 blocks
+  assign width_outside = (target_register == 8'd0) & ((word < 16'd8) | (word > 16'd4096) | word[0]);
+  assign height_outside = (target_register == 8'd1) & ((word < 16'd4) | (word > 16'd4096) | word[0]);
   assign geometry_refused = data_word & geometry_unit & (width_outside | height_outside);
   assign geometry_write = data_word & geometry_unit & !(width_outside | height_outside);
 
