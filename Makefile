@@ -20,13 +20,9 @@ TOP_SOURCES := $(call design_field,design.json,files)
 TILE_SOURCES := $(call design_field,designs/isp_tile.json,files)
 
 # RELEASE
-# Release 1.3 is release 1.2's layout with ECO 2 in metal (flow/eco2.mk). Simulation,
-# the routed-netlist proofs, scan shift, flat timing, sign-off and the hand-off take the
-# release named here; RELEASE=1.2 takes release 1.2 itself, which the sources and the
-# layout stages build. Earlier releases are rebuilt from their own commits (see
-# EARLIER RELEASES).
-RELEASE ?= 1.3
-ifeq ($(RELEASE),1.2)
+# The sources build release 1.4; earlier releases are rebuilt from their own commits
+# (see EARLIER RELEASES)
+RELEASE := 1.4
 REL_SOURCE :=
 REL_SOURCES_READY :=
 REL_TILE_DESIGN := designs/isp_tile.json
@@ -41,28 +37,8 @@ REL_TOP_VIEWS := build/isp_top/views
 REL_SIGNOFF := isp_tile isp_top
 REL_LAYOUTS := layout-tile layout-top top-gds top-views
 REL_SPARES :=
-REL_REPORTS := runs/reports/release-1.2
-HANDOFF := build/handoff-1.2
-else ifeq ($(RELEASE),1.3)
-REL_SOURCE := build/eco2/src/
-REL_SOURCES_READY := build/eco2/src/applied
-REL_TILE_DESIGN := designs/isp_tile-eco2.json
-REL_TOP_DESIGN := designs/isp_top-eco2.json
-REL_BUILD := build/eco2
-REL_TILE_SYNTH := build/eco2/isp_tile/synth
-REL_TOP_SYNTH := build/eco2/isp_top/synth
-REL_TILE_PNR := build/eco2/isp_tile/pnr
-REL_TOP_PNR := build/eco2/isp_top/pnr
-REL_TILE_VIEWS := build/eco2/isp_tile/views
-REL_TOP_VIEWS := build/eco2/isp_top/views
-REL_SIGNOFF := isp_tile-eco2 isp_top-eco2
-REL_LAYOUTS := layout-tile layout-top top-gds eco2 eco2-top-views eco2-synth
-REL_SPARES := eco/eco2/spares_used.txt
 REL_REPORTS := runs/reports
 HANDOFF := build/handoff
-else
-$(error RELEASE must be 1.3 or 1.2, not $(RELEASE); earlier releases build with make release-1.1 or release-1.0)
-endif
 REL_TILE_SOURCES := $(addprefix $(REL_SOURCE),$(TILE_SOURCES))
 FLAT := $(REL_BUILD)/flat
 REL_TOP_SOURCES := $(addprefix $(REL_SOURCE),$(TOP_SOURCES))
@@ -161,8 +137,6 @@ equiv-top: synth-top
 # spare flops, which nothing reads, are free registers of the proof and need no match.
 equiv-final: equiv-final-tile equiv-final-top
 
-# Release 1.3's netlists are release 1.2's with the metal patch, so release 1.2's
-# synthesis stages give the proofs' hints at both releases.
 equiv-final-tile: $(FLAT)/inputs/isp_tile.v build/isp_tile/synth/isp_tile.v $(REL_SOURCES_READY)
 	$(call equivalence,isp_tile,$<,$(REL_TILE_PNR)/equiv,build/isp_tile/synth/stages,$(REL_TILE_SOURCES),scan_out)
 
@@ -172,7 +146,6 @@ equiv-final-top: $(FLAT)/inputs/isp_top.v build/isp_top/synth/isp_top.v $(REL_SO
 # LAYOUT
 -include flow/isp_tile.mk
 -include flow/isp_top.mk
-include flow/eco2.mk
 
 # EARLY CHECKS
 # On the placed DEF once the flow has placed the level, else on its netlist
@@ -296,7 +269,7 @@ scan-shift-top: $(SCAN_MODELS) $(SCAN_TOP_NETLISTS)
 # FLAT TIMING
 # Both levels' final layouts as netlists, each tile copy with its own SPEF path, one
 # mode and corner a session; the crossbar pair and insertion tables go to the
-# release's reports, runs/reports for release 1.3 and runs/reports/release-1.2
+# release's reports in runs/reports
 FLAT_RUNS := func/SS func/FF shift/SS shift/FF
 FLAT_REPORTS := crossbar_pairs.tsv crossbar_legs.tsv flat_timing.rst
 
@@ -333,9 +306,9 @@ CI_CHECKS := lock,design,bench
 CI_TOP_CHECKS := $(CI_CHECKS),mutants,coverage
 # The routed layout of each level: unconstrained endpoints, constraints that match
 # nothing, illegal macros, unconnected supplies, unrouted nets, router violations
-# and negative slack fail CI unless signoff/pending lists them
+# and negative slack fail CI unless tb/pending lists them
 comma := ,
-CI_LAYOUT_CHECKS := placement,macros,grid,routing,sdc,constrained,exceptions,slack$(if $(filter 1.3,$(RELEASE)),$(comma)frozen)
+CI_LAYOUT_CHECKS := placement,macros,grid,routing,sdc,constrained,exceptions,slack
 REL_TILE_SIGNOFF := $(word 1,$(REL_SIGNOFF))
 REL_TOP_SIGNOFF := $(word 2,$(REL_SIGNOFF))
 
@@ -360,7 +333,6 @@ ci-build:
 	scripts/ci_step synth-top -- $(MAKE) --no-print-directory synth-top
 	scripts/ci_step equiv-top -- $(MAKE) --no-print-directory equiv-top
 	scripts/ci_step layout-top -- $(MAKE) --no-print-directory layout-top
-	$(if $(filter 1.3,$(RELEASE)),scripts/ci_step eco2 -- $(MAKE) --no-print-directory eco2)
 	scripts/ci_step equiv-final-tile -- $(MAKE) --no-print-directory equiv-final-tile
 	scripts/ci_step equiv-final-top -- $(MAKE) --no-print-directory equiv-final-top
 
@@ -375,13 +347,12 @@ ci-other-checks: ci-build
 	scripts/ci_step floorplan-check-top -- $(MAKE) --no-print-directory floorplan-check-top
 	scripts/ci_step slvt -- $(MAKE) --no-print-directory slvt
 	scripts/ci_step spare-census -- $(MAKE) --no-print-directory spare-census-tile spare-census-top
-	$(if $(filter 1.3,$(RELEASE)),scripts/ci_step gds-compare -- $(MAKE) --no-print-directory eco2-gds-compare)
 
 # SIGN-OFF
 # Whole runs, outside CI, then the project's own scripts: equivalence of the routed
 # netlists, scan shift, flat timing, four-state reset, SLVT share, floorplan, spare
-# census, the abstracts' pins against release 1.1's and, at release 1.3, the GDS
-# layer compare against release 1.2. The top's check of levels reads the tile's run.
+# census and the abstracts' pins against release 1.1's. The top's check of levels
+# reads the tile's run.
 # Every part runs, and the target fails at the end if any part failed.
 release-layouts: $(REL_LAYOUTS)
 
@@ -398,7 +369,6 @@ signoff: release-layouts $(REL_SOURCES_READY)
 	$(MAKE) --no-print-directory floorplan-check || failed="$$failed floorplan-check"; \
 	$(MAKE) --no-print-directory spare-census || failed="$$failed spare-census"; \
 	$(MAKE) --no-print-directory abstract-check || failed="$$failed abstract-check"; \
-	$(if $(filter 1.3,$(RELEASE)),$(MAKE) --no-print-directory eco2-gds-compare || failed="$$failed eco2-gds-compare";) \
 	if [[ -n $$failed ]]; then echo "signoff: failed:$$failed"; exit 1; fi
 
 # HAND-OFF
@@ -446,7 +416,7 @@ $(HANDOFF_WORK)/isp_top/isp_top_%.sdc: $(call handoff_arrivals,isp_top) constrai
 	tclsh scripts/handoff_sdc.tcl isp_top $* $(REL_TOP_PNR)/6_final.def $@ $(filter %.tsv,$^)
 
 handoff: release-layouts $(FLAT)/inputs/isp_tile.v $(FLAT)/inputs/isp_top.v \
-		$(HANDOFF_SDC) $(HANDOFF_REPORTS) $(HANDOFF_NOTE) spare-census $(if $(filter 1.3,$(RELEASE)),$(ECO2_MASK_REPORT))
+		$(HANDOFF_SDC) $(HANDOFF_REPORTS) $(HANDOFF_NOTE) spare-census
 	rm -rf $(HANDOFF)
 	mkdir -p $(addprefix $(HANDOFF)/,$(HANDOFF_LEVELS))
 	for level in $(HANDOFF_LEVELS); do \
@@ -457,7 +427,6 @@ handoff: release-layouts $(FLAT)/inputs/isp_tile.v $(FLAT)/inputs/isp_top.v \
 		for mode in $(HANDOFF_MODES); do cp $(HANDOFF_WORK)/$$level/$${level}_$$mode.sdc $(HANDOFF)/$$level/; done; \
 	done
 	cp $(HANDOFF_REPORTS) $(REL_REPORTS)/spare_census.txt $(HANDOFF)/
-	$(if $(filter 1.3,$(RELEASE)),cp $(ECO2_MASK_REPORT) $(HANDOFF)/)
 	cp $(HANDOFF_NOTE) $(HANDOFF)/handoff.rst
 	echo "release $(RELEASE), commit $$(git rev-parse --short HEAD)" >$(HANDOFF)/release.txt
 	cd $(HANDOFF) && find . -type f ! -name sha256sums.txt | LC_ALL=C sort | xargs sha256sum >sha256sums.txt
@@ -467,22 +436,33 @@ handoff: release-layouts $(FLAT)/inputs/isp_tile.v $(FLAT)/inputs/isp_top.v \
 handoff-check:
 	HANDOFF_PYTHON=$(HANDOFF_PYTHON) scripts/handoff_check $(HANDOFF)
 
-# ECO 1 IN THE SOURCES
-# The rtl, model and tb folders of release 1.1 with ECO 1's patches applied must
-# equal the present ones
+# ECOS IN THE SOURCES
+# The commit that folded each ECO into the sources holds the rtl, model and tb folders
+# of the release before it with the ECO's patches applied. The locked bench adds its
+# pending list, which no patch holds.
 ECO1_PATCHES := eco/eco1/rtl.patch eco/eco1/model.patch eco/eco1/tb.patch
-ECO1_FOLD := build/eco1-fold
+ECO2_PATCHES := eco/eco2/rtl.patch eco/eco2/model.patch eco/eco2/tb.patch
+ECO1_FOLD_COMMIT := d396e3a
+ECO2_FOLD_COMMIT := 0a4f484
 
-.PHONY: eco1-fold-check
+.PHONY: eco1-fold-check eco2-fold-check
+
+# $(call fold_check,NAME,RELEASE,PATCHES,FOLD_COMMIT)
+fold_check = rm -rf build/$(1)-fold && mkdir -p build/$(1)-fold/patched build/$(1)-fold/folded \
+	&& git archive $(call release_commit,$(2)) rtl model tb | tar -x -C build/$(1)-fold/patched \
+	&& for patch_file in $(3); do patch -p1 -s --no-backup-if-mismatch -d build/$(1)-fold/patched <$$patch_file || exit 1; done \
+	&& git archive $(4) rtl model tb | tar -x -C build/$(1)-fold/folded \
+	&& if diff -r --exclude=pending build/$(1)-fold/patched build/$(1)-fold/folded; then \
+		echo "$(1)-fold-check: rtl, model and tb of commit $$(git rev-parse --short $(4)) equal release $(2)'s with $(1) applied"; \
+	else \
+		echo "$(1)-fold-check: commit $$(git rev-parse --short $(4)) differs from release $(2)'s sources with $(1) applied"; exit 1; \
+	fi
 
 eco1-fold-check:
-	rm -rf $(ECO1_FOLD)
-	mkdir -p $(ECO1_FOLD)
-	git archive $(call release_commit,1.1) rtl model tb | tar -x -C $(ECO1_FOLD)
-	for patch_file in $(ECO1_PATCHES); do patch -p1 -s --no-backup-if-mismatch -d $(ECO1_FOLD) <$$patch_file; done
-	diff -r $(ECO1_FOLD)/rtl rtl && diff -r $(ECO1_FOLD)/model model && diff -r $(ECO1_FOLD)/tb tb \
-		&& echo "eco1-fold-check: rtl, model and tb equal release 1.1's with ECO 1 applied" \
-		|| { echo "eco1-fold-check: the sources differ from release 1.1's with ECO 1 applied"; exit 1; }
+	$(call fold_check,eco1,1.1,$(ECO1_PATCHES),$(ECO1_FOLD_COMMIT))
+
+eco2-fold-check:
+	$(call fold_check,eco2,1.3,$(ECO2_PATCHES),$(ECO2_FOLD_COMMIT))
 
 # EARLIER RELEASES
 # A release is rebuilt from its own commit in build/release-NAME: a worktree of the
@@ -490,13 +470,13 @@ eco1-fold-check:
 # there on an empty build folder. Its scripts name the commit, so the checkout must be
 # a git worktree, not a bare copy of the files. Each goal's log and exit status go to
 # build/release-NAME.
-RELEASE_COMMITS := 1.0:d1a4281 1.1:75e8204
+RELEASE_COMMITS := 1.0:d1a4281 1.1:75e8204 1.2:d396e3a 1.3:f350e67
 RELEASE_GOALS := signoff handoff handoff-check
 release_commit = $(patsubst $(1):%,%,$(filter $(1):%,$(RELEASE_COMMITS)))
 
-.PHONY: release-1.0 release-1.1
+.PHONY: release-1.0 release-1.1 release-1.2 release-1.3
 
-release-1.0 release-1.1: release-%:
+release-1.0 release-1.1 release-1.2 release-1.3: release-%:
 	git worktree remove --force build/release-$*/src 2>/dev/null || true
 	rm -rf build/release-$*
 	git worktree prune

@@ -68,3 +68,14 @@ max = 81.2165
 figure = "die_height_um"
 min = 96.6595
 max = 96.6605
+
+# FAULTS
+# ECO 2's changes, each taken back, and ALU operation 7's low side broken: each must
+# fail the main bench, which runs the reserved-MODE and step tests
+[[fault]]
+patch = "tests/faults/mode_refusal_taken_back.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/step_low_side.patch"
+fails = "bench"

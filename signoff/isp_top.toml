@@ -90,3 +90,10 @@ max = 555.5525
 figure = "die_height_um"
 min = 348.5695
 max = 348.5705
+
+# FAULTS
+# ECO 2's geometry change taken back: must fail the main bench, which runs the
+# odd-geometry test
+[[fault]]
+patch = "tests/faults/odd_geometry_taken_back.patch"
+fails = "bench"

@@ -13,8 +13,8 @@ metal. It refuses two kinds of configuration write that release 1.2 took:
   pending value stays, and err_format is set at once and again at the stream's next
   apply. WIDTH is then even from 8 to 4096 and HEIGHT even from 4 to 4096.
 
-Release 1.3 keeps ``rtl/``, ``model/`` and ``tb/`` at release 1.2, so that make still
-builds release 1.2's databases from them, and holds the change here:
+Release 1.3 kept ``rtl/``, ``model/`` and ``tb/`` at release 1.2, so that make could
+build release 1.2's databases from them, and held the change here:
 
 ==========================  =============================================================
 file                        content
@@ -27,10 +27,13 @@ file                        content
 ``start.sha256``            release 1.2's final DEFs, which the ECO starts from
 ``masks.txt``               the masks that the patch plan draws again, by level
 ``spares_used.txt``         the spares that the patch takes into use
-``faults/``                 the sign-off faults: each change taken back, and ALU
-                            operation 7's low side broken
 ==========================  =============================================================
 
-``flow/eco2.mk`` applies the three patches to a copy in ``build/eco2/src``, which the
-benches, the proofs and the sign-off of release 1.3 read. The patch plan, with the
-nets, spares and masks of each level, is the section "ECO 2 patch plan" of the plan.
+At release 1.3, a make include applied the three patches to a copy in
+``build/eco2/src``, which the benches, the proofs and the sign-off of release 1.3 read.
+Commit 0a4f484 folded them into ``rtl/``, ``model/`` and ``tb/``, and ``make
+eco2-fold-check`` shows that its sources equal release 1.3's with the patches
+applied. Release 1.3 is built from its own commit by ``make release-1.3``. The sign-off
+faults (each change taken back, and ALU operation 7's low side broken) are now in
+``tests/faults`` and the main sign-off configurations. The patch plan, with the nets,
+spares and masks of each level, is the section "ECO 2 patch plan" of the plan.

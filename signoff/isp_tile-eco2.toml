@@ -1,108 +1,0 @@
-include = ["signoff/isp_tile.limits.toml", "flow/isp_tile/power_sources.toml"]
-design = "designs/isp_tile-eco2.json"
-
-[files]
-synth = "build/eco2/isp_tile/synth/isp_tile.v"
-def = "build/eco2/isp_tile/pnr/6_final.def"
-gds = "build/eco2/isp_tile/views/isp_tile.gds"
-
-# ECO
-# Release 1.2's final layout is the start. ECO 2 wires spare cells of island 06 into the
-# mode gates' enables in metal; the cells, their places, the pins, the outline and the
-# clock tree are release 1.2's, and so are the metal and via layers that the patch
-# plan leaves as drawn.
-[frozen]
-start = "build/isp_tile/pnr/6_final.def"
-keep = ["base_layers", "pins", "pin_order", "outline", "clock_tree"]
-layers = ["M7", "M8", "M9", "V6", "V7", "V8"]
-
-# MODES
-[[mode]]
-name = "func"
-sdc = ["constraints/isp_tile_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/isp_tile_shift.sdc"]
-
-# MACROS
-# The line-buffer SRAMs of the top, which the bench around the tile simulates
-[[macro]]
-name = "fakeram_256x128"
-
-# PORTS
-# Budgets from the top's hop budget, driven and loaded by the top's repeaters
-[[timing.port]]
-name = "*"
-input_ns = [0.0, 0.300]
-output_ns = [0.0, 0.400]
-driver = "BUFx4_ASAP7_75t_L"
-load_ff = 4
-
-# SCAN
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "the layout swaps the flip-flops for scan flip-flops and stitches the chains; the RTL leaves scan_in unread and drives scan_out low"
-
-# STRUCTURE
-[[allow]]
-what = "unread_input"
-names = ["link_in_tag"]
-reason = "only the RTL's slot assertion reads the tag, and synthesis drops assertions; the pin keeps the link whole at the top"
-
-# BENCHES
-# Link output tag in every cycle after reset, valid or not
-[[extra_bench]]
-top = "isp_tile_tag_tb"
-files = ["build/eco2/src/tb/isp_tile_tag_tb.sv"]
-plusargs = ["+test=tag"]
-timescale = "1ns/1ps"
-
-# An apply in the cycle of a write takes the pending word from before it, for every pending word of both streams
-[[extra_bench]]
-top = "isp_tile_apply_tb"
-files = ["build/eco2/src/tb/isp_tile_apply_tb.sv"]
-plusargs = ["+test=apply"]
-timescale = "1ns/1ps"
-
-# OUTLINE
-# Frozen with the RTL, to half a database unit; the top's floorplan is built from it
-[[goal]]
-figure = "die_width_um"
-min = 81.2155
-max = 81.2165
-
-[[goal]]
-figure = "die_height_um"
-min = 96.6595
-max = 96.6605
-
-# ECO TARGETS
-# A metal-only change: no cell added, removed, moved or resized
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-# FAULTS
-# Each must fail the main bench, which runs the reserved-MODE and step tests
-[[fault]]
-patch = "eco/eco2/faults/mode_refusal_taken_back.patch"
-fails = "bench"
-
-[[fault]]
-patch = "eco/eco2/faults/step_low_side.patch"
-fails = "bench"

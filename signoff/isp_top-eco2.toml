@@ -1,127 +1,0 @@
-include = ["signoff/isp_top.limits.toml", "flow/isp_top/power_sources.toml"]
-design = "designs/isp_top-eco2.json"
-# The top's DRC and LVS read all twelve tiles flat
-patience = 4
-
-[files]
-synth = "build/eco2/isp_top/synth/isp_top.v"
-def = "build/eco2/isp_top/pnr/6_final.def"
-gds = "build/eco2/isp_top/views/isp_top.gds"
-
-# ECO
-# Release 1.2's final layout is the start. ECO 2 wires spare cells of island 24 into the
-# geometry range decode in metal, and the tiles are release 1.3's; the cells, their
-# places, the pins, the outline and the clock tree are release 1.2's, and so are the
-# metal and via layers that the patch plan leaves as drawn.
-[frozen]
-start = "build/isp_top/pnr/6_final.def"
-keep = ["base_layers", "pins", "pin_order", "outline", "clock_tree"]
-layers = ["M8", "M9", "V7", "V8"]
-
-# MODES
-[[mode]]
-name = "func"
-sdc = ["constraints/isp_top_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/isp_top_shift.sdc"]
-
-# MACROS
-[[macro]]
-name = "fakeram_256x128"
-
-[[macro]]
-name = "isp_tile"
-report = "build/signoff/isp_tile-eco2/report.json"
-lef = "build/eco2/isp_tile/views/isp_tile.lef"
-gds = "build/eco2/isp_tile/views/isp_tile.gds"
-lib = { slow = "build/eco2/isp_tile/views/isp_tile_SS.lib", typical = "build/eco2/isp_tile/views/isp_tile_TT.lib", fast = "build/eco2/isp_tile/views/isp_tile_FF.lib" }
-
-# PORTS
-# Drivers and loads from the interface specification, beside the locked
-# budgets. The stream budgets repeat the locked ones for shift mode.
-[[timing.port]]
-name = "clk"
-driver = "BUFx4_ASAP7_75t_L"
-
-[[timing.port]]
-name = "s_axis*"
-input_ns = [0.0, 0.270]
-output_ns = [0.0, 0.270]
-driver = "BUFx4_ASAP7_75t_L"
-load_ff = 4
-
-[[timing.port]]
-name = "m_axis*"
-input_ns = [0.0, 0.300]
-output_ns = [0.0, 0.300]
-driver = "BUFx4_ASAP7_75t_L"
-load_ff = 4
-
-[[timing.port]]
-name = "err_*"
-output_ns = [0.0, 0.300]
-load_ff = 4
-
-[[timing.port]]
-name = "rst_n"
-input_ns = [0.0, 0.270]
-driver = "BUFx4_ASAP7_75t_L"
-
-[[timing.port]]
-name = "scan_*"
-input_ns = [0.0, 0.270]
-output_ns = [0.0, 0.270]
-driver = "BUFx4_ASAP7_75t_L"
-load_ff = 4
-
-# RESET
-[[crossing]]
-scheme = "synchroniser"
-from = ["rst_n"]
-modes = ["func"]
-reason = "the block reset enters a two-flop synchronizer"
-
-# SCAN
-[[inserted]]
-hold = { scan_en = 0, "isp_tile/scan_in*" = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "the layout swaps the flip-flops for scan flip-flops and stitches the chains through the tiles; the RTL leaves scan_in unread, drives scan_out low and ties each tile's scan_in low. The tile's own run proves its scan_in unread with scan_en low, so the tiles' scan_in pins are held low here as in the RTL"
-
-# OUTLINE
-# Frozen with the RTL, to half a database unit
-[[goal]]
-figure = "die_width_um"
-min = 555.5515
-max = 555.5525
-
-[[goal]]
-figure = "die_height_um"
-min = 348.5695
-max = 348.5705
-
-# ECO TARGETS
-# A metal-only change: no cell added, removed, moved or resized
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-# FAULTS
-# Must fail the main bench, which runs the odd-geometry test
-[[fault]]
-patch = "eco/eco2/faults/odd_geometry_taken_back.patch"
-fails = "bench"
