@@ -3,3 +3,12 @@
 proc clock_tree_tool_options {skew_ps} {
   return [list -max_skew $skew_ps]
 }
+
+# TIMER
+# Flat timing calculates delays as sign-off's timer does, one input at a time.
+# laypnr's default times the inputs of a gate that it takes to carry one signal as
+# switching together, and which gates those are differs between identical tile
+# copies.
+proc timer_tool_setup {} {
+  set_joint_inputs 0
+}
