@@ -287,7 +287,7 @@ $(FLAT)/inputs/isp_top.v: $(REL_TOP_PNR)/6_final.odb $(REL_TILE_VIEWS)/isp_tile.
 		FLAT_TILE_LEF=$(REL_TILE_VIEWS)/isp_tile.lef FLAT_INPUT_DIR=$(FLAT)/inputs openroad -no_init -no_splash -exit scripts/flat_inputs.tcl >$(FLAT)/inputs_isp_top.log 2>&1 \
 		|| { tail -n 30 $(FLAT)/inputs_isp_top.log; exit 1; }
 
-$(FLAT)/%/summary.tsv: $(FLAT)/inputs/isp_tile.v $(FLAT)/inputs/isp_top.v scripts/flat_timing.tcl \
+$(FLAT)/%/summary.tsv: $(FLAT)/inputs/isp_tile.v $(FLAT)/inputs/isp_top.v scripts/flat_timing.tcl $(PNR_HOOKS) \
 		constraints/isp_top.sdc constraints/isp_top_func.sdc constraints/isp_top_shift.sdc
 	FLAT_MODE=$(word 1,$(subst /, ,$*)) FLAT_CORNER=$(word 2,$(subst /, ,$*)) FLAT_INPUT_DIR=$(FLAT)/inputs \
 		FLAT_OUT_DIR=$(FLAT)/$* $(PNR) scripts/flat_timing.tcl \

@@ -58,6 +58,18 @@ if {[link_design {*}$link_options isp_top] eq "0"} {
 }
 progress linked
 
+# DELAY CALCULATION
+# Each gate delay is calculated from one switching input, as in sign-off. The
+# router's setting for that comes from the tools folder that the Makefile names, and
+# the run stops without it, because the router's default adds delay for inputs that
+# it takes to switch together, in some tile copies and not in others.
+set tool_hooks [input_setting LAYOUT_TOOL_HOOKS ""]
+if {$tool_hooks eq ""} {
+  error "LAYOUT_TOOL_HOOKS is not set, so the delay calculation cannot be set as in sign-off"
+}
+source $tool_hooks
+timer_tool_setup
+
 # UNITS
 # Crossbar index of each unit, from the register's instance name
 proc unit_of {name} {

@@ -20,6 +20,9 @@ proc clock_tree_tool_options {skew_ps} {
   return {}
 }
 
+proc timer_tool_setup {} {
+}
+
 set tool_hooks [setting LAYOUT_TOOL_HOOKS ""]
 if {$tool_hooks ne ""} {
   source $tool_hooks
@@ -66,6 +69,7 @@ proc read_stage {odb {corners ""}} {
   read_db $odb
   read_sdc $::sdc_file
   source $::platform/setRC.tcl
+  timer_tool_setup
   set_dont_use $::dont_use_cells
   set_dont_use $::slvt_cells
 }

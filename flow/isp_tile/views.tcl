@@ -11,6 +11,7 @@ if {$stage in $clock_tree_stages} {
 }
 read_sdc $views_sdc_file
 source $platform/setRC.tcl
+timer_tool_setup
 
 if {$stage in $clock_tree_stages} {
   set_propagated_clock [all_clocks]

@@ -217,6 +217,7 @@ proc read_netlist {} {
   link_design $::design
   read_sdc $::sdc_file
   source $::platform/setRC.tcl
+  timer_tool_setup
   set_dont_use $::dont_use_cells
   set_dont_use $::slvt_cells
 }
@@ -228,6 +229,7 @@ proc load_stage {name} {
   read_db $::pnr_dir/$name.odb
   read_sdc $::sdc_file
   source $::platform/setRC.tcl
+  timer_tool_setup
   set_dont_use $::dont_use_cells
   set_dont_use $::slvt_cells
 }

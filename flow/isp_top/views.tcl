@@ -15,6 +15,7 @@ read_db $pnr_dir/6_final.odb
 set ::clock_tree_built 1
 read_sdc $views_sdc_file
 source $platform/setRC.tcl
+timer_tool_setup
 set_propagated_clock [all_clocks]
 read_spef $pnr_dir/6_final.spef
 
