@@ -300,6 +300,36 @@ $(addprefix $(REL_REPORTS)/,$(FLAT_REPORTS)) &: $(foreach run,$(FLAT_RUNS),$(FLA
 	mkdir -p $(REL_REPORTS)
 	cp $(addprefix $(FLAT)/report/,$(FLAT_REPORTS)) $(REL_REPORTS)/
 
+# POWER
+# Generated files, committed: each level's sign-off power by group, kind, unit and
+# threshold flavour, and the clock gates' duty on the workload
+KIT := $(FLOW_HOME)/platforms/asap7
+POWER_LEFS := $(KIT)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(KIT)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+POWER_SEQ_LIBS := $(foreach vt,LVT SLVT,$(KIT)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_TT_nldm_220123.lib)
+POWER_REPORTS := $(addprefix $(REL_REPORTS)/,power_isp_tile.txt power_isp_top.txt clock_gates.txt)
+
+.PHONY: power-breakdown
+
+power-breakdown: $(POWER_REPORTS)
+
+$(REL_REPORTS)/power_isp_tile.txt: build/signoff/isp_tile/report.json scripts/power_breakdown.py
+	python3 scripts/power_breakdown.py --signoff build/signoff/isp_tile --def $(REL_TILE_PNR)/6_final.def --rtl rtl \
+		--top isp_tile --lef $(POWER_LEFS) --liberty $(POWER_SEQ_LIBS) --out $@
+
+$(REL_REPORTS)/power_isp_top.txt: build/signoff/isp_top/report.json build/signoff/isp_tile/report.json scripts/power_breakdown.py
+	python3 scripts/power_breakdown.py --signoff build/signoff/isp_top --def $(REL_TOP_PNR)/6_final.def --rtl rtl \
+		--top isp_top --lef $(POWER_LEFS) $(KIT)/lef/fakeram_256x128.lef $(REL_TILE_VIEWS)/isp_tile.lef \
+		--liberty $(POWER_SEQ_LIBS) $(KIT)/lib/NLDM/fakeram_256x128.lib --limits signoff/isp_top.limits.toml \
+		--block isp_tile=build/signoff/isp_tile --out $@
+
+$(REL_REPORTS)/clock_gates.txt: build/signoff/isp_tile/report.json build/signoff/isp_top/report.json \
+		scripts/clock_gate_duty.py scripts/power_breakdown.py
+	python3 scripts/clock_gate_duty.py --root $(CURDIR) --design design.json --models $(BENCH_MODELS) \
+		--level isp_tile $(REL_TILE_PNR)/6_final.def build/signoff/isp_tile \
+		--level isp_top $(REL_TOP_PNR)/6_final.def build/signoff/isp_top \
+		--lef $(POWER_LEFS) $(KIT)/lef/fakeram_256x128.lef $(REL_TILE_VIEWS)/isp_tile.lef \
+		--work build/power/duty --out $@
+
 # CONTINUOUS INTEGRATION
 CI_CHECKS := lock,design,bench
 # Mutants and coverage run once, at the top, whose bench tests every tile copy
@@ -369,6 +399,7 @@ signoff: release-layouts $(REL_SOURCES_READY)
 	$(MAKE) --no-print-directory floorplan-check || failed="$$failed floorplan-check"; \
 	$(MAKE) --no-print-directory spare-census || failed="$$failed spare-census"; \
 	$(MAKE) --no-print-directory abstract-check || failed="$$failed abstract-check"; \
+	$(MAKE) --no-print-directory power-breakdown || failed="$$failed power-breakdown"; \
 	if [[ -n $$failed ]]; then echo "signoff: failed:$$failed"; exit 1; fi
 
 # HAND-OFF

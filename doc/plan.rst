@@ -584,6 +584,23 @@ registers sit at their edge. ``s_axisN_tready`` comes straight from a register, 
 through one buffer tree. The port registers of each stream hang on one leaf branch
 of the clock, so that their arrival stays close to their mean.
 
+Repair margins
+~~~~~~~~~~~~~~
+
+Each level's repair aims past zero so that the block's flat timing keeps what the
+level's own timing shows. Releases 1.2 and 1.3 had the tile aim 30 ps past zero,
+because flat timing read its ALU compare chain about 25 ps slower in the block than
+alone (run R29). Run R41 found the cause. The router's timer, unlike sign-off's, adds
+delay for gate inputs that it takes to carry one signal and switch together, and
+which gates get that term depends on which tile inputs share a net at the top. Six
+of the twelve copies took it on the compare chain's OA332 cells (+9.4 and +10.4 ps)
+and read the path 22 ps slower. The layout stages, the views and flat timing now
+calculate delays one input at a time, as sign-off does. On release 1.3's layouts
+every tile endpoint under 100 ps of slack then reads at most 0.03 ps worse in the
+worst flat copy than in the tile's own final stage, and the router's final reading
+stays 1.4 to 14.1 ps under sign-off's (R41). The tile's margin is that 0.03 ps taken
+up to the flow's 1 ps step, so repair aims 1 ps past zero. The top keeps its 10 ps.
+
 Clocking
 --------
 
@@ -655,6 +672,139 @@ the block, gave 1.74% and bounds the drop for a busier mapping.
 SLVT cells may be at most 35% of the cells of each level, and LVT is unrestricted. We
 synthesize with LVT only and replace cells by SLVT after routing, by slack, starting
 with the tile multipliers. The crossbar and clock figures above close with LVT.
+
+Power
+-----
+
+Release 1.3 draws 8.69 mW a tile and 238.7 mW for the block on the workload at TT
+(run R38; run R40 rebuilt the same final layouts and gave the same figures). The
+workload is the main bench's ``+test=workload``: 49,850 cycles of 667 ps, reset and
+configuration included. Sign-off simulates tile copy 0 for the tile's figure and
+counts every tile copy at the top at that figure. The tables below come from
+``scripts/power_breakdown.py`` on R40's per-instance power and
+``scripts/clock_gate_duty.py`` on the same workload.
+
+Sign-off counts the tiles as macros at the top, as it does the SRAMs, so the block's
+``power_mw - macro_power_mw`` is the top's own logic: 19.90 mW of 238.66. The SRAMs
+draw 114.53 mW, 66.53 mW by their Liberty view and 48.0 mW by the locked 3 mW a
+macro, and the tiles 104.23 mW.
+
+Tile, by group and kind (mW):
+
+=============================================  =====  ========  =========  =======  =====
+group                                          cells  internal  switching  leakage  total
+=============================================  =====  ========  =========  =======  =====
+clock tree ahead of the clock gates               76     1.002      0.683    0.003  1.688
+clock tree behind the clock gates                489     0.559      0.547    0.038  1.145
+clock gates                                      175     0.154      0.013    0.004  0.171
+flip-flop clock pins (estimate)                    .     2.252          .        .  2.252
+flip-flops, the rest                           8,058     0.635      0.293    0.041  0.968
+combinational                                 45,887     0.836      1.569    0.056  2.461
+total                                                    5.438      3.105    0.143  8.685
+=============================================  =====  ========  =========  =======  =====
+
+The clock network (tree, gates and the flip-flops' clock pins) is 5.26 mW, 60.5% of
+the tile. The tree's switching power holds the loads of its nets, the flip-flops'
+clock pins included. The clock pins' internal power is estimated from each
+flip-flop's clock-pin tables in the typical Liberty and its clock activity, since
+the per-instance power does not separate it; on the 1,428 clocked flip-flops whose
+data never toggles the estimate is within 3% of the table. Leakage is 1.6% of the
+tile.
+
+Tile, by unit (mW): clock tree 2.83, pre-adders 1.62, MAC 1.37, lookup 0.66, window
+0.59, ALU 0.59, stage 1 stream bit 0.29, input register 0.26, context 0.15 (4,492
+flip-flops), spares 0.09, output register 0.08, formatting 0.07, configuration bus
+register 0.05, port buffers 0.03. Each unit holds its flip-flops' clock pins and its
+logic.
+
+Tile, by threshold flavour: 28,599 LVT cells draw 4.55 mW with 0.047 mW of leakage,
+and 3,786 SLVT cells 4.14 mW with 0.095 mW. The SLVT figure holds the whole clock
+tree (565 buffers) and the clock gates.
+
+Top's own logic, by group (mW): clock tree ahead of the gates 5.93 (278 cells),
+behind the gates 2.40 (811), clock gates 0.30, flip-flop clock pins 3.31, flip-flops
+otherwise 1.37, combinational 6.60. By unit: clock spine 8.33, crossbar 5.48, line
+buffers 3.09, stream stages 2.51, decoder 0.25, spares 0.14, reset 0.06. By flavour:
+46,951 LVT cells 9.75 mW (leakage 0.08), 8,093 SLVT cells 10.15 mW (leakage 0.24).
+
+Clock gating on the workload
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every clock gate of both levels is an ``isp_clock_gate`` of the RTL; synthesis adds
+none. A gate's duty is the share of workload cycles in which it passes the clock,
+counted in the RTL run and read again from sign-off's activity (they agree to
+0.0001).
+
+=============================================  =======  =====  ========================
+gate group                                     flops    duty   loads when
+=============================================  =======  =====  ========================
+tile pre-adder, MAC, lookup, ALU, format and   2,507    0.329  a stage holds a valid
+output stages                                                  pixel
+tile window, each stream                       816      0.164  its stream shifts
+tile context registers (158 gates)             4,492    0.0007 reset and writes
+top crossbar destination data                  1,088    0.276  its source is valid
+top line-buffer info pipeline                  576      0.493  a line-buffer beat
+top line-buffer words, lanes, addresses        1,408    0.03   an SRAM access
+top output stage entries                       3,200    0.010  an entry is written
+top input stage entries                        152      0.084  an entry is written
+=============================================  =======  =====  ========================
+
+In the tile 7,815 of 8,058 flip-flops sit behind a gate, and the flip-flops see 14.9%
+of a free-running clock's edges. The 243 ungated ones: the configuration bus and
+input data registers (105), which have no enable and load every cycle while each bit
+changes in about 5% of cycles; the window counters with a synchronous reset (52);
+valid and strobe bits that must fall the cycle after they rise (20); stream and
+phase bits that change every cycle (17); the reset copy; and the 48 spare flops,
+which run on the free clock so that an ECO can take them. At the top 8,126 of 9,047
+flip-flops are gated and see 19.9% of the edges. Its 921 ungated flip-flops are
+one-cycle qualifiers (443, 256 of them the crossbar's slot sources), counters,
+pointers and flags with a synchronous reset (310), spares (72), the reset
+synchronizers (39), the AXI input registers (38) and phase bits (19). The SRAMs'
+clock pins run free, and 64.4 of their 66.5 mW Liberty power is clock-pin power.
+
+Six tile copies (3 to 8) carry no pixel in the workload and see 3.1% of the edges, so
+sign-off's count of every copy at copy 0's power overstates the block for this
+workload. That is sign-off's rule, and the figures here keep it.
+
+Recovery plan
+~~~~~~~~~~~~~
+
+The tile needs 1.05 mW (12%) and the top's own logic 2.39 mW. The breakdown puts 60%
+of the tile in its clock network and 42% of the top's own logic in its clock spine,
+and leakage at 1.6%, so the levers that act on the clock tree come first. Each is
+judged on the tile's workload power before it joins the next run.
+
+===  ============================================  ========  ================================  =====
+no.  lever                                         estimate  risk                              order
+===  ============================================  ========  ================================  =====
+1    Tile setup margin back to what its cause      0.1 mW    SLVT share falls; flat setup      1
+     needs (section "Timing budgets"): repair      tile      inside the tile must stay >= 0
+     stops adding SLVT cells and upsizing for
+     30 ps that flat timing no longer loses
+2    Clock buffers of x4, x8 and x12 in place of   0.8 mW    insertion and skew grow; the      2
+     x12 and x16f, at both levels: the tree's      tile,     top balances the tiles by their
+     buffers hold 1.56 mW of internal power and    2.5 mW    views
+     1,026 fF of input pins in the tile            top
+3    Clock leaf slew aim from 50 to 60 ps at SS    0.15 mW   clock slew limit 60 ps at TT      3
+     (about 42 ps at TT): fewer leaf buffers       tile      (about 42 ps expected)
+4    Power recovery on the global routes:          0.1 mW    hold; setup kept at the margin    4
+     downsizing where slack allows (the logic      tile,     by the repair
+     and the flip-flops draw 3.4 mW)               0.3 mW
+                                                   top
+5    Clock tree in LVT: the tree's leakage is      0.04 mW   slower edges draw more internal   5
+     0.04 mW                                                 power in the flip-flops
+6    RVT where slack allows: LVT leakage is        0.04 mW   a third flavour in views and      not
+     0.047 mW a tile                                         GDS for under 1%                  tried
+7    Clock-gate enables for the 105 ungated bus    0.1 mW    the window reads the link         not
+     and input registers                                     register in its own shifts, so    tried
+                                                             the gate changes what it holds
+8    Operand isolation                             none      the stage registers are gated,    not
+                                                             so idle logic does not toggle     tried
+===  ============================================  ========  ================================  =====
+
+The SRAMs' free clock (64.4 mW) lies outside both goals, and gating it is an RTL and
+timing change of the line buffers that this release does not make. The spare
+flip-flops (0.09 mW a tile) stay on the free clock, as the spare plan needs.
 
 Spare cells
 -----------
