@@ -13,6 +13,7 @@ extract_for_timing $pnr_dir/5_route.spef
 set before [net_snapshot]
 global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin_ps -skip_vt_swap
+repair_timing -recover_power 100 -setup_margin $setup_margin_ps
 repair_timing -hold -hold_margin $hold_margin_ps
 detailed_placement
 puts "ECO: [unroute_changed_nets $before] nets routed again"

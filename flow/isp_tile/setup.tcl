@@ -90,12 +90,10 @@ set signal_layers M2-M6
 set clock_layers M4-M6
 set place_density 0.74
 
-# Repair aims 30 ps past zero at every stage, the extracted one too, and takes SLVT
-# cells where LVT can't reach that. With ECO 1's step in the RTL, the ALU's 16-bit
-# compare chain is the tile's worst path, and flat timing of the block reads it about
-# 25 ps slower than the tile alone does: at a margin of 10 the tile signed off at
-# +19.5 ps and the block's flat setup was -3.5 ps (run R29).
-set setup_margin_ps 30
+# Repair aims 1 ps past zero at every stage, the extracted one too, and takes SLVT
+# cells where LVT can't reach that. With delays calculated as in sign-off, flat
+# timing reads no tile endpoint more than 0.03 ps worse than the tile alone (run R41).
+set setup_margin_ps 1
 
 # SCAN
 set scan_chains 4
@@ -120,14 +118,16 @@ set spare_reach_um 20
 
 # CLOCK
 # The tree is built of SLVT buffers: the 5% derates spread early and late arrivals
-# by about 15% of the insertion delay, so a faster tree has less skew. Leaves aim
-# at 50 ps at SS (about 35 ps at TT, under the 60 ps limit), which lets each drive
-# more registers. Where the builder takes a limit on skew, it is held to 10 ps.
+# by about 15% of the insertion delay, so a faster tree has less skew. Buffers of
+# x4 to x12 and leaves aimed at 70 ps at SS (38 ps at TT, under the 60 ps limit) took
+# the tree from 2.83 to about 1.7 mW on the workload (run R42); with x12 and x16f
+# at 50 ps it was the tile's largest consumer. Where the builder takes a limit on
+# skew, it is held to 10 ps.
 set clock_port clk
-set clock_buffers {BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
-set clock_root_buffer BUFx16f_ASAP7_75t_SL
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
+set clock_root_buffer BUFx12_ASAP7_75t_SL
 set clock_wire_layer M5
-set clock_slew_target_ps 50
+set clock_slew_target_ps 70
 set clock_skew_target_ps 10
 # At 5 ps the tile signed off at +5.7 ps hold (run R29), under release 1.0's flat +7.9 ps
 set hold_margin_ps 8

@@ -28,6 +28,10 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
 repair_setup_lvt_first $setup_margin_ps $slvt_cap_pct {estimate_parasitics -global_routing}
+
+# POWER
+# Cells with slack beyond the margin are made smaller
+repair_timing -recover_power 100 -setup_margin $setup_margin_ps
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin_ps -setup_margin $setup_margin_ps
 set_dont_use $hold_cells

@@ -38,17 +38,18 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASR* SDFL* ICGx*
 # CLOCK
 # Two trunks of BUFx16f, one in each logic band, with stages about 85 um apart
 # between the west core edge and the die centre. The tree below them is built of
-# BUFx12f and BUFx16f, estimated on M5 as the tile's is. Trunk and tree are SLVT,
-# as in the tile, because the derates spread arrivals in proportion to the delay.
-# Leaves aim at 50 ps at SS, and the builder is held to 10 ps of skew where it takes
-# a limit.
+# BUFx4 to BUFx12, estimated on M5 as the tile's is; with BUFx12f and BUFx16f and
+# leaves at 50 ps the spine drew 8.3 mW, 42% of the top's own logic (run R40). Trunk
+# and tree are SLVT, as in the tile, because the derates spread arrivals in
+# proportion to the delay. Leaves aim at 60 ps at SS, and the builder is held to
+# 10 ps of skew where it takes a limit.
 set clock_port clk
 set clock_trunk_buffer BUFx16f_ASAP7_75t_SL
 set clock_trunk_stages 4
-set clock_root_buffer BUFx16f_ASAP7_75t_SL
-set clock_buffers {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set clock_root_buffer BUFx12_ASAP7_75t_SL
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
 set clock_wire_layer M5
-set clock_slew_target_ps 50
+set clock_slew_target_ps 60
 set clock_skew_target_ps 10
 # The tiles' latest flop is aimed this far ahead of the latest top register: 4 ps
 # centres the tiles' narrower window in the top registers' (92 against 85 ps in flat
