@@ -69,6 +69,12 @@ figure = "die_height_um"
 min = 96.6595
 max = 96.6605
 
+# POWER
+# Release 1.4: at least 12% under release 1.3's 8.685 mW on the workload (run R38)
+[[goal]]
+figure = "power_mw"
+max = 7.64
+
 # FAULTS
 # ECO 2's changes, each taken back, and ALU operation 7's low side broken: each must
 # fail the main bench, which runs the reserved-MODE and step tests

@@ -91,6 +91,15 @@ figure = "die_height_um"
 min = 348.5695
 max = 348.5705
 
+# POWER
+# Release 1.4: the power apart from the macros at least 12% under release 1.3's
+# 19.903 mW (238.662 - 218.759, run R38). Sign-off counts the tiles among the macros
+# with the SRAMs, so this is the top's own logic; the tiles have their own goal.
+[[goal]]
+figure = "own_power_mw"
+value = "power_mw - macro_power_mw"
+max = 17.51
+
 # FAULTS
 # ECO 2's geometry change taken back: must fail the main bench, which runs the
 # odd-geometry test
