@@ -330,6 +330,59 @@ $(REL_REPORTS)/clock_gates.txt: build/signoff/isp_tile/report.json build/signoff
 		--lef $(POWER_LEFS) $(KIT)/lef/fakeram_256x128.lef $(REL_TILE_VIEWS)/isp_tile.lef \
 		--work build/power/duty --out $@
 
+# POWER ESTIMATE
+# One level's power at TT on the workload, from one layout stage. The stage's netlist
+# runs in the main bench: for the tile in all twelve copies, with copy 0's activity
+# kept; for the top around RTL tiles, whose power is the tile's figure given as
+# POWER_TILE_MW. The stage is then timed with its wires estimated, or extracted where
+# a SPEF is given.
+#   make power-estimate POWER_STAGE=3_place
+#   make power-estimate POWER_STAGE=6_final POWER_REFERENCE=build/signoff/isp_tile/power/instances.tsv
+#   make power-estimate POWER_LEVEL=isp_top POWER_STAGE=4_clock POWER_TILE_MW=8.69
+POWER_LEVEL ?= isp_tile
+POWER_STAGE ?= 3_place
+POWER_PNR_DIR = $(if $(filter isp_top,$(POWER_LEVEL)),$(REL_TOP_PNR),$(REL_TILE_PNR))
+POWER_DB ?= $(POWER_PNR_DIR)/$(POWER_STAGE).odb
+POWER_SPEF ?= $(if $(filter 6_final,$(POWER_STAGE)),$(POWER_PNR_DIR)/6_final.spef)
+POWER_OUT ?= $(REL_BUILD)/power/$(POWER_LEVEL)/$(POWER_STAGE)
+POWER_REFERENCE ?=
+POWER_TILE_MW ?=
+ifeq ($(POWER_LEVEL),isp_top)
+POWER_SCOPE := isp_tb.dut
+POWER_RTL = $(REL_TILE_SOURCES)
+POWER_SRAM_MW = $(shell python3 -c 'import tomllib; print(tomllib.load(open("signoff/isp_top.limits.toml", "rb"))["power"]["macro_mw"]["fakeram_256x128"])')
+POWER_MACRO_MW = fakeram_256x128 $(POWER_SRAM_MW) isp_tile $(POWER_TILE_MW)
+else
+POWER_SCOPE := isp_tb.dut.g_tile[0].u_tile
+POWER_RTL = $(filter-out $(REL_SOURCE)rtl/tile/%,$(REL_TOP_SOURCES))
+POWER_MACRO_MW =
+endif
+POWER_BENCH_SOURCES = $(addprefix -I ,$(call design_field,$(REL_TOP_DESIGN),bench.inc)) \
+	$(SCAN_MODELS) $(REL_SOURCE)tb/models/scan_clock_gate.sv $(REL_SOURCE)tb/models/fakeram_256x128.sv $(POWER_RTL)
+
+.PHONY: power-estimate
+power-estimate: $(POWER_OUT)/power.rpt
+
+$(POWER_OUT)/netlist.v: $(POWER_DB) scripts/power_netlist.tcl
+	mkdir -p $(POWER_OUT)
+	POWER_STAGE=$(POWER_DB) POWER_NETLIST=$@ $(PNR) scripts/power_netlist.tcl >$(POWER_OUT)/netlist.log 2>&1 \
+		|| { tail -n 30 $(POWER_OUT)/netlist.log; exit 1; }
+
+# The kit's flop models hold QN, so starting every variable at 1 starts every register
+# at 0, as the sign-off's own run of the workload does
+$(POWER_OUT)/activity.saif: $(POWER_OUT)/netlist.v $(SCAN_MODELS) $(REL_SOURCES_READY)
+	$(call simulate_activity,$(BENCH_LIST),$(BENCH_TOP),+test=workload +period_ns=$(CLOCK_PERIOD_NS),1,$(POWER_BENCH_SOURCES) $<,$@,$(POWER_SCOPE),$(POWER_LEVEL)) \
+		</dev/null >$(POWER_OUT)/activity.log 2>&1 || { tail -n 30 $(POWER_OUT)/activity.log; exit 1; }
+	[[ $$(tail -n 1 $(POWER_OUT)/activity.log) == "BENCH PASS" ]] || { tail -n 30 $(POWER_OUT)/activity.log; rm -f $@; exit 1; }
+
+$(POWER_OUT)/power.rpt: $(POWER_OUT)/activity.saif $(POWER_DB) $(POWER_SPEF) scripts/power_estimate.tcl
+	$(if $(filter isp_top,$(POWER_LEVEL)),$(if $(POWER_TILE_MW),,$(error name the tile's power in mW as POWER_TILE_MW)))
+	THREADS=$(PNR_THREADS) ISP_TILE_VIEWS_DIR=$(CURDIR)/$(REL_TILE_VIEWS) POWER_LEVEL=$(POWER_LEVEL) POWER_STAGE=$(POWER_DB) \
+		POWER_SPEF=$(POWER_SPEF) POWER_ACTIVITY=$< POWER_SCOPE='$(subst .,/,$(POWER_SCOPE))' POWER_OUT=$(POWER_OUT) \
+		POWER_REFERENCE=$(POWER_REFERENCE) POWER_MACRO_MW='$(POWER_MACRO_MW)' \
+		$(PNR) scripts/power_estimate.tcl >$(POWER_OUT)/estimate.log 2>&1 || { tail -n 30 $(POWER_OUT)/estimate.log; exit 1; }
+	cat $@
+
 # CONTINUOUS INTEGRATION
 CI_CHECKS := lock,design,bench
 # Mutants and coverage run once, at the top, whose bench tests every tile copy
