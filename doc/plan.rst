@@ -616,8 +616,8 @@ Insertion delay budget at SS:
 ==========================================  ==========  ==========
 part                                        budget      cap
 ==========================================  ==========  ==========
-port to tile clock pin (top)                320 ps
-tile clock pin to any tile flop             300 ps      380 ps
+port to tile clock pin (top)                370 ps
+tile clock pin to any tile flop             250 ps      380 ps
 port to any flop                            620 ps      640 ps
 skew between any two flops                  90 ps       120 ps
 ==========================================  ==========  ==========
@@ -638,6 +638,12 @@ groups hang at a depth that places them in the same window, which costs delay bu
 for the registers near the port. That gives 90 ps of skew against the 120 ps cap, and
 every flop within 620 ps of the 640 ps cap. A tile whose tree exceeds 300 ps is fixed
 inside the tile.
+
+Release 1.4 builds both trees of x4 to x12 buffers to save power (section "Power").
+The tiles' own trees then took 193 ps at SS and the top's tree 325 ps to the latest
+tile pin (run R44), so the split moved: the tile keeps 250 ps of its 380 ps cap, and
+the top's branch takes the 370 ps that the 620 ps budget leaves. The flow's clock
+report holds the branch to that budget, and every flop to the caps.
 
 The per-tile insertion delay at SS and FF is reported against both caps, and until
 that report exists these figures are estimates. On the routed top (run R06) the

@@ -89,11 +89,14 @@ set setup_margin_ps 10
 set hold_margin_ps 5
 set hold_cells HB*xp67_ASAP7_75t_L
 
-# Clock limits of the specification, and the plan's budget from the port to a tile pin
+# Clock limits of the specification, and the plan's budget from the port to a tile pin:
+# what the 620 ps budget from the port to any flop leaves above the tile's own 250 ps.
+# Release 1.4's smaller clock buffers took the tile pins to 325 ps and the tiles' own
+# trees to 193 ps at SS (run R44).
 set clock_insertion_cap_ps 640
 set clock_skew_cap_ps 120
 set tile_insertion_cap_ps 380
-set tile_branch_budget_ps 320
+set tile_branch_budget_ps 370
 
 # ROUTING
 set signal_layers M2-M7
