@@ -239,12 +239,12 @@ after a one-cycle pulse. The interface note gives the stretch and the cycle from
 Every register is reset synchronously, but not every flop needs a reset gate of its
 own. Valid bits, counters, state and the error flags have a reset term. Context and
 geometry registers are reset through their write path, because every clock gate that
-feeds them is held open during reset and their write data is forced to the reset
-value. Data registers are reset by a flush. During reset every pipeline clock gate is
-open and each unit's input data is forced to zero, and the stretched reset lasts
-longer than the deepest pipeline, so zeros reach every data register before reset
-ends. FIFO entries load zero together in one cycle of reset. This keeps the reset cost
-to a few gates per register group and leaves no register unknown after reset.
+feeds them takes reset into its enable and their write data is forced to the reset
+value. Pipeline data registers and FIFO entries have no reset. Their gates open only
+on a valid bit, which reset clears, so they stay shut during reset and nothing reads
+an entry or a stage before a valid pixel has written it. The four-state reset run
+(``make xcheck``) shows no control output unknown after reset. This keeps the reset
+cost to a few gates per register group.
 
 Clock gating
 ------------
