@@ -13,7 +13,11 @@ layouts and working three metal-only fixes through it. Cases 31 to 43 come from 
 ECO 2's patch plan (release 1.3), made after the first ECO runs of both levels and
 before their sign-off, by someone with no part in the patch: it read the plan against
 release 1.2's routed netlists and the ECO layouts and worked both changes gate by
-gate, simulating each cone from the cells' Liberty functions.
+gate, simulating each cone from the cells' Liberty functions. Cases 44 to 54 come from
+a review of the plan's power section and the release 1.4 levers, made after the
+trials of R42 and R43 by someone with no part in the plan: it read the plan against
+the RTL, the breakdown and the trial layouts, and worked the gating through mode
+changes, reset, scan shift, context switching and the apply.
 
 .. list-table::
    :header-rows: 1
@@ -372,6 +376,88 @@ gate, simulating each cone from the cells' Liberty functions.
      - low
      - None needed: an unloaded output is harmless, and no later step optimizes.
      - spare census
+   * - 44
+     - The block's total falls about 8% with release 1.4's levers (218.9 against
+       238.7 mW), because the SRAMs' 114.5 mW stays, 64.4 mW of it their free clock.
+     - high
+     - None in this release. The goal is the block's power apart from the SRAM
+       macros, as specified, and the total is reported beside it. Gating the SRAM
+       clocks is an RTL and timing change of the line buffers, listed for a later
+       release.
+     - top sign-off power and goals
+   * - 45
+     - The pre-adder reads ``window[stream_in]``, and ``stream_in`` changes every
+       cycle, so its logic switches when no pixel is valid: in a scratch copy that
+       chose the window by a stream bit that changes only with a valid centre, copy
+       0's pre-adder inputs made 82% fewer bit changes on the workload. The plan had
+       set operand isolation aside as needless.
+     - medium
+     - Not taken in release 1.4, which meets its goals without an RTL change; the
+       plan lists it as the first lever of a later release. The scratch copy passed
+       the 12 bench runs and the four-state run; synthesis, equivalence and power
+       were not run.
+     - none yet
+   * - 46
+     - The 105 ungated input and bus registers of the tile could be gated on
+       ``link_in_valid`` and on a configuration write: the window column that the
+       input register feeds in a tile's own shifts is never read. The plan had set
+       this aside for a wrong reason.
+     - medium
+     - Not taken in release 1.4, as case 45. The plan's reason is corrected.
+     - none yet
+   * - 47
+     - The tile's hold repairs carry no setup margin (the top's do), so they can take
+       setup below the 1 ps aim, and nothing fails when the final reading is under it.
+     - medium
+     - None in this release: the final reading is +1.1 ps and sign-off +4.1 ps
+       (run R44), and flat timing times every copy. Listed as open.
+     - tile sign-off, flat timing
+   * - 48
+     - The 0.03 ps margin was measured on release 1.3's layouts, for setup only, in
+       func mode at SS, and the 8 ps hold margin still rests on R29.
+     - medium
+     - Flat timing of release 1.4 at SS and FF in both modes is the check; the
+       endpoint comparison of R41 was not repeated on release 1.4.
+     - flat timing (R44)
+   * - 49
+     - The top's 10 ps setup margin is not derived anew; flat and the top's own
+       reading agree within 0.1 ps on release 1.3.
+     - medium
+     - Kept as release 1.2 set it (R29); stated as not derived.
+     - flat timing
+   * - 50
+     - The records of R40 to R43 and R44 were not yet in the tree when the plan cited
+       them.
+     - medium
+     - Committed, with rows in the run table.
+     - ``runs/``
+   * - 51
+     - The plan's reset section said pipeline gates open and data registers and
+       FIFO entries load zero during reset; in the RTL those gates stay shut and the
+       registers have no reset. No gated register misses a reset term.
+     - low
+     - The plan follows the RTL.
+     - ``make xcheck``
+   * - 52
+     - The recovery table and several figures of the power section differed from the
+       breakdown and from R42 (window duty by stream, line-buffer duty 0.040, gate
+       duty agreement 0.0002, tree input capacitance, 66 LVT gates, 1.04 mW needed).
+     - low
+     - Corrected, with R42's measured savings beside the estimates.
+     - R42
+   * - 53
+     - The clocking section's budgets and skew shares were stale after the smaller
+       clock buffers, and the skew exceeded its 90 ps share (96 to 98 ps).
+     - low
+     - Rewritten with R44's figures; skew stays inside its 120 ps cap.
+     - the flow's clock report, flat timing
+   * - 54
+     - The risks of the clock-tree levers left out shift-mode hold between tile and
+       top, the clock gates' enable setup (110.9 to 97.6 ps at SS) and the top's
+       branch to the tile pins.
+     - low
+     - Added to the plan.
+     - flat timing in shift mode at FF, the flow's clock report
 
 Results of the runs
 -------------------

@@ -725,7 +725,7 @@ logic.
 
 Tile, by threshold flavour: 28,599 LVT cells draw 4.55 mW with 0.047 mW of leakage,
 and 3,786 SLVT cells 4.14 mW with 0.095 mW. The SLVT figure holds the whole clock
-tree (565 buffers) and the clock gates.
+tree (565 buffers) and 109 of the 175 clock gates.
 
 Top's own logic, by group (mW): clock tree ahead of the gates 5.93 (278 cells),
 behind the gates 2.40 (811), clock gates 0.30, flip-flop clock pins 3.31, flip-flops
@@ -739,23 +739,25 @@ Clock gating on the workload
 Every clock gate of both levels is an ``isp_clock_gate`` of the RTL; synthesis adds
 none. A gate's duty is the share of workload cycles in which it passes the clock,
 counted in the RTL run and read again from sign-off's activity (they agree to
-0.0001).
+0.0002).
 
 =============================================  =======  =====  ========================
 gate group                                     flops    duty   loads when
 =============================================  =======  =====  ========================
 tile pre-adder, MAC, lookup, ALU, format and   2,507    0.329  a stage holds a valid
 output stages                                                  pixel
-tile window, each stream                       816      0.164  its stream shifts
+tile window, stream 0 and stream 1            816      0.329  its stream shifts
+                                                        and 0
 tile context registers (158 gates)             4,492    0.0007 reset and writes
 top crossbar destination data                  1,088    0.276  its source is valid
 top line-buffer info pipeline                  576      0.493  a line-buffer beat
-top line-buffer words, lanes, addresses        1,408    0.03   an SRAM access
+top line-buffer words, lanes, addresses        1,408    0.04   an SRAM access
 top output stage entries                       3,200    0.010  an entry is written
 top input stage entries                        152      0.084  an entry is written
 =============================================  =======  =====  ========================
 
-In the tile 7,815 of 8,058 flip-flops sit behind a gate, and the flip-flops see 14.9%
+The top's rows are its largest groups, 6,424 of its 8,126 gated flip-flops. In the
+tile 7,815 of 8,058 flip-flops sit behind a gate, and the flip-flops see 14.9%
 of a free-running clock's edges. The 243 ungated ones: the configuration bus and
 input data registers (105), which have no enable and load every cycle while each bit
 changes in about 5% of cycles; the window counters with a synchronous reset (52);
@@ -775,38 +777,41 @@ workload. That is sign-off's rule, and the figures here keep it.
 Recovery plan
 ~~~~~~~~~~~~~
 
-The tile needs 1.05 mW (12%) and the top's own logic 2.39 mW. The breakdown puts 60%
+The tile needs 1.04 mW (12%) and the top's own logic 2.39 mW. The breakdown puts 60%
 of the tile in its clock network and 42% of the top's own logic in its clock spine,
 and leakage at 1.6%, so the levers that act on the clock tree come first. Each is
-judged on the tile's workload power before it joins the next run.
+judged on the workload power estimate of the stage where it acts and then measured
+by sign-off's power check before it joins the next run.
 
-===  ============================================  ========  ================================  =====
-no.  lever                                         estimate  risk                              order
-===  ============================================  ========  ================================  =====
-1    Tile setup margin back to what its cause      0.1 mW    SLVT share falls; flat setup      1
-     needs (section "Timing budgets"): repair      tile      inside the tile must stay >= 0
-     stops adding SLVT cells and upsizing for
-     30 ps that flat timing no longer loses
-2    Clock buffers of x4, x8 and x12 in place of   0.8 mW    insertion and skew grow; the      2
-     x12 and x16f, at both levels: the tree's      tile,     top balances the tiles by their
-     buffers hold 1.56 mW of internal power and    2.5 mW    views
-     1,026 fF of input pins in the tile            top
-3    Clock leaf slew aim from 50 to 60 ps at SS    0.15 mW   clock slew limit 60 ps at TT      3
-     (about 42 ps at TT): fewer leaf buffers       tile      (about 42 ps expected)
-4    Power recovery on the global routes:          0.1 mW    hold; setup kept at the margin    4
-     downsizing where slack allows (the logic      tile,     by the repair
-     and the flip-flops draw 3.4 mW)               0.3 mW
-                                                   top
-5    Clock tree in LVT: the tree's leakage is      0.04 mW   slower edges draw more internal   5
-     0.04 mW                                                 power in the flip-flops
-6    RVT where slack allows: LVT leakage is        0.04 mW   a third flavour in views and      not
-     0.047 mW a tile                                         GDS for under 1%                  tried
-7    Clock-gate enables for the 105 ungated bus    0.1 mW    the window reads the link         not
-     and input registers                                     register in its own shifts, so    tried
-                                                             the gate changes what it holds
-8    Operand isolation                             none      the stage registers are gated,    not
-                                                             so idle logic does not toggle     tried
-===  ============================================  ========  ================================  =====
+===  ============================================  ==========  ==========  ================================
+no.  lever                                         estimate    measured    risk
+===  ============================================  ==========  ==========  ================================
+1    Tile setup margin back to what its cause      0.1 mW      0.03 mW     SLVT share falls; flat setup
+     needs (section "Timing budgets")              tile        tile        inside a tile must stay >= 0
+2    Clock buffers of x4, x8 and x12 in place of   0.8 mW      0.84 mW     insertion and skew grow, the
+     x12 and x16f, at both levels: the tree's      tile,       tile        top's branch to the tile pins
+     buffers hold 1.56 mW of internal power and    2.5 mW                  lengthens, hold between the
+     about 1,000 fF of input pins in the tile      top                     levels moves in both modes
+3    Clock leaf slew aim from 50 to 60 ps at SS,   0.15 mW     0.18 and    clock slew limit 60 ps at TT
+     then 70 ps in the tile: fewer leaf buffers    tile        0.23 mW     (37.9 ps measured); the clock
+                                                               tile        gates' enable setup shrinks
+4    Power recovery on the global routes and on    0.1 mW      0.12 and    hold; setup is kept at the
+     the extracted wires: downsizing where slack   tile,       0.11 mW     margin by the repair
+     allows (logic and flip-flops draw 3.4 mW)     0.3 mW top  tile
+5    Clock tree in LVT: the tree's leakage is      0.04 mW     -0.11 mW,   slower edges and more buffers
+     0.04 mW                                                   rejected
+6    RVT where slack allows: LVT leakage is        0.04 mW     not tried   a third flavour in views and
+     0.047 mW a tile                                                       GDS for under 1%
+7    Clock-gate enables for the 105 ungated bus    0.1 mW      not tried   an RTL change, with its review
+     and input registers                                                   and equivalence
+8    Operand isolation at the pre-adder, whose     up to 0.5   not tried   an RTL change; the stream bit
+     input select changes every cycle (82% fewer   mW                      must change only with a valid
+     bit changes in a scratch copy)                                        centre
+===  ============================================  ==========  ==========  ================================
+
+The order of trial was 1 to 5 (run R42 for the tile, R43 for the top). Release 1.4
+takes levers 1 to 4, which meet both goals without an RTL change, so levers 7 and 8
+stay for a later release, where they come first (design review, cases 45 and 46).
 
 The SRAMs' free clock (64.4 mW) lies outside both goals, and gating it is an RTL and
 timing change of the line buffers that this release does not make. The spare
