@@ -119,15 +119,17 @@ set spare_reach_um 20
 # CLOCK
 # The tree is built of SLVT buffers: the 5% derates spread early and late arrivals
 # by about 15% of the insertion delay, so a faster tree has less skew. Buffers of
-# x4 to x12 and leaves aimed at 70 ps at SS (38 ps at TT, under the 60 ps limit) took
-# the tree from 2.83 to about 1.7 mW on the workload (run R42); with x12 and x16f
-# at 50 ps it was the tile's largest consumer. Where the builder takes a limit on
-# skew, it is held to 10 ps.
+# x4 to x12 and leaves aimed at 60 ps at SS (36 ps at TT, under the 60 ps limit) took
+# the tree from 2.83 to about 2.0 mW on the workload (run R42); with x12 and x16f
+# at 50 ps it was the tile's largest consumer. Leaves at 70 ps saved 0.23 mW more,
+# but the tile's configuration inputs then needed 13 ps more setup at its pins, and
+# the top's configuration bus missed by 29 ps (run R44). Where the builder takes a
+# limit on skew, it is held to 10 ps.
 set clock_port clk
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
 set clock_root_buffer BUFx12_ASAP7_75t_SL
 set clock_wire_layer M5
-set clock_slew_target_ps 70
+set clock_slew_target_ps 60
 set clock_skew_target_ps 10
 # At 5 ps the tile signed off at +5.7 ps hold (run R29), under release 1.0's flat +7.9 ps
 set hold_margin_ps 8
