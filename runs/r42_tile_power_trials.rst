@@ -53,7 +53,11 @@ the clock tree draw little, and the clock stage's own repair adds most of them. 
 LVT tree took 683 buffers for the same slew aim, because each LVT buffer drives
 less, so its power rose. At 70 ps at SS the leaves reach 37.9 ps at TT in sign-off
 (t6, ``--only electrical,slack,clocks``: clock slew limit 60 ps, setup +16.2 ps, hold
-+9.7 ps). t8's settings are committed as release 1.4's (5f8b3a0).
++9.7 ps). t8's settings were committed first (5f8b3a0), but the top missed setup
+on its configuration bus with that tile (R44's first sign-off): at 70 ps the tile's
+configuration inputs need 13 ps more setup at its pins. Release 1.4 takes t7's
+settings (0eaa4f2), whose views equal t4's at those pins, on which the top closed
+(R43).
 
 Not tried, with the reason in the plan: RVT on paths with slack (0.04 mW of LVT
 leakage to gain), enables for the ungated bus and input registers, operand isolation.
