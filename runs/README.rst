@@ -71,6 +71,14 @@ R38    f350e67     both      make signoff and    +22.1     0        +8.7     0  
                              PASS, release 1.3
 R39    af5b7be     both      CI, fresh clone     +22.1     0        +8.7     --        0      5,753 tile,  `r39_ci_fresh_clone.rst`_
                                                                                                8,330 top
+R40    f350e67     both      make release-1.3,   +22.1     0        +8.7     0         0      5,753 tile,  `r40_release13_rebuilt.rst`_
+                             PASS                                                              8,330 top
+R41    f350e67     both      flat timing,        +11.2     0        +8.8     --        --     --           `r41_flat_versus_tile.rst`_
+                             analysis
+R42    fc13836+    isp_tile  routed, power       +1.1 to   0        --       0         0      5,648 to     `r42_tile_power_trials.rst`_
+                             trials              +43.0                                        5,840
+R43    1e7b344+    isp_top   routed, power       +14.2     0        +9.0     0         0      7,919        `r43_top_power_trial.rst`_
+                             trial
 =====  ==========  ========  ==================  ========  =======  =======  ========  =====  ===========  ==============================
 
 R03's -5.8 ps is a scan path from the west to the east end timed at 667 ps, and its
@@ -132,5 +140,14 @@ tile's (the top's: +19.0 and +8.9 ps).
 .. _r37_release10_rebuild.rst: r37_release10_rebuild.rst
 .. _r38_release13_signoff_and_bars.rst: r38_release13_signoff_and_bars.rst
 .. _r39_ci_fresh_clone.rst: r39_ci_fresh_clone.rst
+.. _r40_release13_rebuilt.rst: r40_release13_rebuilt.rst
+.. _r41_flat_versus_tile.rst: r41_flat_versus_tile.rst
+.. _r42_tile_power_trials.rst: r42_tile_power_trials.rst
+.. _r43_top_power_trial.rst: r43_top_power_trial.rst
+
+R40 rebuilt release 1.3 from its commit, with the same final DEFs as R38; its
+figures are sign-off's. R41's figures are the flat block's on release 1.3 after the
+fix to the delay calculation. R42's rows are nine tile layouts, each the flow's own
+final reading, and R43's the top's trial by sign-off.
 
 The project's own checks have their records in ``checks/``.
