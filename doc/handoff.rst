@@ -7,13 +7,11 @@ team gets the views of both levels, so that the top can be timed flat as well as
 through its own model. ``make handoff`` collects them from the final layouts into
 ``build/handoff/``, and ``make handoff-check`` reads them back.
 
-The current release is 1.3: release 1.2's layouts of both levels with ECO 2 made in
-metal alone (a reserved MODE and an odd WIDTH or HEIGHT are refused), on release
-1.2's base layers, with pins equal to release 1.1's. ``release.txt`` in the folder
-names the release and the commit, and ``gds_masks.txt`` lists, for each level, the
-layers that differ from release 1.2's GDS: the masks to make again. ``make handoff
-RELEASE=1.2`` collects release 1.2 itself into ``build/handoff-1.2/``. Earlier
-releases are built from their own commits: ``make release-1.1`` and ``make
+The current release is 1.4: a new layout of both levels with release 1.3's function
+(ECO 2 folded into the sources), pins equal to release 1.1's and the locked outline,
+built to draw less power. Every mask and every view is new. ``release.txt`` in the
+folder names the release and the commit. Earlier releases are built from their own
+commits: ``make release-1.3``, ``make release-1.2``, ``make release-1.1`` and ``make
 release-1.0`` check the commit out into ``build/release-NAME/src`` and run its own
 sign-off, hand-off and hand-off check there.
 
@@ -58,8 +56,6 @@ file                    content                               made by
 ``spare_census.txt``    spare islands of both levels, with    ``scripts/spare_census.tcl``, from the final
                         their boxes and cell counts, the      DEFs
                         spares in use and those left
-``gds_masks.txt``       each level's layers against release   ``scripts/gds_layer_compare.py``, from both
-                        1.2's GDS: the masks to make again    releases' GDS (release 1.3 only)
 ``handoff.rst``         this note                             copied from the repository
 ``sha256sums.txt``      checksum of every file above          ``make handoff``
 ``readback/``           read-back records                     ``make handoff-check``
@@ -112,24 +108,22 @@ through a TIELOx1 of the island and every output open. The flops' clock pins are
 the level's clock tree, and the flops are on no scan chain. Spare gates, ties and tie
 nets are dont_touch, and the flops are not.
 
-Release 1.3 takes five of them into use, as the plan's section "ECO 2 patch plan"
-gives: ``spare_06_oai22_0``, ``spare_06_inv_0`` and ``spare_06_nor2_0`` in the tile
-(in every copy) and ``spare_24_ao22_0`` and ``spare_24_aoi22_0`` at the top. These are
-now functional logic and keep dont_touch. The spares left on their tie nets:
+Release 1.4 lays the islands of release 1.2's plan again, and every spare is free.
+Release 1.3 had taken five into use for ECO 2; those gates are now in the sources.
 
 ==============  =========  ===============  ===============
-cell            an island  isp_tile, left   isp_top, left
+cell            an island  isp_tile, free   isp_top, free
 ==============  =========  ===============  ===============
-INVx2           3          71 of 72         108 of 108
+INVx2           3          72 of 72         108 of 108
 BUFx2           1          24 of 24         36 of 36
 NAND2x1         2          48 of 48         72 of 72
-NOR2x1          2          47 of 48         72 of 72
-AOI22x1         1          24 of 24         35 of 36
-OAI22x1         1          23 of 24         36 of 36
-AO22x1          1          24 of 24         35 of 36
+NOR2x1          2          48 of 48         72 of 72
+AOI22x1         1          24 of 24         36 of 36
+OAI22x1         1          24 of 24         36 of 36
+AO22x1          1          24 of 24         36 of 36
 XOR2x1          1          24 of 24         36 of 36
 SDFHx1          2          48 of 48         72 of 72
-spares          14         333 of 336       502 of 504
+spares          14         336 of 336       504 of 504
 TIELOx1         2          48               72
 islands                    24               36
 ==============  =========  ===============  ===============
