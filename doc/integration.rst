@@ -10,10 +10,55 @@ interface note (*Lyskamm-ISP interface*), the block's sizes and budgets are deri
 in the plan (*Lyskamm-ISP plan*), and the views are described in the hand-off note
 (*Lyskamm-ISP hand-off*). These notes say what the SoC must provide and what it gets.
 
-The current release is 1.3. The figures in the sections after the release sections
+The current release is 1.4. The figures in the sections after the release sections
 are from run R19, the sign-off of both levels at commit 8ac0a6c, which release 1.0
 (run R20) repeated byte for byte, unless a figure names another run. Releases 1.1 to
-1.3 move the figures that their sections name.
+1.4 move the figures that their sections name.
+
+Release 1.4
+-----------
+
+Release 1.4 is a new layout of both levels with release 1.3's function, pins and
+outline, built to draw less power. ECO 2 is folded into the sources, the clock trees
+of both levels are built of smaller buffers, and repair gives spare slack back as
+smaller cells (plan, section "Power"). Run R44 signed it off at commit 0eaa4f2.
+
+What the SoC must redo:
+
+- Nothing at the pins. Each level's abstract has release 1.1's size and pin shapes,
+  in the same order, which ``make abstract-check`` compares.
+- Every mask of both levels: the base layers, the metals and the vias are all new.
+- Load the new GDS, Liberty, netlist, SPEF and SDC of both levels, and run the SoC's
+  timing, DRC, LVS and IR analysis around the block again. The block's clock insertion
+  and its mean clock arrival at the ports move, so the SoC's tree must balance the
+  block again.
+
+Figures that moved, release 1.3 (R38, rebuilt by R40) against release 1.4 (R44):
+
+==============================================  =============  ===============
+figure                                          release 1.3    release 1.4
+==============================================  =============  ===============
+power on the workload, tile                     8.685 mW       7.564 mW
+power on the workload, block                    238.66 mW      221.81 mW
+power, top's own logic                          19.90 mW       16.51 mW
+setup at SS, sign-off, tile / top               +44.2 / +22.1  +3.3 / +6.2 ps
+setup at SS, flat, block                        +11.0 ps       +1.2 ps
+hold at FF, sign-off, tile / top                +8.7 / +8.7    +7.3 / +9.0 ps
+hold at FF, flat, block                         +8.8 ps        +8.1 ps
+worst crossbar pair, setup SS / hold FF, flat   +48.5 / +44.9  +11.9 / +29.5 ps
+clock insertion, port to any flop, SS / FF      462.3 / 315.2  522.9 / 343.9 ps
+clock insertion inside a tile, SS / FF          182.2 / 115.9  200.4 / 126.1 ps
+clock skew, SS / FF, flat                       97.6 / 70.0    109.4 / 77.3 ps
+static IR drop, tile / top                      0.23% / 1.14%  0.19% / 1.07%
+SLVT share, tile / top                          11.7% / 14.7%  2.7% / 4.5%
+spares in use, tile / top                       3 / 2          0 / 0
+==============================================  =============  ===============
+
+The clock now arrives about 60 ps later at SS, and the skew has 10.6 ps left of its
+120 ps cap. The sign-off and flat setup margins are smaller because the tile's repair
+now aims 1 ps past zero, which its cause allows (plan, section "Timing budgets"), and
+the top's smaller tree puts the tile pins 25 ps later. The mean clock arrivals of the
+hand-off SDC files are written from R44's layouts.
 
 Release 1.3
 -----------

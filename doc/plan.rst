@@ -643,7 +643,9 @@ Release 1.4 builds both trees of x4 to x12 buffers to save power (section "Power
 The tiles' own trees then took 193 ps at SS and the top's tree 325 ps to the latest
 tile pin (run R44), so the split moved: the tile keeps 250 ps of its 380 ps cap, and
 the top's branch takes the 370 ps that the 620 ps budget leaves. The flow's clock
-report holds the branch to that budget, and every flop to the caps.
+report holds the branch to that budget, and every flop to the caps. In flat timing of
+R44 the tile pins lie at 315 to 322 ps, every flop within 523 ps of the port, and the
+skew is 109.4 ps at SS, over the 90 ps share above and inside the 120 ps cap.
 
 The per-tile insertion delay at SS and FF is reported against both caps, and until
 that report exists these figures are estimates. On the routed top (run R06) the
