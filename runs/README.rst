@@ -79,6 +79,9 @@ R42    fc13836+    isp_tile  routed, power       +1.1 to   0        --       0  
                              trials              +43.0                                        5,840
 R43    1e7b344+    isp_top   routed, power       +14.2     0        +9.0     0         0      7,919        `r43_top_power_trial.rst`_
                              trial
+R44    0eaa4f2     both      make signoff, PASS  +3.3      0        +7.3     0         0      5,652 tile,  `r44_release14_signoff.rst`_
+                             release 1.4 (third                                                8,009 top
+                             pass)
 =====  ==========  ========  ==================  ========  =======  =======  ========  =====  ===========  ==============================
 
 R03's -5.8 ps is a scan path from the west to the east end timed at 667 ps, and its
@@ -144,10 +147,12 @@ tile's (the top's: +19.0 and +8.9 ps).
 .. _r41_flat_versus_tile.rst: r41_flat_versus_tile.rst
 .. _r42_tile_power_trials.rst: r42_tile_power_trials.rst
 .. _r43_top_power_trial.rst: r43_top_power_trial.rst
+.. _r44_release14_signoff.rst: r44_release14_signoff.rst
 
 R40 rebuilt release 1.3 from its commit, with the same final DEFs as R38; its
 figures are sign-off's. R41's figures are the flat block's on release 1.3 after the
 fix to the delay calculation. R42's rows are nine tile layouts, each the flow's own
-final reading, and R43's the top's trial by sign-off.
+final reading, and R43's the top's trial by sign-off. R44's are the worse of the two
+levels by sign-off, setup the tile's and hold the tile's.
 
 The project's own checks have their records in ``checks/``.
