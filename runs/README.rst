@@ -82,6 +82,8 @@ R43    1e7b344+    isp_top   routed, power       +14.2     0        +9.0     0  
 R44    0eaa4f2     both      make signoff, PASS  +3.3      0        +7.3     0         0      5,652 tile,  `r44_release14_signoff.rst`_
                              release 1.4 (third                                                8,009 top
                              pass)
+R45    0eaa4f2     both      release bars and    +3.3      0        +7.3     0         0      5,652 tile,  `r45_release14_bars_and_handoff.rst`_
+                             hand-off, PASS                                                    8,009 top
 =====  ==========  ========  ==================  ========  =======  =======  ========  =====  ===========  ==============================
 
 R03's -5.8 ps is a scan path from the west to the east end timed at 667 ps, and its
@@ -148,6 +150,7 @@ tile's (the top's: +19.0 and +8.9 ps).
 .. _r42_tile_power_trials.rst: r42_tile_power_trials.rst
 .. _r43_top_power_trial.rst: r43_top_power_trial.rst
 .. _r44_release14_signoff.rst: r44_release14_signoff.rst
+.. _r45_release14_bars_and_handoff.rst: r45_release14_bars_and_handoff.rst
 
 R40 rebuilt release 1.3 from its commit, with the same final DEFs as R38; its
 figures are sign-off's. R41's figures are the flat block's on release 1.3 after the
