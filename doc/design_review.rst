@@ -409,7 +409,7 @@ changes, reset, scan shift, context switching and the apply.
      - The tile's hold repairs carry no setup margin (the top's do), so they can take
        setup below the 1 ps aim, and nothing fails when the final reading is under it.
      - medium
-     - None in this release: the final reading is +1.1 ps and sign-off +4.1 ps
+     - None in this release: the final reading is +1.2 ps and sign-off +3.3 ps
        (run R44), and flat timing times every copy. Listed as open.
      - tile sign-off, flat timing
    * - 48
