@@ -84,6 +84,8 @@ R44    0eaa4f2     both      make signoff, PASS  +3.3      0        +7.3     0  
                              pass)
 R45    0eaa4f2     both      release bars and    +3.3      0        +7.3     0         0      5,652 tile,  `r45_release14_bars_and_handoff.rst`_
                              hand-off, PASS                                                    8,009 top
+R46    121ca01     both      CI, fresh clone     +3.3      0        +7.3     --        0      5,652 tile,  `r46_ci_fresh_clone.rst`_
+                                                                                               8,009 top
 =====  ==========  ========  ==================  ========  =======  =======  ========  =====  ===========  ==============================
 
 R03's -5.8 ps is a scan path from the west to the east end timed at 667 ps, and its
@@ -151,6 +153,7 @@ tile's (the top's: +19.0 and +8.9 ps).
 .. _r43_top_power_trial.rst: r43_top_power_trial.rst
 .. _r44_release14_signoff.rst: r44_release14_signoff.rst
 .. _r45_release14_bars_and_handoff.rst: r45_release14_bars_and_handoff.rst
+.. _r46_ci_fresh_clone.rst: r46_ci_fresh_clone.rst
 
 R40 rebuilt release 1.3 from its commit, with the same final DEFs as R38; its
 figures are sign-off's. R41's figures are the flat block's on release 1.3 after the
