@@ -1186,6 +1186,9 @@ that adds the spare cells. The outline stays frozen, so the tile's height is now
 fixed setting, and its functional cells start at 68.1% of the core with ECO 1's
 cells.
 
+Release 1.4 folds ECO 2 into the RTL (commit 0a4f484), at the new layout that it
+makes for power. Its functional cells start at 68.0% of the frozen core (run R44).
+
 What rests on estimates
 -----------------------
 
