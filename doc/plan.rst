@@ -819,6 +819,78 @@ The SRAMs' free clock (64.4 mW) lies outside both goals, and gating it is an RTL
 timing change of the line buffers that this release does not make. The spare
 flip-flops (0.09 mW a tile) stay on the free clock, as the spare plan needs.
 
+Release 1.5 levers
+~~~~~~~~~~~~~~~~~~
+
+Release 1.5 aims at 177.4 mW for the block (20% under release 1.4's 221.8 mW, run
+R44) and 7.19 mW for the tile (5% under 7.564 mW), counted as before. Each lever
+below answers a line of R44's power report (``runs/reports/power_isp_*.txt`` and
+``clock_gates.txt``), is judged on ``make power-estimate`` at the stage where it acts,
+and then joins a layout. The order of trial is the order of the table.
+
+===  ===================================  =================================  =============  ===================================
+no.  lever                                report line that calls for it      estimate       risk
+===  ===================================  =================================  =============  ===================================
+9    Clock gate at each line-buffer SRAM  "28 macro clock pins (0 behind a   -60 mW block   SRAM clock later by a gate delay;
+                                          gate)"; SRAMs 66.5 mW by their                    enable timing; scan and reset
+                                          Liberty view, 64.4 mW of it on                    behaviour
+                                          the clock pins, accessed in 4%
+                                          of cycles
+8    Operand isolation at the pre-adder   "pre-adders 1.484 mW", 19.6% of    -0.5 mW tile   stage-2 select must equal the
+                                          the tile; ``preadd.stream``                       stream in every loading cycle
+                                          changes in every cycle
+7    Clock gates for the tile's input     "input register 0.245",            -0.2 mW tile   the window's own shifts take in
+     and bus registers (105 flip-flops)   "configuration bus register                       the held sample
+                                          0.051"; ``input_data`` and
+                                          ``bus_*`` load in every cycle
+10   Bus stage for each tile column       R44 pass 2: setup -28.8 ps on      +0.2 mW block  156 more flip-flops at the top
+     (timing, not power)                  ``cfg_data`` of the far tiles
+===  ===================================  =================================  =============  ===================================
+
+Levers 7 to 9 together would take the tile to about 6.9 mW and the block to about
+155 mW. Lever 9 alone meets the block's goal, so it comes first. The tile's goal needs
+levers 7 and 8.
+
+SRAM clock gate. Each SRAM takes its clock through an ``isp_clock_gate`` placed beside
+it. The enable is the line buffer's registered chip enable, which is high exactly in
+the cycle before the edge at which the SRAM reads or writes, so every access gets its
+edge and no other edge reaches the SRAM. The enable leaves a flip-flop at the start of
+the cycle and settles long before the gate's latch closes. Between edges the SRAM
+holds its last read word. The word registers take read data only in the cycle after a
+read, as in release 1.4, so the held word is never used. At reset the chip-enable
+register is cleared, so the gate is shut and the SRAM sees no edge until the first
+access. In scan shift the gate's test enable opens it, as every gate of the design;
+the SRAMs are not scanned and see the shifted chip enable, as they did on the free
+clock. A frame start with a new width changes only which blocks are read, not the
+enable's timing. A write and a read of one word in neighbouring cycles are two
+accesses with two edges. The gate adds its delay (about 20 ps at SS) to the SRAM's
+clock, so the flow takes the gate's clock pin, not the SRAM's, from above the nearest
+ungated leaf, one level higher than before, to keep the SRAM's clock a few buffer
+delays ahead of the registers. Setup into the SRAM and from its read data to the word
+registers had over 150 ps to spare in release 1.4 on the typical-only model with its
+derate, so the later edge is affordable both ways, and hold into the SRAM gains.
+
+Operand isolation. The pre-adder selects one stream's window, border and shape by the
+stage-1 stream bit, which changes in every cycle, so its adders switch in every
+cycle although stage 2 loads only with a valid centre (duty 0.33). The select now
+follows the stream bit only in a cycle with a valid centre and otherwise holds the
+stream of the last valid centre, which a register on the stage-2 gated clock keeps.
+The coefficient select of stage 3 takes the same register in place of the free
+stream pipeline bit, which equals it whenever stage 3 loads.
+
+Input and bus registers. The tile's 80 input data flip-flops load only with a valid
+link pixel, and its 25 bus stream, address and data flip-flops only with a write or
+an apply on its bus. In the block a link's data changes only with its valid, so the
+gated register holds exactly what the free one held. A window shift of the tile's
+own at the end of a frame takes in the held sample, in a column that the border
+reflection never reads. The input tag bit feeds only the slot assertion and stays as
+it is.
+
+Not taken: the top's one-cycle qualifiers and counters (310 and 443 flip-flops),
+whose clock pins draw about 1 mW and whose gates would need an enable each, and a
+tile-wide gate for unmapped tiles, which sign-off's count of every copy at copy 0's
+power would not show.
+
 Spare cells
 -----------
 
