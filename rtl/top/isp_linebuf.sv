@@ -413,8 +413,18 @@ module isp_linebuf (
         end
       end
 
+      // The SRAM is clocked only in the cycles in which it is accessed.
+      logic clk_sram;
+
+      isp_clock_gate u_sram_gate (
+        .clk         (clk),
+        .enable      (chip_enable),
+        .test_enable (scan_en),
+        .clk_gated   (clk_sram)
+      );
+
       isp_sram_256x128 u_sram (
-        .clk          (clk),
+        .clk          (clk_sram),
         .chip_enable  (chip_enable),
         .write_enable (write_enable),
         .address      (address),
