@@ -15,7 +15,11 @@ module isp_cfg_decoder #(
   output logic [1:0]           range_error,
 
   // Broadcast bus, third stage
-  output logic [NUM_TILES-1:0] bus_tile_write,
+  output logic [NUM_TILES-1:0]       bus_tile_write,
+  output logic [NUM_TILES-1:0]       bus_tile_apply,
+  output logic [NUM_TILES-1:0]       bus_tile_stream,
+  output logic [NUM_TILES-1:0][7:0]  bus_tile_addr,
+  output logic [NUM_TILES-1:0][15:0] bus_tile_data,
   output logic [1:0]           bus_channel_write,
   output logic                 bus_crossbar_write,
   output logic                 bus_geometry_write,
@@ -165,7 +169,8 @@ module isp_cfg_decoder #(
   // BUS PIPELINE
   // Stage 0 is the decoder output register. Writes and applies share one
   // pipeline, so an apply never passes a write issued before it.
-  logic [STAGES-1:0][STROBES-1:0] stage_strobe;
+  logic [STAGES-2:0][STROBES-1:0] stage_strobe;
+  logic [3:0]                     stage_unit_strobe;  // last stage, spine units only
   logic [STAGES-1:0]              stage_apply;
   logic [STAGES-1:0]              stage_stream;
   logic [STAGES-1:0][7:0]         stage_addr;
@@ -211,11 +216,27 @@ module isp_cfg_decoder #(
 
     always_ff @(posedge clk) begin
       if (reset) begin
-        stage_strobe[n] <= '0;
         stage_apply[n] <= 1'b0;
       end else begin
-        stage_strobe[n] <= strobe_in;
         stage_apply[n] <= apply_in;
+      end
+    end
+
+    if (n < STAGES - 1) begin : g_strobe
+      always_ff @(posedge clk) begin
+        if (reset) begin
+          stage_strobe[n] <= '0;
+        end else begin
+          stage_strobe[n] <= strobe_in;
+        end
+      end
+    end else begin : g_unit_strobe
+      always_ff @(posedge clk) begin
+        if (reset) begin
+          stage_unit_strobe <= '0;
+        end else begin
+          stage_unit_strobe <= strobe_in[STROBES-1:NUM_TILES];
+        end
       end
     end
 
@@ -227,10 +248,59 @@ module isp_cfg_decoder #(
     end
   end
 
-  assign bus_tile_write = stage_strobe[STAGES - 1][NUM_TILES-1:0];
-  assign bus_channel_write = stage_strobe[STAGES - 1][NUM_TILES+1:NUM_TILES];
-  assign bus_crossbar_write = stage_strobe[STAGES - 1][NUM_TILES + 2];
-  assign bus_geometry_write = stage_strobe[STAGES - 1][NUM_TILES + 3];
+  // TILE COLUMN STAGES
+  // The last stage toward the tiles is kept once for each tile column, so that it
+  // can be placed on the spine between the column's two tiles. As one register it
+  // reached the far tiles through about 19 repeaters and missed setup at SS.
+  localparam int COLUMNS = NUM_TILES / 2;
+
+  for (genvar k = 0; k < COLUMNS; k++) begin : g_stage_column
+    logic       payload;
+    logic       clk_payload;
+    logic [1:0] write;       // north tile k, south tile k + COLUMNS
+    logic       apply_q;
+    logic       stream_q;
+    logic [7:0] addr_q;
+    logic [15:0] data_q;
+
+    assign payload = stage_strobe[STAGES - 2][k] | stage_strobe[STAGES - 2][k + COLUMNS]
+                   | stage_apply[STAGES - 2];
+
+    isp_clock_gate u_payload_gate (
+      .clk         (clk),
+      .enable      (payload),
+      .test_enable (scan_en),
+      .clk_gated   (clk_payload)
+    );
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        write <= 2'b00;
+        apply_q <= 1'b0;
+      end else begin
+        write <= {stage_strobe[STAGES - 2][k + COLUMNS], stage_strobe[STAGES - 2][k]};
+        apply_q <= stage_apply[STAGES - 2];
+      end
+    end
+
+    always_ff @(posedge clk_payload) begin
+      stream_q <= stage_stream[STAGES - 2];
+      addr_q <= stage_addr[STAGES - 2];
+      data_q <= stage_data[STAGES - 2];
+    end
+
+    for (genvar r = 0; r < 2; r++) begin : g_row
+      assign bus_tile_write[k + r * COLUMNS] = write[r];
+      assign bus_tile_apply[k + r * COLUMNS] = apply_q;
+      assign bus_tile_stream[k + r * COLUMNS] = stream_q;
+      assign bus_tile_addr[k + r * COLUMNS] = addr_q;
+      assign bus_tile_data[k + r * COLUMNS] = data_q;
+    end
+  end
+
+  assign bus_channel_write = stage_unit_strobe[1:0];
+  assign bus_crossbar_write = stage_unit_strobe[2];
+  assign bus_geometry_write = stage_unit_strobe[3];
   assign bus_apply = stage_apply[STAGES - 1];
   assign bus_stream = stage_stream[STAGES - 1];
   assign bus_addr = stage_addr[STAGES - 1];

@@ -73,6 +73,10 @@ module isp_top #(
   logic [1:0]           apply_request;
   logic [1:0]           range_error;
   logic [NUM_TILES-1:0] bus_tile_write;
+  logic [NUM_TILES-1:0] bus_tile_apply;
+  logic [NUM_TILES-1:0] bus_tile_stream;
+  logic [NUM_TILES-1:0][7:0]  bus_tile_addr;
+  logic [NUM_TILES-1:0][15:0] bus_tile_data;
   logic [1:0]           bus_channel_write;
   logic                 bus_crossbar_write;
   logic                 bus_geometry_write;
@@ -94,6 +98,10 @@ module isp_top #(
     .apply_request      (apply_request),
     .range_error        (range_error),
     .bus_tile_write     (bus_tile_write),
+    .bus_tile_apply     (bus_tile_apply),
+    .bus_tile_stream    (bus_tile_stream),
+    .bus_tile_addr      (bus_tile_addr),
+    .bus_tile_data      (bus_tile_data),
     .bus_channel_write  (bus_channel_write),
     .bus_crossbar_write (bus_crossbar_write),
     .bus_geometry_write (bus_geometry_write),
@@ -224,10 +232,10 @@ module isp_top #(
       .link_out_valid (source_valid[n]),
       .link_out_tag   (source_tag[n]),
       .cfg_valid      (bus_tile_write[n]),
-      .cfg_apply      (bus_apply),
-      .cfg_stream     (bus_stream),
-      .cfg_addr       (bus_addr),
-      .cfg_data       (bus_data),
+      .cfg_apply      (bus_tile_apply[n]),
+      .cfg_stream     (bus_tile_stream[n]),
+      .cfg_addr       (bus_tile_addr[n]),
+      .cfg_data       (bus_tile_data[n]),
       .scan_en        (scan_en),
       .scan_in        (4'd0),
       .scan_out       (tile_scan_out)
