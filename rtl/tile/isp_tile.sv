@@ -87,8 +87,22 @@ module isp_tile (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The data register loads only with a valid pixel. A window shift of the tile's
+  // own takes in the held sample, which the border reflection never reads.
+  logic input_clock;
+
+  isp_clock_gate input_gate (
+    .clk         (clk),
+    .enable      (link_in_valid),
+    .test_enable (scan_en),
+    .clk_gated   (input_clock)
+  );
+
+  always_ff @(posedge input_clock) begin
     input_data <= link_in_data;
+  end
+
+  always_ff @(posedge clk) begin
     input_tag <= link_in_tag;
   end
 
@@ -127,7 +141,16 @@ module isp_tile (
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic bus_clock;
+
+  isp_clock_gate bus_gate (
+    .clk         (clk),
+    .enable      (cfg_valid || cfg_apply),
+    .test_enable (scan_en),
+    .clk_gated   (bus_clock)
+  );
+
+  always_ff @(posedge bus_clock) begin
     bus_stream <= cfg_stream;
     bus_address <= cfg_addr;
     bus_data <= cfg_data;

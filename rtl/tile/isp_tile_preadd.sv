@@ -24,6 +24,8 @@ module isp_tile_preadd (
   logic [3:2] stream;
   logic [3:2] stage_clock;
 
+  logic held_stream;                     // stream of the stage-2 registers
+  logic select;
   logic [4:0][4:0][15:0] source;
   logic [1:0] centre_shape;
   logic [3:0] centre_border;
@@ -64,10 +66,17 @@ module isp_tile_preadd (
   );
 
   // STREAM SELECT
-  assign source = window[stream_in];
-  assign centre_shape = shape[stream_in];
-  assign centre_border = border[stream_in];
-  assign kernel = mac_mode[stream_in] == 2'd1;
+  // The select follows the stream only with a valid centre and holds otherwise,
+  // so the pre-adders see no change in the cycles in which stage 2 does not load.
+  always_ff @(posedge stage_clock[2]) begin
+    held_stream <= stream_in;
+  end
+
+  assign select = centre_valid[stream_in] ? stream_in : held_stream;
+  assign source = window[select];
+  assign centre_shape = shape[select];
+  assign centre_border = border[select];
+  assign kernel = mac_mode[select] == 2'd1;
   assign kernel_5x5 = kernel && centre_shape == 2'd2;
 
   // BORDER REFLECTION
@@ -97,12 +106,12 @@ module isp_tile_preadd (
   // largest sum that its lane can hold. Bypass runs the centre column
   // through lanes 0 to 2 with a unit coefficient, and the MAC forces their
   // shift to 10.
-  assign bank_words = coefficient[stream[2]][bank2];
-  assign kernel2 = mac_mode[stream[2]] == 2'd1;
-  assign matrix2 = mac_mode[stream[2]] == 2'd2;
+  assign bank_words = coefficient[held_stream][bank2];
+  assign kernel2 = mac_mode[held_stream] == 2'd1;
+  assign matrix2 = mac_mode[held_stream] == 2'd2;
 
   always_ff @(posedge stage_clock[2]) begin
-    bank2 <= bank[stream_in];
+    bank2 <= bank[select];
   end
 
   for (genvar i = 0; i < 9; i++) begin : lane
