@@ -12,6 +12,10 @@ PNR_VERSION := $(shell laypnr --version)
 PNR_THREADS := 8
 PNR := $(PNR_EXE) -threads $(PNR_THREADS) -no_splash -exit
 
+# Project scripts that read a finished layout and write netlists
+PNR_SCRIPT_THREADS := 4
+PNR_SCRIPT := $(PNR_EXE) -threads $(PNR_SCRIPT_THREADS) -no_init -no_splash -exit
+
 # Procedures that hold laypnr's own options, sourced by the flow's common procedures
 PNR_HOOKS := tools/layout_hooks.tcl
 export LAYOUT_TOOL_HOOKS := $(CURDIR)/$(PNR_HOOKS)
