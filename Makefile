@@ -237,7 +237,7 @@ SCAN_SRAM_MODEL := tb/models/fakeram_256x128.sv
 
 # $(call scan_netlist,LEVEL,CONE,DEF) writes the target from the level's final DEF
 scan_netlist = mkdir -p $(SCAN_DIR) && SCAN_LEVEL=$(1) SCAN_CONE=$(2) SCAN_NETLIST=$@ SCAN_DEF=$(3) \
-	SCAN_TILE_LEF=$(REL_TILE_VIEWS)/isp_tile.lef openroad -exit -no_init -no_splash scripts/scan_netlist.tcl >$(basename $@).log 2>&1 \
+	SCAN_TILE_LEF=$(REL_TILE_VIEWS)/isp_tile.lef $(PNR_SCRIPT) scripts/scan_netlist.tcl >$(basename $@).log 2>&1 \
 	|| { tail -n 20 $(basename $@).log; exit 1; }
 
 $(SCAN_MODELS): scripts/scan_models.tcl
@@ -278,13 +278,13 @@ flat-timing: $(addprefix $(REL_REPORTS)/,$(FLAT_REPORTS))
 $(FLAT)/inputs/isp_tile.v: $(REL_TILE_PNR)/6_final.odb scripts/flat_inputs.tcl
 	mkdir -p $(FLAT)
 	FLAT_LEVEL=isp_tile FLAT_DEF=$(REL_TILE_PNR)/6_final.def FLAT_SPEF=$(REL_TILE_PNR)/6_final.spef \
-		FLAT_INPUT_DIR=$(FLAT)/inputs openroad -no_init -no_splash -exit scripts/flat_inputs.tcl >$(FLAT)/inputs_isp_tile.log 2>&1 \
+		FLAT_INPUT_DIR=$(FLAT)/inputs $(PNR_SCRIPT) scripts/flat_inputs.tcl >$(FLAT)/inputs_isp_tile.log 2>&1 \
 		|| { tail -n 30 $(FLAT)/inputs_isp_tile.log; exit 1; }
 
 $(FLAT)/inputs/isp_top.v: $(REL_TOP_PNR)/6_final.odb $(REL_TILE_VIEWS)/isp_tile.lef scripts/flat_inputs.tcl
 	mkdir -p $(FLAT)
 	FLAT_LEVEL=isp_top FLAT_DEF=$(REL_TOP_PNR)/6_final.def FLAT_SPEF=$(REL_TOP_PNR)/6_final.spef \
-		FLAT_TILE_LEF=$(REL_TILE_VIEWS)/isp_tile.lef FLAT_INPUT_DIR=$(FLAT)/inputs openroad -no_init -no_splash -exit scripts/flat_inputs.tcl >$(FLAT)/inputs_isp_top.log 2>&1 \
+		FLAT_TILE_LEF=$(REL_TILE_VIEWS)/isp_tile.lef FLAT_INPUT_DIR=$(FLAT)/inputs $(PNR_SCRIPT) scripts/flat_inputs.tcl >$(FLAT)/inputs_isp_top.log 2>&1 \
 		|| { tail -n 30 $(FLAT)/inputs_isp_top.log; exit 1; }
 
 $(FLAT)/%/summary.tsv: $(FLAT)/inputs/isp_tile.v $(FLAT)/inputs/isp_top.v scripts/flat_timing.tcl $(PNR_HOOKS) \
