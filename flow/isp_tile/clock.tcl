@@ -33,7 +33,7 @@ estimate_parasitics -placement
 
 # SETUP AND HOLD
 repair_setup_lvt_first $setup_margin_ps $slvt_cap_pct {estimate_parasitics -placement}
-repair_timing -hold -hold_margin $hold_margin_ps
+repair_timing -hold -hold_margin $hold_margin_ps -setup_margin $setup_margin_ps
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

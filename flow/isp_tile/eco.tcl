@@ -14,7 +14,7 @@ set before [net_snapshot]
 global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin_ps -skip_vt_swap
 repair_timing -recover_power 100 -setup_margin $setup_margin_ps
-repair_timing -hold -hold_margin $hold_margin_ps
+repair_timing -hold -hold_margin $hold_margin_ps -setup_margin $setup_margin_ps
 detailed_placement
 puts "ECO: [unroute_changed_nets $before] nets routed again"
 global_route -end_incremental
@@ -32,5 +32,6 @@ check_placement -verbose
 save_stage 6_final
 extract_for_timing $pnr_dir/6_final.spef
 report_stage 6_final
+check_final_margin 6_final
 report_clock_latency -corner $setup_corner -digits 1 >> $pnr_dir/6_final.rpt
 report_clock_latency -corner $hold_corner -digits 1 >> $pnr_dir/6_final.rpt

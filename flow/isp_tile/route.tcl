@@ -20,7 +20,7 @@ repair_setup_lvt_first $setup_margin_ps $slvt_cap_pct {estimate_parasitics -glob
 # POWER
 # Cells with slack beyond the margin are made smaller
 repair_timing -recover_power 100 -setup_margin $setup_margin_ps
-repair_timing -hold -hold_margin $hold_margin_ps
+repair_timing -hold -hold_margin $hold_margin_ps -setup_margin $setup_margin_ps
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing

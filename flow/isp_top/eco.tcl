@@ -53,5 +53,6 @@ check_placement -verbose
 save_stage 6_final
 extract_for_timing $pnr_dir/6_final.spef
 report_stage 6_final
+check_final_margin 6_final
 file delete $pnr_dir/6_final_paths.rpt
 report_path_kinds $pnr_dir/6_final_paths.rpt
