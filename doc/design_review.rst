@@ -19,6 +19,16 @@ trials of R42 and R43 by someone with no part in the plan: it read the plan agai
 the RTL, the breakdown and the trial layouts, and worked the gating through mode
 changes, reset, scan shift, context switching and the apply.
 
+Cases 55 to 62 come from a review of release 1.5's levers 7 to 10 (commits d48dfad,
+1e47529 and a302162), made after their RTL and before their synthesis. It read the
+plan's power section and its line-buffer, configuration, reset and scan sections
+against the RTL, and ran the twelve bench runs with checkers bound into the line
+buffer, the pre-adder, the tile and the decoder, the same runs on release 1.4's RTL
+(commit 1fac309) with every tile's and channel's valid output beats compared cycle by
+cycle, ``make xcheck``, lint and the tile's apply and tag benches. Every run passed.
+The checkers are not kept in the tree. Synthesis, equivalence, layout, timing, scan
+shift and the power estimate were not run on release 1.5.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 36 7 36 16
@@ -458,6 +468,118 @@ changes, reset, scan shift, context switching and the apply.
      - low
      - Added to the plan.
      - flat timing in shift mode at FF, the flow's clock report
+   * - 55
+     - Lever 7 rests on the plan's "in the block a link's data changes only with its
+       valid". The crossbar's destination register loads in every slot whose select
+       is enabled, whether or not the source holds a valid pixel, so a destination
+       whose streams come from two sources, or whose source still holds the other
+       stream's pixel, changes its data without a valid. The tiles' link data did so
+       59,919 times in the twelve runs, so the gated input register does not hold
+       what the free one held. The plan's duty table gives the crossbar row the same
+       wrong enable ("its source is valid").
+     - low
+     - No RTL change. ``input_data`` is read only with ``input_valid`` and by the
+       window's own shifts (498 in the runs), into a column that the border
+       reflection never reads. The plan's sentence and the crossbar row are to say
+       so.
+     - the twelve bench runs against release 1.4's RTL: 567,648 valid beats at the
+       tile and channel outputs equal cycle by cycle, none unknown
+   * - 56
+     - The plan says that the SRAM clock gate makes the SRAM's edge later and that
+       hold into the SRAM gains. A later SRAM edge gains setup into the SRAM and hold
+       out of it, and it costs hold into the SRAM and setup from the read data to the
+       word registers. Hold into the SRAM (50 ps on every input in its Liberty) is
+       why release 1.4 runs the SRAM clock a few buffer delays ahead of the
+       registers. How far the one level more cancels the gate's delay at SS and at
+       FF is not known.
+     - medium
+     - The plan's sentence is to be turned round. The gate's delay, less what the
+       extra level gives back, comes off hold into the SRAM and setup of the read
+       path.
+     - open: hold at FF into the sixteen SRAMs and setup at SS from their read data
+       in the top's first 1.5 layout, with each SRAM clock's lead in the flow's clock
+       report
+   * - 57
+     - Lever 7 puts clock-gate enables behind three tile pins: ``link_in_valid``
+       enables the input register's gate, and ``cfg_valid`` or ``cfg_apply`` the bus
+       register's. A gate's clock pin is ahead of its flip-flops by the gate's delay,
+       so these pins lose about that much of the 347 ps that the tile's input budget
+       left for the port buffer and a register's setup. The configuration pins set
+       the failing paths of R44's second pass (13 ps more setup at 70 ps leaves,
+       -28.8 ps at the top before lever 10).
+     - medium
+     - No RTL change yet. Lever 10 shortens the configuration wires, and the link
+       legs had 87.6 ps of setup at SS in release 1.4's flat timing.
+     - open: setup at SS from these pins to ``input_gate`` and ``bus_gate`` in the
+       tile's 1.5 layout and in flat timing
+   * - 58
+     - The pre-adder's select now passes a multiplexer on ``centre_valid`` ahead of
+       its 400-bit window select and the shape, border and mode selects, one logic
+       level more on stage 2's path. ``stage1_stream`` and ``centre_valid`` switch at
+       the same edge, so the select can glitch in the cycles that it should hold.
+       Zero-delay activity, on which the estimate and sign-off's power are made, shows
+       no glitch.
+     - low
+     - None yet. A select register loaded at the window's shift would remove both
+       the level and the hazard.
+     - open: stage-2 setup at SS in the tile's 1.5 synthesis and layout; the glitch
+       is not measured by any check
+   * - 59
+     - Nothing in the bench or the RTL checks the levers' own claims, so a later
+       change could break one with every run passing: an SRAM sees an edge only with
+       its chip enable, a word register loads only after a read at the edge before,
+       the pre-adder's select equals the stream at every stage-2 load and its held
+       stream equals ``stream[2]`` at every stage-3 load, and each column stage gives
+       its two tiles the spine stage's strobe, apply and payload in the same cycle.
+     - low
+     - In the twelve runs the checkers saw every claim hold: 138,018 SRAM accesses
+       and no edge without chip enable after the first reset, 27,599 word loads each
+       after a read, 354,328 stage-2 and 354,322 stage-3 loads without a miss, and
+       34,976 tile writes and 12,576 tile applies equal to the spine stage's.
+       Assertions in the RTL, as the link slot checks are, would keep them.
+     - open: assertions in ``isp_linebuf``, ``isp_tile_preadd`` and
+       ``isp_cfg_decoder``
+   * - 60
+     - The plan's case of a write and a read of one SRAM word in neighbouring cycles
+       cannot occur. Stage 3 holds a pixel only in its owner's slots, so two
+       accesses of one SRAM are at least two cycles apart, and the gate blocks the
+       edge between them. Two accesses of one word come two cycles apart in two
+       places: at WIDTH 8 a row writes its only block at column 7 and the next row
+       reads it at column 0 and gets the new word, and where a row's last block has
+       two columns its read of row y-4 is followed by the write of row y into the
+       same word, after the word register has taken the read.
+     - low
+     - The plan's sentence is to name the two-cycle case.
+     - ``+test=frames``, ``+test=random`` (WIDTH 8 frames; least gap between two
+       accesses of one SRAM 2 cycles in the twelve runs)
+   * - 61
+     - Until the line buffer's first reset edge the SRAM gate follows an unknown chip
+       enable, so in four-state simulation each SRAM sees 8 unknown clock edges in
+       the bench (1,536 in the twelve runs). The plan's "the SRAM sees no edge until
+       the first access" holds only from that edge. Release 1.5 adds registers
+       without reset on gated clocks (``held_stream``, the tile's input data and bus
+       payload, the column stages' payload), and ``held_stream`` leaves the select
+       unknown until the first valid centre. ``make xcheck`` sends no pixel or
+       packet, so it loads none of them.
+     - low
+     - None needed. The bench's and the kit's SRAM models take an unknown chip
+       enable as no access, the SRAM's contents are undefined at power-up anyway,
+       and every path from these registers to a gate enable or a control output is
+       qualified by a valid or a strobe that reset clears. The plan's reset sentence
+       is to count from the first reset edge.
+     - ``make xcheck``; the twelve bench runs in four-state, with no unknown valid
+       beat at any tile or channel output
+   * - 62
+     - The spine's last bus stage still loads its payload (stream, address, data and
+       refused, 26 flip-flops) on every tile write, because its enable takes all of
+       stage 2's strobes, although after lever 10 only the four spine strobes and the
+       apply have readers there.
+     - low
+     - RTL: enable that stage from the spine strobes and the apply of stage 2.
+       ``bus_refused`` is read only with an apply, so nothing else changes. A scratch
+       copy so changed passed six of the bench runs with the same output beats as
+       release 1.4's RTL.
+     - open: the twelve bench runs after the change
 
 Results of the runs
 -------------------
