@@ -751,7 +751,7 @@ output stages                                                  pixel
 tile window, stream 0 and stream 1            816      0.329  its stream shifts
                                                         and 0
 tile context registers (158 gates)             4,492    0.0007 reset and writes
-top crossbar destination data                  1,088    0.276  its source is valid
+top crossbar destination data                  1,088    0.276  its route is enabled
 top line-buffer info pipeline                  576      0.493  a line-buffer beat
 top line-buffer words, lanes, addresses        1,408    0.04   an SRAM access
 top output stage entries                       3,200    0.010  an entry is written
@@ -864,11 +864,12 @@ the SRAMs are not scanned and see the shifted chip enable, as they did on the fr
 clock. A frame start with a new width changes only which blocks are read, not the
 enable's timing. A write and a read of one word in neighbouring cycles are two
 accesses with two edges. The gate adds its delay (about 20 ps at SS) to the SRAM's
-clock, so the flow takes the gate's clock pin, not the SRAM's, from above the nearest
-ungated leaf, one level higher than before, to keep the SRAM's clock a few buffer
-delays ahead of the registers. Setup into the SRAM and from its read data to the word
-registers had over 150 ps to spare in release 1.4 on the typical-only model with its
-derate, so the later edge is affordable both ways, and hold into the SRAM gains.
+clock, which costs hold into the SRAM (50 ps on every input) and setup from its read
+data. The flow therefore takes the gate's clock pin, not the SRAM's, from above the
+nearest ungated leaf, one level higher than before, to keep the SRAM's clock a few
+buffer delays ahead of the registers. Setup into the SRAM and from its read data to
+the word registers had over 150 ps to spare in release 1.4 on the typical-only model
+with its derate.
 
 Operand isolation. The pre-adder selects one stream's window, border and shape by the
 stage-1 stream bit, which changes in every cycle, so its adders switch in every
@@ -880,13 +881,24 @@ stream pipeline bit, which equals it whenever stage 3 loads.
 
 Input and bus registers. The tile's 80 input data flip-flops load only with a valid
 link pixel, and its 25 bus stream, address and data flip-flops only with a write or
-an apply on its bus. In the block a link's data changes only with its valid, so the
-gated register holds exactly what the free one held. A window shift of the tile's
-own at the end of a frame takes in the held sample, in a column that the border
-reflection never reads. The input tag bit feeds only the slot assertion and stays as
-it is.
+an apply on its bus. The crossbar's destination registers load in every slot of an
+enabled route, valid or not, so a tile's link data does change without a valid, and
+the gated register then holds an older sample than the free one did. Without a valid
+the input data is read only by a window shift of the tile's own at the end of a
+frame, into a column that the border reflection never reads. The input tag bit feeds
+only the slot assertion and stays as it is. Both enables come straight from tile pins
+into a clock gate, whose clock pin is a gate delay ahead of the flip-flops, so these
+pins lose about that much of their input budget.
 
-Not taken: the top's one-cycle qualifiers and counters (310 and 443 flip-flops),
+The select adds a mux level ahead of the pre-adders' 400 inputs, and it can glitch
+when the stream bit and a centre's valid change on the same edge. The workload's
+activity is counted without delays, so neither the estimate nor sign-off's power
+sees such glitches.
+
+Not taken: the last shared bus stage's payload gate still opens on tile writes,
+which configuration writes make rare (under 0.1% of workload cycles), so narrowing
+it would save microwatts for one more enable to prove. Nor the top's one-cycle
+qualifiers and counters (310 and 443 flip-flops),
 whose clock pins draw about 1 mW and whose gates would need an enable each, and a
 tile-wide gate for unmapped tiles, which sign-off's count of every copy at copy 0's
 power would not show.
