@@ -11,11 +11,19 @@ set block [ord::get_db_block]
 # the builder adds levels that the wires do not need.
 set_wire_rc -clock -layer $clock_wire_layer
 
-# SRAM CLOCK PINS
-# The tree builder would give the SRAMs a tree of their own, clocked well before the
-# registers that talk to them. Their clock pins leave the clock net here and join the
-# leaf net of the nearest ungated register once the tree is built.
-set sram_clock_pins [lmap sram [instances_of $sram_master] {$sram findITerm clk}]
+# SRAM CLOCK GATES
+# Each SRAM takes its clock from a gate beside it. The tree builder would give the
+# gates a tree of their own, clocked well before the registers that talk to the
+# SRAMs, so the gates' clock pins leave the clock net here and are driven from the
+# register tree once it is built.
+set sram_clock_pins {}
+foreach sram [instances_of $sram_master] {
+  set gate [driver_inst [[$sram findITerm clk] getNet]]
+  if {$gate eq "NULL" || [$gate findITerm ENA] eq "NULL"} {
+    error "[$sram getName]/clk is not driven by a clock gate"
+  }
+  lappend sram_clock_pins [$gate findITerm CLK]
+}
 foreach iterm $sram_clock_pins {
   $iterm disconnect
 }
@@ -100,15 +108,15 @@ foreach tile [instances_of $tile_master] {
   [[$tile findITerm $clock_port] getNet] setNonDefaultRule NULL
 }
 
-# Each SRAM clock pin gets a buffer of its own, taken from above the nearest ungated
-# leaf of the register tree. Hung on the leaf itself, the pin's load made that leaf
+# Each SRAM gate's clock pin gets a buffer of its own, taken from above the nearest
+# ungated leaf of the register tree. Hung on the leaf itself, the load made that leaf
 # 30 ps late. The SRAM needs 50 ps of hold on every input and has over 150 ps of
 # setup to spare both ways, so its clock leads the registers by a few buffer delays.
 set sram_index 0
 foreach iterm $sram_clock_pins {
   set leaf [nearest_ungated_leaf $iterm]
   lassign [drive_from_above_leaf $iterm $leaf $sram_clock_levels clock_sram_$sram_index] buffer source
-  puts "[[$iterm getInst] getName]/clk by [$buffer getName] from [$source getName], above [$leaf getName]"
+  puts "[[$iterm getInst] getName]/CLK by [$buffer getName] from [$source getName], above [$leaf getName]"
   incr sram_index
 }
 

@@ -62,7 +62,9 @@ foreach size {16f 12f 10 8 6f 5 4f 4 3 2} {
 foreach size {12f 10 8 6f 5 4f 4 3 2} {
   lappend tile_leaf_masters BUFx${size}_ASAP7_75t_L
 }
-set sram_clock_levels 3
+# The SRAM clock gate adds about one buffer delay, so its clock is taken one level
+# higher than the SRAM's own pin was.
+set sram_clock_levels 4
 
 # SPARES
 # The tile's islands, in 12 columns on the centre lines of the two logic bands and of
