@@ -110,8 +110,7 @@ foreach tile [instances_of $tile_master] {
 
 # Each SRAM gate's clock pin gets a buffer of its own, taken from above the nearest
 # ungated leaf of the register tree. Hung on the leaf itself, the load made that leaf
-# 30 ps late. The SRAM needs 50 ps of hold on every input and has over 150 ps of
-# setup to spare both ways, so its clock leads the registers by a few buffer delays.
+# 30 ps late.
 set sram_index 0
 foreach iterm $sram_clock_pins {
   set leaf [nearest_ungated_leaf $iterm]

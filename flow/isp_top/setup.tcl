@@ -62,9 +62,10 @@ foreach size {16f 12f 10 8 6f 5 4f 4 3 2} {
 foreach size {12f 10 8 6f 5 4f 4 3 2} {
   lappend tile_leaf_masters BUFx${size}_ASAP7_75t_L
 }
-# The SRAM clock gate adds about one buffer delay, so its clock is taken one level
-# higher than the SRAM's own pin was.
-set sram_clock_levels 4
+# Taken a level higher for the SRAM clock gate's own delay, the hook-ups loaded nets
+# next to the trunk and the top's skew rose to 151.5 ps at SS, so the gates hang as
+# the SRAMs did. Hold repair covers the SRAMs' 50 ps of hold.
+set sram_clock_levels 3
 
 # SPARES
 # The tile's islands, in 12 columns on the centre lines of the two logic bands and of
