@@ -300,6 +300,48 @@ $(addprefix $(REL_REPORTS)/,$(FLAT_REPORTS)) &: $(foreach run,$(FLAT_RUNS),$(FLA
 	mkdir -p $(REL_REPORTS)
 	cp $(addprefix $(FLAT)/report/,$(FLAT_REPORTS)) $(REL_REPORTS)/
 
+# ENDPOINT COMPARISON
+# Each level's final reading against flat timing and sign-off, endpoint by endpoint,
+# in both modes at SS and FF, and the setup and hold margins that follow from it.
+# Sign-off's runs are read from ENDPOINT_SIGNOFF and must have finished.
+ENDPOINT_DIR := $(REL_BUILD)/endpoints
+ENDPOINT_SIGNOFF := build/signoff
+ENDPOINT_REPORT := $(REL_REPORTS)/endpoint_compare.txt
+ENDPOINT_FLOW := $(foreach level,isp_tile isp_top,$(foreach mode,func shift,$(ENDPOINT_DIR)/flow/$(level)_$(mode).tsv))
+ENDPOINT_FLAT := $(foreach run,$(FLAT_RUNS),$(ENDPOINT_DIR)/flat/$(run)/endpoints.tsv)
+
+.PHONY: endpoint-compare
+
+endpoint-compare: $(ENDPOINT_FLOW) $(ENDPOINT_FLAT)
+	python3 scripts/endpoint_compare.py --flow $(ENDPOINT_DIR)/flow --flat $(ENDPOINT_DIR)/flat --signoff $(ENDPOINT_SIGNOFF) \
+		--tile-def $(REL_TILE_PNR)/6_final.def --top-def $(REL_TOP_PNR)/6_final.def --release $(RELEASE) --run '$(RUN)' \
+		--details $(ENDPOINT_DIR)/endpoints.tsv --out $(ENDPOINT_REPORT)
+
+# $(call endpoint_slacks,LEVEL,PNR_DIR): the level's final reading in the mode of the target's stem
+endpoint_slacks = mkdir -p $(dir $@) && ENDPOINT_LEVEL=$(1) ENDPOINT_MODE=$* ENDPOINT_PNR_DIR=$(2) \
+	ENDPOINT_TILE_VIEWS=$(REL_TILE_VIEWS) ENDPOINT_OUT=$@ $(PNR_SCRIPT) scripts/endpoint_slacks.tcl \
+	>$(basename $@).log 2>&1 || { tail -n 30 $(basename $@).log; exit 1; }
+
+$(ENDPOINT_DIR)/flow/isp_tile_%.tsv: $(REL_TILE_PNR)/6_final.odb $(REL_TILE_PNR)/6_final.spef scripts/endpoint_slacks.tcl \
+		$(PNR_HOOKS) flow/common/procs.tcl flow/isp_tile/setup.tcl constraints/isp_tile.sdc constraints/isp_tile_%.sdc
+	$(call endpoint_slacks,isp_tile,$(REL_TILE_PNR))
+
+$(ENDPOINT_DIR)/flow/isp_top_%.tsv: $(REL_TOP_PNR)/6_final.odb $(REL_TOP_PNR)/6_final.spef $(REL_TILE_VIEWS)/isp_tile_SS.lib \
+		$(REL_TILE_VIEWS)/isp_tile_FF.lib scripts/endpoint_slacks.tcl $(PNR_HOOKS) flow/common/procs.tcl flow/isp_top/setup.tcl \
+		constraints/isp_top.sdc constraints/isp_top_%.sdc
+	$(call endpoint_slacks,isp_top,$(REL_TOP_PNR))
+
+# The flat sessions run one after another, each on the script's own thread count
+$(ENDPOINT_FLAT) &: $(FLAT)/inputs/isp_tile.v $(FLAT)/inputs/isp_top.v scripts/flat_timing.tcl $(PNR_HOOKS) \
+		constraints/isp_top.sdc constraints/isp_top_func.sdc constraints/isp_top_shift.sdc
+	for run in $(FLAT_RUNS); do \
+		mkdir -p $(ENDPOINT_DIR)/flat/$$run; \
+		FLAT_MODE=$${run%/*} FLAT_CORNER=$${run#*/} FLAT_INPUT_DIR=$(FLAT)/inputs FLAT_OUT_DIR=$(ENDPOINT_DIR)/flat/$$run \
+			FLAT_ENDPOINTS=$(ENDPOINT_DIR)/flat/$$run/endpoints.tsv $(PNR_SCRIPT) scripts/flat_timing.tcl \
+			>$(ENDPOINT_DIR)/flat/$${run%/*}_$${run#*/}.log 2>&1 \
+			|| { tail -n 30 $(ENDPOINT_DIR)/flat/$${run%/*}_$${run#*/}.log; exit 1; }; \
+	done
+
 # POWER
 # Generated files, committed: each level's sign-off power by group, kind, unit and
 # threshold flavour, and the clock gates' duty on the workload

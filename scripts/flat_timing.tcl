@@ -484,4 +484,93 @@ foreach side {max min} {
   }
 }
 close $channel
+
+# ENDPOINTS
+# Where FLAT_ENDPOINTS names a file, every endpoint within 200 ps of setup or
+# 100 ps of hold on a path between registers goes there: the top's own, each tile
+# copy's on paths launched in the same copy, and each tile input pin with its worst
+# path through the pin. Paths from and to the block's ports are left out, because
+# their budgets are taken against the mean clock arrival of every flop, tiles'
+# included, where each level's own timing takes its own.
+set endpoint_file [input_setting FLAT_ENDPOINTS ""]
+if {$endpoint_file ne ""} {
+  set windows {max 200 min 100}
+  set endpoint_rows {}
+
+  # A hierarchical pin has no slack of its own, so a tile pin's figure is the worst
+  # of its loads inside the copy. That holds only while no port reaches a tile pin.
+  set tile_inputs [get_pins -filter "direction == input" [lmap tile $tiles { string cat [lindex $tile 1] /* }]]
+  foreach side {max min} {
+    set ends [find_timing_paths -path_delay $side -from [all_inputs -no_clocks] -through $tile_inputs]
+    if {[llength $ends] > 0} {
+      error "a $side path from port [get_full_name [get_property [lindex $ends 0] startpoint]] reaches a tile\
+        input without a register"
+    }
+  }
+
+  foreach side {max min} {
+    set window [dict get $windows $side]
+    foreach end [find_timing_paths -path_delay $side -from [all_registers -clock_pins] -group_path_count 100000000 \
+        -endpoint_path_count 1 -slack_max $window] {
+      set endpoint [get_full_name [get_property $end endpoint]]
+      if {[lindex [unit_of $endpoint] 0] eq "tile" || [get_property [get_property $end endpoint] is_port]} {
+        continue
+      }
+      lappend endpoint_rows [list $side top - [string map {\\ {}} $endpoint] \
+        [format %.2f [get_property $end slack]] [string map {\\ {}} [get_full_name [get_property $end startpoint]]]]
+    }
+
+    foreach tile $tiles {
+      lassign $tile index name
+      set prefix "[string map {\\ {}} $name]/"
+      foreach end [find_timing_paths -path_delay $side -from [dict get $copy_clock_pins $index] \
+          -to [dict get $copy_data_pins $index] -group_path_count 100000000 -endpoint_path_count 1 -slack_max $window] {
+        set endpoint [string map {\\ {}} [get_full_name [get_property $end endpoint]]]
+        if {[string first $prefix $endpoint] != 0} {
+          error "endpoint $endpoint of copy $index lies outside it"
+        }
+        lappend endpoint_rows [list $side tile $index [string range $endpoint [string length $prefix] end] \
+          [format %.2f [get_property $end slack]] \
+          [string range [string map {\\ {}} [get_full_name [get_property $end startpoint]]] [string length $prefix] end]]
+      }
+
+      foreach pin [get_pins $name/*] {
+        if {[get_property $pin direction] ne "input"} {
+          continue
+        }
+        set port [get_property $pin name]
+        set loads {}
+        foreach load [get_pins -quiet -of_objects [get_nets $name/$port]] {
+          if {[get_property $load direction] eq "input" && [string first $name/ [get_full_name $load]] == 0 \
+              && ![get_property $load is_hierarchical]} {
+            lappend loads $load
+          }
+        }
+        # The clock pin, whose loads carry the clock itself
+        if {[llength [lmap load $loads { if {[llength [get_property $load clocks]] == 0} continue; set load }]] > 0} {
+          continue
+        }
+        set slacks {}
+        foreach load $loads {
+          set slack [get_property $load slack_$side]
+          if {[string is double -strict $slack] && abs($slack) < 1e20} {
+            lappend slacks $slack
+          }
+        }
+        if {[llength $slacks] > 0 && [tcl::mathfunc::min {*}$slacks] < $window} {
+          lappend endpoint_rows [list $side pin $index $prefix$port [format %.2f [tcl::mathfunc::min {*}$slacks]] -]
+        }
+      }
+    }
+  }
+  file mkdir [file dirname $endpoint_file]
+  set channel [open $endpoint_file w]
+  puts $channel "# $mode $corner, windows [join [lmap {side window} $windows {string cat "$side $window"}] {, }] ps"
+  puts $channel [join {side kind copy endpoint slack_ps startpoint} \t]
+  foreach row $endpoint_rows {
+    puts $channel [join $row \t]
+  }
+  close $channel
+  progress "endpoints written"
+}
 progress finished
