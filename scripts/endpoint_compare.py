@@ -286,12 +286,14 @@ def main():
 
     # TABLES
     out = [f".. {header}", "",
-           "Each level's final reading (the flow's session on the final database and its SPEF, with the mode's",
-           "constraints) against flat timing and sign-off, in ps. Endpoints are compared where any reading is under",
-           f"{THRESHOLDS['max']:.0f} ps of setup or {THRESHOLDS['min']:.0f} ps of hold. A tile endpoint's flat reading "
-           "is the worst of the twelve copies, on",
-           "paths launched in the same copy; the top's tile pins read flat as the worst path through the pin.",
-           "The shortfall is the flow's reading less the other's; the largest is shown with its endpoint.", ""]
+           "Each level's final reading, in a session on the final database and its SPEF set up as the flow's ECO",
+           "stage sets it and with the mode's constraints, against flat timing and against sign-off, in ps. An",
+           f"endpoint is compared where any reading of it is under {THRESHOLDS['max']:.0f} ps of setup or "
+           f"{THRESHOLDS['min']:.0f} ps of hold. Flat timing is",
+           "compared on paths between registers only, because it takes the port budgets against the whole block's",
+           "mean clock arrival. A tile endpoint's flat reading is the worst of the twelve copies on paths launched in",
+           "the same copy, and a tile pin of the top reads flat as the worst path through the pin. The shortfall is",
+           "the flow's reading less the other's, and the largest is shown with its endpoint.", ""]
     derived = {}
     for level in LEVELS:
         rows = []
