@@ -29,9 +29,19 @@ module isp_tile_alu (
   logic [2:0][15:0] result;
   logic stage_clock;
 
-  assign operation = mode[stream_in][6:4];
-  assign first = alu_a[stream_in];
-  assign second = alu_b[stream_in];
+  logic held_stream;                 // stream of the stage-9 registers
+  logic select;
+
+  // The select follows the stream only with a valid sample, so the lanes see no
+  // change in the cycles in which stage 9 does not load.
+  always_ff @(posedge stage_clock) begin
+    held_stream <= stream_in;
+  end
+
+  assign select = valid_in ? stream_in : held_stream;
+  assign operation = mode[select][6:4];
+  assign first = alu_a[select];
+  assign second = alu_b[select];
   assign first_below_second = first < second;
 
   // OPERATIONS

@@ -63,8 +63,17 @@ module isp_tile_lookup (
 
   // STAGE 10 KNOT SELECT
   // With the lookup off the sample passes as both knots, so the step is 0.
-  assign enable = mode[stream_in][7];
-  assign table_knots = knot[stream_in];
+  // The select follows the stream only with a valid sample, as at the ALU.
+  logic held_stream;                 // stream of the stage-10 registers
+  logic select;
+
+  always_ff @(posedge stage_clock[10]) begin
+    held_stream <= stream_in;
+  end
+
+  assign select = valid_in ? stream_in : held_stream;
+  assign enable = mode[select][7];
+  assign table_knots = knot[select];
 
   for (genvar o = 0; o < 3; o++) begin : segment
     logic [4:0] index;

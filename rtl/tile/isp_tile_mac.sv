@@ -133,10 +133,15 @@ module isp_tile_mac (
   end
 
   // STAGE 7 OUTPUT SUMS
+  // The rounding takes the stream of the sums it holds, which changes only when
+  // they load, in place of the stream bit that changes in every cycle.
+  logic held_stream;
+
   always_ff @(posedge stage_clock[7]) begin
     for (int o = 0; o < 3; o++) begin
       total[o] <= total_sum[o] + {total_carry[o], 1'b0};
     end
+    held_stream <= stream[6];
   end
 
   // STAGE 8 ROUNDING AND SATURATION
@@ -149,8 +154,8 @@ module isp_tile_mac (
     logic [16:0] rounded_low;
 
     always_comb begin
-      if (mac_mode[stream[7]] == 2'd1 || mac_mode[stream[7]] == 2'd2) begin
-        amount = shift[stream[7]][o];
+      if (mac_mode[held_stream] == 2'd1 || mac_mode[held_stream] == 2'd2) begin
+        amount = shift[held_stream][o];
       end else begin
         amount = BYPASS_SHIFT;
       end
