@@ -86,6 +86,9 @@ R45    0eaa4f2     both      release bars and    +3.3      0        +7.3     0  
                              hand-off, PASS                                                    8,009 top
 R46    121ca01     both      CI, fresh clone     +3.3      0        +7.3     --        0      5,652 tile,  `r46_ci_fresh_clone.rst`_
                                                                                                8,009 top
+R47    121ca01     both      flat timing and     +1.2      0        +8.1     --        --     --           `r47_margins_release14.rst`_
+                             sign-off, endpoint
+                             comparison
 =====  ==========  ========  ==================  ========  =======  =======  ========  =====  ===========  ==============================
 
 R03's -5.8 ps is a scan path from the west to the east end timed at 667 ps, and its
@@ -154,11 +157,13 @@ tile's (the top's: +19.0 and +8.9 ps).
 .. _r44_release14_signoff.rst: r44_release14_signoff.rst
 .. _r45_release14_bars_and_handoff.rst: r45_release14_bars_and_handoff.rst
 .. _r46_ci_fresh_clone.rst: r46_ci_fresh_clone.rst
+.. _r47_margins_release14.rst: r47_margins_release14.rst
 
 R40 rebuilt release 1.3 from its commit, with the same final DEFs as R38; its
 figures are sign-off's. R41's figures are the flat block's on release 1.3 after the
 fix to the delay calculation. R42's rows are nine tile layouts, each the flow's own
 final reading, and R43's the top's trial by sign-off. R44's are the worse of the two
-levels by sign-off, setup the tile's and hold the tile's.
+levels by sign-off, setup the tile's and hold the tile's. R47's are the flat block's
+on release 1.4.
 
 The project's own checks have their records in ``checks/``.
