@@ -150,15 +150,17 @@ proc report_stage {name} {
 }
 
 # FINAL MARGIN
-# Flat timing keeps a level's own reading only to the level's derived margin, so a
-# final reading under it, or any hold miss, stops the flow. The stage's files go, so
+# Sign-off and flat timing keep a level's own reading only to the level's derived
+# margins, so a final reading under them stops the flow. The stage's files go, so
 # that make runs the stage again.
 proc check_final_margin {stage} {
   set setup [worst_slack -max]
   set hold [worst_slack -min]
-  puts [format "final margin: setup %.1f ps against %s ps, hold %.1f ps against 0" $setup $::setup_margin_ps $hold]
-  if {$setup < $::setup_margin_ps || $hold < 0} {
+  puts [format "final margin: setup %.1f ps against %s ps, hold %.1f ps against %s ps" \
+    $setup $::setup_margin_ps $hold $::hold_floor_ps]
+  if {$setup < $::setup_margin_ps || $hold < $::hold_floor_ps} {
     file delete $::pnr_dir/$stage.odb $::pnr_dir/$stage.def
-    error [format "%s: setup %.1f ps under the %s ps margin or hold %.1f ps under zero" $stage $setup $::setup_margin_ps $hold]
+    error [format "%s: setup %.1f ps under %s ps or hold %.1f ps under %s ps" \
+      $stage $setup $::setup_margin_ps $hold $::hold_floor_ps]
   }
 }

@@ -133,6 +133,9 @@ set clock_slew_target_ps 60
 set clock_skew_target_ps 10
 # At 5 ps the tile signed off at +5.7 ps hold (run R29), under release 1.0's flat +7.9 ps
 set hold_margin_ps 8
+# The router read hold at most 5.67 ps better than sign-off (run R47), so the final
+# stage stops under 6 ps.
+set hold_floor_ps 6
 
 # ROUTING
 set routing_adjustment 0.25

@@ -82,14 +82,17 @@ set spare_reach_y_um 7.5
 set spare_reach_um 65
 
 # SETUP AND HOLD
-# Repair aims 10 ps past zero in setup, and hold repair keeps that margin. At 0 the
-# block's flat setup was +6.8 ps (run R29), on a path of the crossbar's configuration
-# receiver that hold repair had padded with 230 ps of delay cells.
-set setup_margin_ps 10
+# On release 1.4's layouts the router read the top's endpoints up to 12.54 ps better
+# in setup than sign-off, and 9.40 ps better in hold, mostly on paths through the
+# tile's timing view (run R47). Repair therefore aims 13 ps past zero in setup, hold
+# repair keeps that margin, and the final stage stops under 13 ps of setup or 10 ps
+# of hold.
+set setup_margin_ps 13
+set hold_floor_ps 10
 
 # The kit's delay cells fall under the *xp* pattern of dont_use_cells and are freed
 # for hold repair alone: with buffers only it took 1,466 cells, with them 850.
-set hold_margin_ps 5
+set hold_margin_ps 12
 set hold_cells HB*xp67_ASAP7_75t_L
 
 # Clock limits of the specification, and the plan's budget from the port to a tile pin:
