@@ -10,11 +10,14 @@ set_extraction_rules_file $platform/rcx_patterns.rules
 # REPAIR ON EXTRACTED WIRES
 # Hold and setup are repaired on the router's wires; the nets that change are routed again.
 extract_for_timing $pnr_dir/5_route.spef
+# The nets that this repair changes are routed again after it, which moved the tile's
+# final reading by up to 0.5 ps, so the repair aims past the margin by an allowance.
+set eco_aim_ps [expr {$setup_margin_ps + $eco_allowance_ps}]
 set before [net_snapshot]
 global_route -start_incremental
-repair_timing -setup -setup_margin $setup_margin_ps -skip_vt_swap
-repair_timing -recover_power 100 -setup_margin $setup_margin_ps
-repair_timing -hold -hold_margin $hold_margin_ps -setup_margin $setup_margin_ps
+repair_timing -setup -setup_margin $eco_aim_ps -skip_vt_swap
+repair_timing -recover_power 100 -setup_margin $eco_aim_ps
+repair_timing -hold -hold_margin $hold_margin_ps -setup_margin $eco_aim_ps
 detailed_placement
 puts "ECO: [unroute_changed_nets $before] nets routed again"
 global_route -end_incremental

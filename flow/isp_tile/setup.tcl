@@ -94,6 +94,7 @@ set place_density 0.74
 # cells where LVT can't reach that. With delays calculated as in sign-off, flat
 # timing reads no tile endpoint more than 0.03 ps worse than the tile alone (run R41).
 set setup_margin_ps 1
+set eco_allowance_ps 2
 
 # SCAN
 set scan_chains 4

@@ -32,9 +32,12 @@ foreach row [balance_tile_pins $tile_table $tile_target 6.0 $clock_slew_target_p
   puts $row
 }
 
-repair_setup_lvt_first $setup_margin_ps $slvt_cap_pct {}
+# The nets that this repair changes are routed again after it, which moved the tile's
+# final reading by up to 0.5 ps, so the repair aims past the margin by an allowance.
+set eco_aim_ps [expr {$setup_margin_ps + $eco_allowance_ps}]
+repair_setup_lvt_first $eco_aim_ps $slvt_cap_pct {}
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin_ps -setup_margin $setup_margin_ps
+repair_timing -hold -hold_margin $hold_margin_ps -setup_margin $eco_aim_ps
 set_dont_use $hold_cells
 detailed_placement
 filler_placement $fill_cells

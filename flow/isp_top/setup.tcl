@@ -88,6 +88,7 @@ set spare_reach_um 65
 # repair keeps that margin, and the final stage stops under 13 ps of setup or 10 ps
 # of hold.
 set setup_margin_ps 13
+set eco_allowance_ps 2
 set hold_floor_ps 10
 
 # The kit's delay cells fall under the *xp* pattern of dont_use_cells and are freed
