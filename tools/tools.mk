@@ -48,3 +48,10 @@ lint = mkdir -p $(3) \
 EQUIV_VERSION := $(shell eqcheck --version)
 equivalence = mkdir -p $(3) && tools/equiv $(addprefix --remove-port ,$(6)) $(addprefix --drop-box-pin ,$(7)) $(1) $(2) $(3) $(4) $(5) >$(3)/equiv.log 2>&1 \
 	|| { tail -n 30 $(3)/equiv.log; exit 1; }
+
+# $(call equivalence_release,TOP,NETLIST,OUT_DIR,LIST,OLD_TREE,NUM_TILES,OLD_SOURCES): the
+# netlist's registers against an earlier release's RTL in OLD_TREE, paired one to one by
+# name, with the registers and pins that LIST names left out or renamed; tools/equiv_release
+# writes OUT_DIR/summary.tsv with each proof's exit status and time
+equivalence_release = mkdir -p $(3) && tools/equiv_release $(1) $(2) $(3) $(4) $(5) $(6) $(7) >$(3)/equiv.log 2>&1 \
+	|| { tail -n 30 $(3)/equiv.log; exit 1; }
