@@ -143,6 +143,31 @@ equiv-final-tile: $(FLAT)/inputs/isp_tile.v build/isp_tile/synth/isp_tile.v $(RE
 equiv-final-top: $(FLAT)/inputs/isp_top.v build/isp_top/synth/isp_top.v $(REL_SOURCES_READY)
 	$(call equivalence,isp_top,$<,$(REL_TOP_PNR)/equiv,build/isp_top/synth/stages,$(REL_TOP_SOURCES),scan_out,isp_tile/scan_in)
 
+# The registers of this release's synthesized netlists against release 1.4's RTL, paired
+# one to one by name. The list names the registers and pins that release 1.5 changed,
+# each left out or renamed with its reason. Generated file, committed: the report.
+EQUIV14_DIR := build/equiv-release-1.4
+EQUIV14_LIST := designs/equiv_release14.tsv
+EQUIV14_REPORT := runs/reports/equiv_release14.txt
+
+.PHONY: equiv-release-1.4 equiv-release-1.4-tile equiv-release-1.4-top
+
+equiv-release-1.4: equiv-release-1.4-tile equiv-release-1.4-top
+	python3 scripts/equiv_release_report.py --old 1.4 --old-commit $(call release_commit,1.4) \
+		--level isp_tile $(EQUIV14_DIR)/isp_tile/summary.tsv build/isp_tile/synth/isp_tile.v \
+		--level isp_top $(EQUIV14_DIR)/isp_top/summary.tsv build/isp_top/synth/isp_top.v --out $(EQUIV14_REPORT)
+
+$(EQUIV14_DIR)/src/design.json:
+	rm -rf $(EQUIV14_DIR)/src
+	mkdir -p $(EQUIV14_DIR)/src
+	git archive $(call release_commit,1.4) rtl constraints designs design.json | tar -x -C $(EQUIV14_DIR)/src
+
+equiv-release-1.4-tile: synth-tile $(EQUIV14_DIR)/src/design.json
+	$(call equivalence_release,isp_tile,build/isp_tile/synth/isp_tile.v,$(EQUIV14_DIR)/isp_tile,$(EQUIV14_LIST),$(EQUIV14_DIR)/src,-,$$(scripts/design_field $(EQUIV14_DIR)/src/designs/isp_tile.json files))
+
+equiv-release-1.4-top: synth-top $(EQUIV14_DIR)/src/design.json
+	$(call equivalence_release,isp_top,build/isp_top/synth/isp_top.v,$(EQUIV14_DIR)/isp_top,$(EQUIV14_LIST),$(EQUIV14_DIR)/src,$(or $(NUM_TILES),-),$$(scripts/design_field $(EQUIV14_DIR)/src/design.json files))
+
 # LAYOUT
 -include flow/isp_tile.mk
 -include flow/isp_top.mk

@@ -150,6 +150,36 @@ eco2-fold-check`). Release 1.4 changes no RTL for power: its levers are in the l
 flow, and the two RTL levers that the power review found (design review, cases 45
 and 46) are left for a later release.
 
+## Registers against release 1.4
+
+`make equiv-release-1.4` proves the registers of the synthesized netlists of both
+levels equal to release 1.4's RTL (commit 121ca01), paired one to one by name, beside
+the proofs against their own RTL. Release 1.4's RTL is synthesized again with a
+word-level reference that names each register as the netlists do, and that reference
+is proved equal to release 1.4's RTL first. Each register's data and clock pins and
+each clock gate's enable are compared. At commit ee3ae96 this proves 7,335 flip-flops
+and 172 clock gates of the tile and 8,975 flip-flops and 236 clock gates of the top,
+in about 20 s a level. The generated report `runs/reports/equiv_release14.txt` lists
+them.
+
+The decoder's stage 3 strobes moved into the column copies (`write`) and into
+`stage_unit_strobe`. They are mapped to release 1.4's `stage_strobe[48]` to
+`stage_strobe[63]` by the list below and proved. The registers that cannot be mapped
+are left out, and so are the pins that they drive. The list is
+`designs/equiv_release14.tsv`, and a change of the RTL that moves a register makes the
+target fail until the list follows it.
+
+| level | left out | reason |
+|---|---|---|
+| isp_tile | `input_data`, `bus_stream`, `bus_address`, `bus_data` | clocked through the new input and bus gates, so they load less often than in release 1.4 |
+| isp_tile | pre-adder stage 2 (`bank2`, `near_pair`, `far_pair`), ALU stage 9 (`sample_out`), lookup stage 10 (`low_knot`, `high_knot`) | load through the new stream select, so their data equals release 1.4's only in the cycles in which they load |
+| isp_tile | pre-adder stage 3 (`lane_coefficient`, `output_number`), MAC stage 8 (`sample`) | read the mode and coefficients by the new `held_stream` |
+| isp_tile | `held_stream` of the pre-adder, MAC, ALU and lookup, `input_gate`, `bus_gate` | new |
+| isp_tile | the clock gates of pre-adder stage 2, ALU stage 9 and MAC stage 8 | unchanged, but they clock only registers that are left out |
+| isp_top | the column copies `apply_q`, `stream_q`, `addr_q`, `data_q` and their gates | new. Six copies of `stage_apply[3]` do not pair one to one, and the payload copies load only for their own column |
+| isp_top | the SRAM clock gates, and the SRAMs' clock pins | new gates. The clock pins are tied to `clk` in both designs, so the other SRAM pins are compared |
+| isp_top | the tiles' `cfg_apply`, `cfg_stream`, `cfg_addr` and `cfg_data` pins | driven by the column copies |
+
 ## What is closed and what is open
 
 Release 1.4 has SIGNOFF PASS at both levels from `make signoff` (R44) and from the
@@ -243,6 +273,7 @@ does not list.
 | `make abstract-check` | both abstracts' size and pins against release 1.1's lists in `runs/reports/release-1.1/` |
 | `make model-test` | the reference model's known-answer cases |
 | `make equiv-final` | proves each level's routed, scan-stitched netlist equal to the RTL |
+| `make equiv-release-1.4` | proves the registers of both synthesized netlists equal to release 1.4's RTL, paired by name, and writes `runs/reports/equiv_release14.txt` |
 | `make scan-shift` | shifts every scan chain of the routed netlists in simulation |
 | `make flat-timing` | times both levels flat at SS and FF in both modes and writes the crossbar pair and insertion reports to `runs/reports/` |
 | `make handoff` | collects, for each level, the GDS, routed netlist, SPEF, LEF abstract, Liberty at SS, TT and FF and self-contained SDC files by mode, with both reports, the spare census and the hand-off note, in `build/handoff/` |
