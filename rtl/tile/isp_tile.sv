@@ -56,9 +56,11 @@ module isp_tile (
   logic [8:0][1:0] output_number;
   logic stage8_valid;
   logic stage8_stream;
+  logic stage8_sample_stream;
   logic [2:0][15:0] mac_sample;
   logic stage9_valid;
   logic stage9_stream;
+  logic stage9_sample_stream;
   logic [2:0][15:0] alu_sample;
   logic stage14_valid;
   logic stage14_stream;
@@ -240,6 +242,7 @@ module isp_tile (
     .shift         (shift),
     .valid_out     (stage8_valid),
     .stream_out    (stage8_stream),
+    .sample_stream (stage8_sample_stream),
     .sample        (mac_sample)
   );
 
@@ -249,12 +252,14 @@ module isp_tile (
     .test_enable (scan_en),
     .valid_in    (stage8_valid),
     .stream_in   (stage8_stream),
+    .sample_stream_in  (stage8_sample_stream),
     .sample_in   (mac_sample),
     .mode        (mode),
     .alu_a       (alu_a),
     .alu_b       (alu_b),
     .valid_out   (stage9_valid),
     .stream_out  (stage9_stream),
+    .sample_stream_out (stage9_sample_stream),
     .sample_out  (alu_sample)
   );
 
@@ -264,6 +269,7 @@ module isp_tile (
     .test_enable (scan_en),
     .valid_in    (stage9_valid),
     .stream_in   (stage9_stream),
+    .sample_stream_in  (stage9_sample_stream),
     .sample_in   (alu_sample),
     .mode        (mode),
     .knot        (knot),

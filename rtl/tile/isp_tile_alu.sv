@@ -5,12 +5,14 @@ module isp_tile_alu (
   input  logic             test_enable,
   input  logic             valid_in,        // stage 8
   input  logic             stream_in,
+  input  logic             sample_stream_in, // stream of sample_in, held between loads
   input  logic [2:0][15:0] sample_in,
   input  logic [1:0][7:0]  mode,
   input  logic [1:0][15:0] alu_a,
   input  logic [1:0][15:0] alu_b,
   output logic             valid_out,       // stage 9
   output logic             stream_out,
+  output logic             sample_stream_out,
   output logic [2:0][15:0] sample_out
 );
 
@@ -29,19 +31,11 @@ module isp_tile_alu (
   logic [2:0][15:0] result;
   logic stage_clock;
 
-  logic held_stream;                 // stream of the stage-9 registers
-  logic select;
-
-  // The select follows the stream only with a valid sample, so the lanes see no
-  // change in the cycles in which stage 9 does not load.
-  always_ff @(posedge stage_clock) begin
-    held_stream <= stream_in;
-  end
-
-  assign select = valid_in ? stream_in : held_stream;
-  assign operation = mode[select][6:4];
-  assign first = alu_a[select];
-  assign second = alu_b[select];
+  // The operands follow the stream of the samples held at the input, which changes
+  // only when they load, so the lanes see no change between valid samples.
+  assign operation = mode[sample_stream_in][6:4];
+  assign first = alu_a[sample_stream_in];
+  assign second = alu_b[sample_stream_in];
   assign first_below_second = first < second;
 
   // OPERATIONS
@@ -118,6 +112,7 @@ module isp_tile_alu (
 
   always_ff @(posedge stage_clock) begin
     sample_out <= result;
+    sample_stream_out <= sample_stream_in;
   end
 
   always_ff @(posedge clk) begin

@@ -5,6 +5,7 @@ module isp_tile_lookup (
   input  logic                   test_enable,
   input  logic                   valid_in,        // stage 9
   input  logic                   stream_in,
+  input  logic                   sample_stream_in, // stream of sample_in, held between loads
   input  logic [2:0][15:0]       sample_in,
   input  logic [1:0][7:0]        mode,
   input  logic [1:0][32:0][15:0] knot,
@@ -63,17 +64,9 @@ module isp_tile_lookup (
 
   // STAGE 10 KNOT SELECT
   // With the lookup off the sample passes as both knots, so the step is 0.
-  // The select follows the stream only with a valid sample, as at the ALU.
-  logic held_stream;                 // stream of the stage-10 registers
-  logic select;
-
-  always_ff @(posedge stage_clock[10]) begin
-    held_stream <= stream_in;
-  end
-
-  assign select = valid_in ? stream_in : held_stream;
-  assign enable = mode[select][7];
-  assign table_knots = knot[select];
+  // The knots follow the stream of the samples held at the input, as at the ALU.
+  assign enable = mode[sample_stream_in][7];
+  assign table_knots = knot[sample_stream_in];
 
   for (genvar o = 0; o < 3; o++) begin : segment
     logic [4:0] index;

@@ -12,6 +12,7 @@ module isp_tile_mac (
   input  logic [1:0][2:0][4:0] shift,
   output logic                 valid_out,        // stage 8
   output logic                 stream_out,
+  output logic                 sample_stream,      // stream of the stage-8 samples
   output logic [2:0][15:0]     sample
 );
 
@@ -179,6 +180,7 @@ module isp_tile_mac (
 
   always_ff @(posedge stage_clock[8]) begin
     sample <= saturated;
+    sample_stream <= held_stream;
   end
 
   assign valid_out = valid[8];
