@@ -89,6 +89,8 @@ R46    121ca01     both      CI, fresh clone     +3.3      0        +7.3     -- 
 R47    121ca01     both      flat timing and     +1.2      0        +8.1     --        --     --           `r47_margins_release14.rst`_
                              sign-off, endpoint
                              comparison
+R48    121ca01     both      make release-1.4,   +3.3      0        +7.3     0         0      5,652 tile,  `r48_release14_rebuilt.rst`_
+                             PASS                                                              8,009 top
 =====  ==========  ========  ==================  ========  =======  =======  ========  =====  ===========  ==============================
 
 R03's -5.8 ps is a scan path from the west to the east end timed at 667 ps, and its
@@ -158,6 +160,7 @@ tile's (the top's: +19.0 and +8.9 ps).
 .. _r45_release14_bars_and_handoff.rst: r45_release14_bars_and_handoff.rst
 .. _r46_ci_fresh_clone.rst: r46_ci_fresh_clone.rst
 .. _r47_margins_release14.rst: r47_margins_release14.rst
+.. _r48_release14_rebuilt.rst: r48_release14_rebuilt.rst
 
 R40 rebuilt release 1.3 from its commit, with the same final DEFs as R38; its
 figures are sign-off's. R41's figures are the flat block's on release 1.3 after the
