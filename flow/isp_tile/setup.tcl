@@ -124,14 +124,16 @@ set spare_reach_um 20
 # the tree from 2.83 to about 2.0 mW on the workload (run R42); with x12 and x16f
 # at 50 ps it was the tile's largest consumer. Leaves at 70 ps saved 0.23 mW more,
 # but the tile's configuration inputs then needed 13 ps more setup at its pins, and
-# the top's configuration bus missed by 29 ps (run R44). Where the builder takes a
-# limit on skew, it is held to 10 ps.
+# the top's configuration bus missed by 29 ps (run R44). The builder's skew limit is
+# 40 ps of the tile's 60 ps share: at 10 ps it balanced the small gated branches of
+# the context registers with chains of delay buffers, 786 tree buffers against 419 at
+# 40 ps, and the tile drew 0.44 mW more (release 1.5 trials).
 set clock_port clk
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
 set clock_root_buffer BUFx12_ASAP7_75t_SL
 set clock_wire_layer M5
 set clock_slew_target_ps 60
-set clock_skew_target_ps 10
+set clock_skew_target_ps 40
 # At 5 ps the tile signed off at +5.7 ps hold (run R29), under release 1.0's flat +7.9 ps
 set hold_margin_ps 8
 # The router read hold at most 5.67 ps better than sign-off (run R47), so the final
