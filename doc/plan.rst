@@ -845,6 +845,9 @@ no.  lever                                report line that calls for it      est
                                           ``bus_*`` load in every cycle
 10   Bus stage for each tile column       R44 pass 2: setup -28.8 ps on      +0.2 mW block  156 more flip-flops at the top
      (timing, not power)                  ``cfg_data`` of the far tiles
+11   Operand isolation at the MAC's       "MAC 1.321", "lookup 0.631",       -0.4 mW tile   the held stream must equal the
+     rounding, the ALU and the lookup     "ALU 0.505"; their stream selects                 stream in every loading cycle
+                                          change in every cycle
 ===  ===================================  =================================  =============  ===================================
 
 Levers 7 to 9 together would take the tile to about 6.9 mW and the block to about
@@ -865,11 +868,14 @@ clock. A frame start with a new width changes only which blocks are read, not th
 enable's timing. A write and a read of one word in neighbouring cycles are two
 accesses with two edges. The gate adds its delay (about 20 ps at SS) to the SRAM's
 clock, which costs hold into the SRAM (50 ps on every input) and setup from its read
-data. The flow therefore takes the gate's clock pin, not the SRAM's, from above the
-nearest ungated leaf, one level higher than before, to keep the SRAM's clock a few
-buffer delays ahead of the registers. Setup into the SRAM and from its read data to
-the word registers had over 150 ps to spare in release 1.4 on the typical-only model
-with its derate.
+data. The flow takes the gate's clock pin, not the SRAM's, from three levels above the
+nearest ungated leaf, as it took the SRAM's. Taken a level higher to make up for the
+gate, the hook-ups loaded nets next to the trunk and raised the top's skew at the clock
+stage from 115.9 to 151.5 ps, so the SRAMs are now clocked about with the registers
+(444.7 to 477.2 ps early at SS, against 402.6 to 446.8 in release 1.4) and hold repair
+covers their 50 ps of hold. Setup into the SRAM and from its read data to the word
+registers had over 150 ps to spare in release 1.4 on the typical-only model with its
+derate.
 
 Operand isolation. The pre-adder selects one stream's window, border and shape by the
 stage-1 stream bit, which changes in every cycle, so its adders switch in every
@@ -894,6 +900,41 @@ The select adds a mux level ahead of the pre-adders' 400 inputs, and it can glit
 when the stream bit and a centre's valid change on the same edge. The workload's
 activity is counted without delays, so neither the estimate nor sign-off's power
 sees such glitches.
+
+MAC, ALU and lookup. The MAC's rounding takes its shift by a stream register that
+loads with the stage-7 sums, and the stage-8 register passes that stream on with the
+samples. The ALU selects its operands and the lookup its knots by the stream that
+arrives with their input samples, a register of the stage before, so neither needs a
+select mux. A first version selected through a mux, as the pre-adder does, and its
+tile held 69.2% of the core at the floorplan, over the floorplan check's 68 +/- 1%.
+
+Trials
+~~~~~~
+
+Each lever was judged on the workload estimate at the clock stage, where it acts,
+and then measured by sign-off's power check on the final layout:
+
+=======================================================  ============  ===========  ============
+tile (mW)                                                estimate      sign-off     at the
+                                                         4_clock                    floorplan
+=======================================================  ============  ===========  ============
+release 1.4 rebuilt (run R48)                            7.846         7.564        68.0%
+lever 7 alone                                            7.701         --           67.9%
+lever 8 alone                                            7.082         --           67.9%
+levers 7 and 8                                           7.163         7.117        67.9%
+levers 7, 8 and 11, ALU and lookup through a mux         6.335         6.152        69.2%
+levers 7, 8 and 11, ALU and lookup by held registers     6.689         6.534        68.7%
+the same with the tree's skew limit at 40 ps             6.325         6.094        68.7%
+=======================================================  ============  ===========  ============
+
+Lever 8 saved 0.76 mW against an estimate of 0.5, lever 7 0.15 against 0.2, and lever
+11 0.47 to 0.83 mW against 0.4, depending on the tree. The trees of these netlists
+came out with 690 to 790 buffers against release 1.4's 329, because the builder,
+held to 10 ps of skew, balanced the context registers' small gated branches with
+chains of x4 and x8 buffers. The tile's share of the skew is 60 ps, so its limit is
+now 40 ps, which left 419 buffers and 18.8 ps of skew in the tree. At the top, lever
+9 took the clock-stage estimate from 222.3 mW (R48, tile at 7.564 mW) to 153.3 mW
+(tile at 7.117 mW), of which about 63 mW is the SRAMs' clock pins.
 
 Not taken: the last shared bus stage's payload gate still opens on tile writes,
 which configuration writes make rare (under 0.1% of workload cycles), so narrowing
