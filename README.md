@@ -157,7 +157,7 @@ levels equal to release 1.4's RTL (commit 121ca01), paired one to one by name, b
 the proofs against their own RTL. Release 1.4's RTL is synthesized again with a
 word-level reference that names each register as the netlists do, and that reference
 is proved equal to release 1.4's RTL first. Each register's data and clock pins and
-each clock gate's enable are compared. At commit ee3ae96 this proves 7,335 flip-flops
+each clock gate's enable are compared. At commit 757186b this proves 7,335 flip-flops
 and 172 clock gates of the tile and 8,975 flip-flops and 236 clock gates of the top,
 in about 20 s a level. The generated report `runs/reports/equiv_release14.txt` lists
 them.
@@ -172,9 +172,9 @@ target fail until the list follows it.
 | level | left out | reason |
 |---|---|---|
 | isp_tile | `input_data`, `bus_stream`, `bus_address`, `bus_data` | clocked through the new input and bus gates, so they load less often than in release 1.4 |
-| isp_tile | pre-adder stage 2 (`bank2`, `near_pair`, `far_pair`), ALU stage 9 (`sample_out`), lookup stage 10 (`low_knot`, `high_knot`) | load through the new stream select, so their data equals release 1.4's only in the cycles in which they load |
-| isp_tile | pre-adder stage 3 (`lane_coefficient`, `output_number`), MAC stage 8 (`sample`) | read the mode and coefficients by the new `held_stream` |
-| isp_tile | `held_stream` of the pre-adder, MAC, ALU and lookup, `input_gate`, `bus_gate` | new |
+| isp_tile | pre-adder stage 2 (`bank2`, `near_pair`, `far_pair`) | load through the new stream select, so their data equals release 1.4's only in the cycles in which they load |
+| isp_tile | pre-adder stage 3 (`lane_coefficient`, `output_number`), MAC stage 8 (`sample`), ALU stage 9 (`sample_out`), lookup stage 10 (`low_knot`, `high_knot`) | read the mode, coefficients, shifts, operands or knots by a held stream register in place of the stream bit |
+| isp_tile | `held_stream` of the pre-adder and MAC, `mac.sample_stream`, `alu.sample_stream_out`, `input_gate`, `bus_gate` | new |
 | isp_tile | the clock gates of pre-adder stage 2, ALU stage 9 and MAC stage 8 | unchanged, but they clock only registers that are left out |
 | isp_top | the column copies `apply_q`, `stream_q`, `addr_q`, `data_q` and their gates | new. Six copies of `stage_apply[3]` do not pair one to one, and the payload copies load only for their own column |
 | isp_top | the SRAM clock gates, and the SRAMs' clock pins | new gates. The clock pins are tied to `clk` in both designs, so the other SRAM pins are compared |
