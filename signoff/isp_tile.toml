@@ -70,10 +70,10 @@ min = 96.6595
 max = 96.6605
 
 # POWER
-# Release 1.4: at least 12% under release 1.3's 8.685 mW on the workload (run R38)
+# Release 1.5: at least 5% under release 1.4's 7.564 mW on the workload (run R44)
 [[goal]]
 figure = "power_mw"
-max = 7.64
+max = 7.19
 
 # FAULTS
 # ECO 2's changes, each taken back, and ALU operation 7's low side broken: each must

@@ -92,13 +92,12 @@ min = 348.5695
 max = 348.5705
 
 # POWER
-# Release 1.4: the power apart from the macros at least 12% under release 1.3's
-# 19.903 mW (238.662 - 218.759, run R38). Sign-off counts the tiles among the macros
-# with the SRAMs, so this is the top's own logic; the tiles have their own goal.
+# Release 1.5: the block at least 20% under release 1.4's 221.805 mW on the workload
+# (run R44), counted as release 1.4 counts it, with each tile at tile copy 0's power
+# and each SRAM at its Liberty view plus the locked figure
 [[goal]]
-figure = "own_power_mw"
-value = "power_mw - macro_power_mw"
-max = 17.51
+figure = "power_mw"
+max = 177.4
 
 # FAULTS
 # ECO 2's geometry change taken back: must fail the main bench, which runs the
