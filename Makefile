@@ -520,6 +520,8 @@ signoff: release-layouts $(REL_SOURCES_READY)
 	$(MAKE) --no-print-directory spare-census || failed="$$failed spare-census"; \
 	$(MAKE) --no-print-directory abstract-check || failed="$$failed abstract-check"; \
 	$(MAKE) --no-print-directory power-breakdown || failed="$$failed power-breakdown"; \
+	$(MAKE) --no-print-directory endpoint-compare || failed="$$failed endpoint-compare"; \
+	$(MAKE) --no-print-directory equiv-release-1.4 || failed="$$failed equiv-release-1.4"; \
 	if [[ -n $$failed ]]; then echo "signoff: failed:$$failed"; exit 1; fi
 
 # HAND-OFF

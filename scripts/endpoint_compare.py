@@ -189,7 +189,7 @@ def summary(rows):
 def margin_settings(path):
     text = "\n".join(read_lines(path))
     found = {}
-    for name in ("setup_margin_ps", "hold_margin_ps"):
+    for name in ("setup_margin_ps", "hold_margin_ps", "hold_floor_ps"):
         match = re.search(rf"^set {name} (\d+(?:\.\d+)?)\s*$", text, re.M)
         if not match:
             raise CompareError(f"{path}: no line 'set {name} N'")
@@ -319,18 +319,25 @@ def main():
 
     out += ["Margins", "-------", ""]
     margin_rows = []
+    short = []
     for level in LEVELS:
         shortfall, where = derived.get((level, "max"), (None, "no endpoint compared"))
         setup = 1 if shortfall is None else max(1, math.ceil(round(shortfall, 2)))
         margin_rows.append([level, "setup", "-" if shortfall is None else f"{shortfall:.2f}", f"{setup}",
                             f"{settings[level]['setup_margin_ps']:g}", where])
+        if setup > settings[level]["setup_margin_ps"]:
+            short.append(f"{level} setup needs {setup} ps of margin, the flow aims at {settings[level]['setup_margin_ps']:g}")
         shortfall, where = derived.get((level, "min"), (None, "no endpoint compared"))
         hold = 1 if shortfall is None else max(1, math.ceil(round(shortfall, 2)))
         margin_rows.append([level, "hold at " + ", ".join(HOLD_CORNERS), "-" if shortfall is None else f"{shortfall:.2f}",
-                            f"{hold}", f"{settings[level]['hold_margin_ps']:g}", where])
+                            f"{hold}", f"{settings[level]['hold_floor_ps']:g}", where])
+        if hold > settings[level]["hold_floor_ps"]:
+            short.append(f"{level} hold needs {hold} ps, the flow stops under {settings[level]['hold_floor_ps']:g}")
     out += format_table(["level", "check", "largest shortfall", "derived", "setup.tcl", "where"], margin_rows)
     out += ["", "The derived figure is the largest shortfall against the worse of flat and sign-off, over both modes",
-            "and the corners named, taken up to 1 ps and never below 1 ps."]
+            "and the corners named, taken up to 1 ps and never below 1 ps. It is held to the flow's setup margin",
+            "(setup_margin_ps) and to the hold reading under which the flow's final stage stops (hold_floor_ps)."]
+    out += [""] + ([f"MISS {line}" for line in short] or ["every derived margin is within the flow's"])
 
     Path(arguments.out).parent.mkdir(parents=True, exist_ok=True)
     Path(arguments.out).write_text("\n".join(out) + "\n")
@@ -340,6 +347,8 @@ def main():
         for row in details:
             handle.write("\t".join(row) + "\n")
     print("\n".join(out))
+    if short:
+        fail("; ".join(short))
 
 
 if __name__ == "__main__":
