@@ -27,11 +27,11 @@ SIM_THREADS := 4
 # $(call simulate,FILE_LIST,TOP,PLUSARGS,SEED,SOURCES); SOURCES may hold -I DIR
 simulate = poppy sim --threads $(SIM_THREADS) $(5) -f $(1) --top $(2) --seed $(4) $(3)
 
-# $(call simulate_activity,FILE_LIST,TOP,PLUSARGS,SEED,SOURCES,SAIF,SCOPE,MODULE): a SAIF
-# of the instance SCOPE (dotted path), with every variable of MODULE's instances
-# starting at 1 where the simulator would start it unknown
+# $(call simulate_activity,FILE_LIST,TOP,PLUSARGS,SEED,SOURCES,SAIF,SCOPE,MODULE,START): a
+# SAIF of the instance SCOPE (dotted path), with every variable of MODULE's instances
+# starting at START (0 or 1, default 1) where the simulator would start it unknown
 simulate_activity = poppy sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) $(5) -f $(1) --top $(2) --seed $(4) \
-	--two-state=1 --two-state-module $(8) --activity $(6) --activity-scope '$(7)' $(3)
+	--two-state=$(or $(9),1) --two-state-module $(8) --activity $(6) --activity-scope '$(7)' $(3)
 
 # LINT
 # $(call lint,TOP,SOURCES,OUT_DIR); the kit's cells that the RTL places are
