@@ -436,9 +436,11 @@ $(POWER_OUT)/netlist.v: $(POWER_DB) scripts/power_netlist.tcl
 		|| { tail -n 30 $(POWER_OUT)/netlist.log; exit 1; }
 
 # The kit's flop models hold QN, so starting every variable at 1 starts every register
-# at 0, as the sign-off's own run of the workload does
+# at 0, as the sign-off's own run of the workload does. POWER_REGISTER_START=1 starts
+# them at 1 instead, to show how much the figure owes to the start state.
+POWER_REGISTER_START ?= 0
 $(POWER_OUT)/activity.saif: $(POWER_OUT)/netlist.v $(SCAN_MODELS) $(REL_SOURCES_READY)
-	$(call simulate_activity,$(BENCH_LIST),$(BENCH_TOP),+test=workload +period_ns=$(CLOCK_PERIOD_NS),1,$(POWER_BENCH_SOURCES) $<,$@,$(POWER_SCOPE),$(POWER_LEVEL)) \
+	$(call simulate_activity,$(BENCH_LIST),$(BENCH_TOP),+test=workload +period_ns=$(CLOCK_PERIOD_NS),1,$(POWER_BENCH_SOURCES) $<,$@,$(POWER_SCOPE),$(POWER_LEVEL),$(if $(filter 1,$(POWER_REGISTER_START)),0,1)) \
 		</dev/null >$(POWER_OUT)/activity.log 2>&1 || { tail -n 30 $(POWER_OUT)/activity.log; exit 1; }
 	[[ $$(tail -n 1 $(POWER_OUT)/activity.log) == "BENCH PASS" ]] || { tail -n 30 $(POWER_OUT)/activity.log; rm -f $@; exit 1; }
 
