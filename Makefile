@@ -22,7 +22,7 @@ TILE_SOURCES := $(call design_field,designs/isp_tile.json,files)
 # RELEASE
 # The sources build release 1.4; earlier releases are rebuilt from their own commits
 # (see EARLIER RELEASES)
-RELEASE := 1.4
+RELEASE := 1.5
 REL_SOURCE :=
 REL_SOURCES_READY :=
 REL_TILE_DESIGN := designs/isp_tile.json

@@ -82,12 +82,12 @@ set spare_reach_y_um 7.5
 set spare_reach_um 65
 
 # SETUP AND HOLD
-# On release 1.4's layouts the router read the top's endpoints up to 12.54 ps better
-# in setup than sign-off, and 9.40 ps better in hold, mostly on paths through the
-# tile's timing view (run R47). Repair therefore aims 13 ps past zero in setup, hold
-# repair keeps that margin, and the final stage stops under 13 ps of setup or 10 ps
-# of hold.
-set setup_margin_ps 13
+# The router reads the top's endpoints better than sign-off, mostly on paths through
+# the tile's timing view: up to 12.54 ps in setup and 9.40 ps in hold on release
+# 1.4's layouts (run R47), and 15.36 ps in setup on the first layouts of release 1.5
+# (run R49). Repair therefore aims 16 ps past zero in setup, hold repair keeps that
+# margin, and the final stage stops under 16 ps of setup or 10 ps of hold.
+set setup_margin_ps 16
 set eco_allowance_ps 2
 set hold_floor_ps 10
 
