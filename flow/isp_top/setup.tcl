@@ -82,18 +82,20 @@ set spare_reach_y_um 7.5
 set spare_reach_um 65
 
 # SETUP AND HOLD
-# The router reads the top's endpoints better than sign-off, mostly on paths through
-# the tile's timing view: up to 12.54 ps in setup and 9.40 ps in hold on release
-# 1.4's layouts (run R47), and 15.36 ps in setup on the first layouts of release 1.5
-# (run R49). Repair therefore aims 16 ps past zero in setup, hold repair keeps that
-# margin, and the final stage stops under 16 ps of setup or 10 ps of hold.
-set setup_margin_ps 16
+# The router reads some of the top's endpoints better than sign-off: by up to 12.54 ps
+# in setup and 9.40 ps in hold on release 1.4's layouts (run R47), and by 15.36 and
+# 16.67 ps in setup and 9.95 and 10.99 ps in hold on two layouts of release 1.5 (run
+# R49), each time on other endpoints. The largest moved by up to 4 ps from one layout
+# to the next, so repair aims 20 ps past zero in setup and hold repair keeps that
+# margin, hold repair aims at 14 ps, and the final stage stops under 20 ps of setup
+# or 12 ps of hold.
+set setup_margin_ps 20
 set eco_allowance_ps 2
-set hold_floor_ps 10
+set hold_floor_ps 12
 
 # The kit's delay cells fall under the *xp* pattern of dont_use_cells and are freed
 # for hold repair alone: with buffers only it took 1,466 cells, with them 850.
-set hold_margin_ps 12
+set hold_margin_ps 14
 set hold_cells HB*xp67_ASAP7_75t_L
 
 # Clock limits of the specification, and the plan's budget from the port to a tile pin:
