@@ -85,3 +85,48 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/step_low_side.patch"
 fails = "bench"
+
+# Release 1.5's gated input and bus registers and the pre-adder's held select, each
+# broken. The assertions in checks/ must name each one in the simulator's run of the
+# bench with the checks bound in, because the design check refuses a bench that binds
+# into the design. The main bench alone misses the three gates left open too long in
+# every run, and the bus gate without its apply term in 3 of its 12.
+[[fault]]
+patch = "tests/faults/input_gate_misses_write.patch"
+command = "make bench BENCH_LIST=checks/isp_checks.f"
+says = "tile input register differs from its free-running shadow at a valid pixel"
+
+[[fault]]
+patch = "tests/faults/input_gate_open_after_valid.patch"
+command = "make bench BENCH_LIST=checks/isp_checks.f"
+says = "tile input register loads without a valid pixel"
+
+[[fault]]
+patch = "tests/faults/held_sample_read.patch"
+command = "make bench BENCH_LIST=checks/isp_checks.f"
+says = "the pre-adder reads a held input sample that differs from its free-running shadow"
+
+[[fault]]
+patch = "tests/faults/bus_gate_without_apply.patch"
+command = "make bench BENCH_LIST=checks/isp_checks.f"
+says = "tile bus register differs from its free-running shadow at a write or an apply"
+
+[[fault]]
+patch = "tests/faults/bus_gate_open.patch"
+command = "make bench BENCH_LIST=checks/isp_checks.f"
+says = "tile bus register loads without a write or an apply"
+
+[[fault]]
+patch = "tests/faults/preadd_select_held_index.patch"
+command = "make bench BENCH_LIST=checks/isp_checks.f"
+says = "stage 2 of the pre-adder loads from a select other than release 1.4's"
+
+[[fault]]
+patch = "tests/faults/preadd_stage3_current_select.patch"
+command = "make bench BENCH_LIST=checks/isp_checks.f"
+says = "stage 3 of the pre-adder loads coefficients other than release 1.4's"
+
+[[fault]]
+patch = "tests/faults/preadd_select_either_stream.patch"
+command = "make bench BENCH_LIST=checks/isp_checks.f"
+says = "the pre-adder select moves in a cycle without a stage-2 load"

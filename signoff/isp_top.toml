@@ -105,3 +105,39 @@ max = 177.4
 [[fault]]
 patch = "tests/faults/odd_geometry_taken_back.patch"
 fails = "bench"
+
+# Release 1.5's SRAM clock gates and bus column stages, each broken. The assertions
+# in checks/ must name each one in the simulator's run of the bench with the checks
+# bound in, because the design check refuses a bench that binds into the design. The
+# main bench alone misses the early SRAM gate, the word register that loads at every
+# pixel and the column stage that loads with any write in every run, and the column
+# stage without its apply term in its workload run.
+[[fault]]
+patch = "tests/faults/sram_gate_open_early.patch"
+command = "make bench BENCH_LIST=checks/isp_checks.f"
+says = "a clock edge without an access"
+
+[[fault]]
+patch = "tests/faults/sram_gate_misses_write.patch"
+command = "make bench BENCH_LIST=checks/isp_checks.f"
+says = "an access without exactly one clock edge"
+
+[[fault]]
+patch = "tests/faults/word_register_every_pixel.patch"
+command = "make bench BENCH_LIST=checks/isp_checks.f"
+says = "loads without a read of its SRAM in the cycle before"
+
+[[fault]]
+patch = "tests/faults/column_payload_without_apply.patch"
+command = "make bench BENCH_LIST=checks/isp_checks.f"
+says = "bus payload differs from release 1.4's last stage at a write or an apply"
+
+[[fault]]
+patch = "tests/faults/column_payload_any_write.patch"
+command = "make bench BENCH_LIST=checks/isp_checks.f"
+says = "bus payload changes without a write to its column or an apply"
+
+[[fault]]
+patch = "tests/faults/column_write_swapped.patch"
+command = "make bench BENCH_LIST=checks/isp_checks.f"
+says = "bus write or apply differs from release 1.4's last stage"
