@@ -56,7 +56,7 @@ RUN ?=
 SIGNOFF_FLAGS ?=
 SEED ?= 1
 
-.PHONY: FORCE synth synth-tile synth-top equiv equiv-tile equiv-top equiv-final equiv-final-tile equiv-final-top lint sim bench xcheck \
+.PHONY: gate-checks FORCE synth synth-tile synth-top equiv equiv-tile equiv-top equiv-final equiv-final-tile equiv-final-top lint sim bench xcheck \
 	early early-tile early-top floorplan-check floorplan-check-tile floorplan-check-top spare-census spare-census-tile spare-census-top slvt ci ci-bench ci-build ci-top-layout-checks ci-other-checks signoff handoff \
 	scan-shift scan-shift-tile scan-shift-top flat-timing release-layouts model-test
 
@@ -85,6 +85,12 @@ bench: $(REL_SOURCES_READY)
 		rm -f $$log; \
 	done < <(scripts/design_field $(REL_TOP_DESIGN) bench.plusargs --lines); \
 	[[ $$failed -eq 0 ]]
+
+# The bench with the clock-gate assertions of checks/ bound into the RTL. Sign-off's
+# design check refuses a bind in its own bench, so they run here, in CI and in each
+# fault of the sign-off configurations.
+gate-checks: $(REL_SOURCES_READY)
+	$(MAKE) --no-print-directory bench BENCH_LIST=$(REL_SOURCE)checks/isp_checks.f
 
 # Known-answer cases of the reference model
 model-test: $(REL_SOURCES_READY)
@@ -476,6 +482,7 @@ ci-bench:
 	scripts/ci_step signoff-tile -- signoff run signoff/$(REL_TILE_SIGNOFF).toml --only $(CI_CHECKS) --out build/signoff-work/ci-isp_tile
 	scripts/ci_step signoff-top -- signoff run signoff/$(REL_TOP_SIGNOFF).toml --only $(CI_TOP_CHECKS) --out build/signoff-work/ci-isp_top
 	scripts/ci_step xcheck -- $(MAKE) --no-print-directory xcheck
+	scripts/ci_step gate-checks -- $(MAKE) --no-print-directory gate-checks
 	scripts/ci_step model-test -- $(MAKE) --no-print-directory model-test
 
 ci-build:
@@ -517,6 +524,7 @@ signoff: release-layouts $(REL_SOURCES_READY)
 	$(MAKE) --no-print-directory scan-shift || failed="$$failed scan-shift"; \
 	$(MAKE) --no-print-directory flat-timing || failed="$$failed flat-timing"; \
 	$(MAKE) --no-print-directory xcheck || failed="$$failed xcheck"; \
+	$(MAKE) --no-print-directory gate-checks || failed="$$failed gate-checks"; \
 	$(MAKE) --no-print-directory slvt || failed="$$failed slvt"; \
 	$(MAKE) --no-print-directory floorplan-check || failed="$$failed floorplan-check"; \
 	$(MAKE) --no-print-directory spare-census || failed="$$failed spare-census"; \
