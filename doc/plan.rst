@@ -647,6 +647,15 @@ report holds the branch to that budget, and every flop to the caps. In flat timi
 R44 the tile pins lie at 315 to 322 ps, every flop within 523 ps of the port, and the
 skew is 109.4 ps at SS, over the 90 ps share above and inside the 120 ps cap.
 
+Release 1.5 states the skew share with the derates in it, since the skew is read as
+the latest late arrival less the earliest early one over every flop, and a flop's
+own early and late arrivals lie about 55 ps apart at SS. Of the 120 ps cap, the
+derates take 60 ps, the top tree's spread over its registers and the tile pins 40 ps,
+and the tile's own tree 20 ps (its builder's limit is 40 ps, and it builds about
+19 ps). Each level's clock report and flat timing hold the sum to the cap. On the
+first layouts of release 1.5 the flat skew is 100.2 ps at SS (run R49), with the top
+registers' early arrivals spread over 39.6 ps and the tile trees' over 18.8 ps.
+
 The per-tile insertion delay at SS and FF is reported against both caps, and until
 that report exists these figures are estimates. On the routed top (run R06) the
 clock reaches the latest tile pin in 296 ps and the latest flop in 511 ps at SS, the
