@@ -91,6 +91,11 @@ R47    121ca01     both      flat timing and     +1.2      0        +8.1     -- 
                              comparison
 R48    121ca01     both      make release-1.4,   +3.3      0        +7.3     0         0      5,652 tile,  `r48_release14_rebuilt.rst`_
                              PASS                                                              8,009 top
+R49    a473cc1     both      make signoff,       +7.9      0        +9.6     0         0      5,693 tile,  `r49_release15_working_signoff.rst`_
+                             working build,                                                    8,103 top
+                             margins
+R50    c11f7a2+    isp_tile  lever trials,       +2.6 to   0        --       0         0      5,689 to     `r50_release15_lever_trials.rst`_
+                             power                +15.1                                        5,785
 =====  ==========  ========  ==================  ========  =======  =======  ========  =====  ===========  ==============================
 
 R03's -5.8 ps is a scan path from the west to the east end timed at 667 ps, and its
@@ -161,6 +166,8 @@ tile's (the top's: +19.0 and +8.9 ps).
 .. _r46_ci_fresh_clone.rst: r46_ci_fresh_clone.rst
 .. _r47_margins_release14.rst: r47_margins_release14.rst
 .. _r48_release14_rebuilt.rst: r48_release14_rebuilt.rst
+.. _r49_release15_working_signoff.rst: r49_release15_working_signoff.rst
+.. _r50_release15_lever_trials.rst: r50_release15_lever_trials.rst
 
 R40 rebuilt release 1.3 from its commit, with the same final DEFs as R38; its
 figures are sign-off's. R41's figures are the flat block's on release 1.3 after the

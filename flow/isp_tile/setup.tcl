@@ -127,7 +127,7 @@ set spare_reach_um 20
 # the top's configuration bus missed by 29 ps (run R44). The builder's skew limit is
 # 40 ps of the tile's 60 ps share: at 10 ps it balanced the small gated branches of
 # the context registers with chains of delay buffers, 786 tree buffers against 419 at
-# 40 ps, and the tile drew 0.44 mW more (release 1.5 trials).
+# 40 ps, and the tile drew 0.44 mW more (run R50).
 set clock_port clk
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
 set clock_root_buffer BUFx12_ASAP7_75t_SL
