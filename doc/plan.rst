@@ -870,12 +870,15 @@ edge and no other edge reaches the SRAM. The enable leaves a flip-flop at the st
 the cycle and settles long before the gate's latch closes. Between edges the SRAM
 holds its last read word. The word registers take read data only in the cycle after a
 read, as in release 1.4, so the held word is never used. At reset the chip-enable
-register is cleared, so the gate is shut and the SRAM sees no edge until the first
-access. In scan shift the gate's test enable opens it, as every gate of the design;
+register is cleared, so from the first reset edge the gate is shut and the SRAM sees
+no edge until the first access. In scan shift the gate's test enable opens it, as every gate of the design;
 the SRAMs are not scanned and see the shifted chip enable, as they did on the free
 clock. A frame start with a new width changes only which blocks are read, not the
-enable's timing. A write and a read of one word in neighbouring cycles are two
-accesses with two edges. The gate adds its delay (about 20 ps at SS) to the SRAM's
+enable's timing. Two accesses of one SRAM come at least two cycles apart, since
+stage 3 holds a pixel only in its owner's slots, and each gets its own edge. One word
+is read and then written two cycles later where a row's last block has two columns,
+after the word register has taken the read, and at WIDTH 8 a row writes its only
+block two cycles before the next row reads it. The gate adds its delay (about 20 ps at SS) to the SRAM's
 clock, which costs hold into the SRAM (50 ps on every input) and setup from its read
 data. The flow takes the gate's clock pin, not the SRAM's, from three levels above the
 nearest ungated leaf, as it took the SRAM's. Taken a level higher to make up for the
