@@ -276,6 +276,181 @@ module isp_tile_preadd_checks (
 
 endmodule
 
+// MAC, ALU AND LOOKUP STREAMS
+// Release 1.4 rounded by stream[7] and selected the ALU's operands and the
+// lookup's knots by stream_in. The held streams must give the same stream in
+// every cycle in which their stage loads.
+module isp_tile_mac_checks (
+  input  logic       clk,
+  input  logic       reset_n,
+  input  logic       test_enable,
+  input  logic [8:4] valid,
+  input  logic [8:4] stream,
+  input  logic       held_stream,
+  input  logic       sample_stream
+);
+
+  bit   reset_seen = 1'b0;
+  logic checking;
+
+  always @(posedge clk) begin
+    if (reset_n === 1'b0) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assign checking = reset_seen && reset_n === 1'b1 && test_enable === 1'b0;
+
+  logic load7;
+  logic load8;
+  logic held_before;
+  logic sample_before;
+
+  always_ff @(posedge clk) begin
+    load7 <= valid[6];
+    load8 <= valid[7];
+    held_before <= held_stream;
+    sample_before <= sample_stream;
+  end
+
+  // STAGE 8
+  bit mac_rounding_stream_reported = 1'b0;
+
+  mac_rounding_stream : assert property (@(posedge clk)
+    checking && valid[7] |-> held_stream === stream[7])
+    else begin
+      if (!mac_rounding_stream_reported) $error("stage 8 of the MAC rounds by a stream other than release 1.4's");
+      mac_rounding_stream_reported = 1'b1;
+    end
+
+  // HELD STREAMS
+  bit mac_stream_held_reported = 1'b0;
+
+  mac_stream_held : assert property (@(posedge clk)
+    checking |-> (load7 || held_stream === held_before) && (load8 || sample_stream === sample_before))
+    else begin
+      if (!mac_stream_held_reported) $error("a held stream of the MAC changes without a load of its stage");
+      mac_stream_held_reported = 1'b1;
+    end
+
+endmodule
+
+module isp_tile_alu_checks (
+  input  logic clk,
+  input  logic reset_n,
+  input  logic test_enable,
+  input  logic valid_in,
+  input  logic stream_in,
+  input  logic sample_stream_in,
+  input  logic sample_stream_out
+);
+
+  bit   reset_seen = 1'b0;
+  logic checking;
+
+  always @(posedge clk) begin
+    if (reset_n === 1'b0) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assign checking = reset_seen && reset_n === 1'b1 && test_enable === 1'b0;
+
+  logic load9;
+  logic sample_before;
+
+  always_ff @(posedge clk) begin
+    load9 <= valid_in;
+    sample_before <= sample_stream_out;
+  end
+
+  // STAGE 9
+  bit alu_stream_reported = 1'b0;
+
+  alu_stream : assert property (@(posedge clk)
+    checking && valid_in |-> sample_stream_in === stream_in)
+    else begin
+      if (!alu_stream_reported) $error("stage 9 of the ALU selects by a stream other than release 1.4's");
+      alu_stream_reported = 1'b1;
+    end
+
+  bit alu_stream_held_reported = 1'b0;
+
+  alu_stream_held : assert property (@(posedge clk)
+    checking && !load9 |-> sample_stream_out === sample_before)
+    else begin
+      if (!alu_stream_held_reported) $error("the held stream of the ALU changes without a load of stage 9");
+      alu_stream_held_reported = 1'b1;
+    end
+
+endmodule
+
+module isp_tile_lookup_checks (
+  input  logic clk,
+  input  logic reset_n,
+  input  logic test_enable,
+  input  logic valid_in,
+  input  logic stream_in,
+  input  logic sample_stream_in
+);
+
+  bit   reset_seen = 1'b0;
+  logic checking;
+
+  always @(posedge clk) begin
+    if (reset_n === 1'b0) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assign checking = reset_seen && reset_n === 1'b1 && test_enable === 1'b0;
+
+  // STAGE 10
+  bit lookup_stream_reported = 1'b0;
+
+  lookup_stream : assert property (@(posedge clk)
+    checking && valid_in |-> sample_stream_in === stream_in)
+    else begin
+      if (!lookup_stream_reported) $error("stage 10 of the lookup selects by a stream other than release 1.4's");
+      lookup_stream_reported = 1'b1;
+    end
+
+endmodule
+
+// WINDOW SHAPE
+// The context changes a stream's window mode only at an apply, which also clears
+// the stream's centre, so every valid centre carries the current mode.
+module isp_tile_window_checks (
+  input  logic       clk,
+  input  logic       reset_n,
+  input  logic       test_enable,
+  input  logic [1:0] window_mode,
+  input  logic       centre_valid,
+  input  logic [1:0] shape
+);
+
+  bit   reset_seen = 1'b0;
+  logic checking;
+
+  always @(posedge clk) begin
+    if (reset_n === 1'b0) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assign checking = reset_seen && reset_n === 1'b1 && test_enable === 1'b0;
+
+  bit centre_shape_reported = 1'b0;
+
+  centre_shape : assert property (@(posedge clk)
+    checking && centre_valid |-> shape === window_mode)
+    else begin
+      if (!centre_shape_reported) $error("a valid centre of the window carries a shape other than its stream's window mode");
+      centre_shape_reported = 1'b1;
+    end
+
+endmodule
+
 // Both are bound into the pre-adder, which a flat netlist of the tile does not keep,
 // so that a run on that netlist leaves them out. The tile's own registers are reached
 // upward through isp_tile.
@@ -309,3 +484,8 @@ bind isp_tile_preadd isp_tile_register_checks register_checks (
   .stream_in      (stream_in),
   .centre_valid   (centre_valid)
 );
+
+bind isp_tile_mac isp_tile_mac_checks mac_checks (.*);
+bind isp_tile_alu isp_tile_alu_checks alu_checks (.*);
+bind isp_tile_lookup isp_tile_lookup_checks lookup_checks (.*);
+bind isp_tile_window isp_tile_window_checks window_checks (.*);

@@ -130,3 +130,26 @@ says = "stage 3 of the pre-adder loads coefficients other than release 1.4's"
 patch = "tests/faults/preadd_select_either_stream.patch"
 command = "make bench BENCH_LIST=checks/isp_checks.f"
 says = "the pre-adder select moves in a cycle without a stage-2 load"
+
+# The held streams of the MAC's rounding, the ALU and the lookup, each broken. The
+# main bench alone misses both stream registers that load in every cycle, in every
+# run, and the lookup's stream taken a stage early in 8 of its 12.
+[[fault]]
+patch = "tests/faults/mac_held_stream_late.patch"
+command = "make bench BENCH_LIST=checks/isp_checks.f"
+says = "stage 8 of the MAC rounds by a stream other than release 1.4's"
+
+[[fault]]
+patch = "tests/faults/mac_sample_stream_free.patch"
+command = "make bench BENCH_LIST=checks/isp_checks.f"
+says = "a held stream of the MAC changes without a load of its stage"
+
+[[fault]]
+patch = "tests/faults/alu_sample_stream_free.patch"
+command = "make bench BENCH_LIST=checks/isp_checks.f"
+says = "the held stream of the ALU changes without a load of stage 9"
+
+[[fault]]
+patch = "tests/faults/lookup_stream_from_mac.patch"
+command = "make bench BENCH_LIST=checks/isp_checks.f"
+says = "stage 10 of the lookup selects by a stream other than release 1.4's"

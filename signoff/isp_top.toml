@@ -141,3 +141,12 @@ says = "bus payload changes without a write to its column or an apply"
 patch = "tests/faults/column_write_swapped.patch"
 command = "make bench BENCH_LIST=checks/isp_checks.f"
 says = "bus write or apply differs from release 1.4's last stage"
+
+# Bit 0 of the window's shape register inverted. The mutant campaign's survivor
+# inverts it in tile 11's stream 0 only, which the main bench misses, so the
+# assertion on the shape of every valid centre must name it. This patch inverts it
+# in every tile and stream, which the main bench also catches.
+[[fault]]
+patch = "tests/faults/window_shape_low_bit.patch"
+command = "make bench BENCH_LIST=checks/isp_checks.f"
+says = "a valid centre of the window carries a shape other than its stream's window mode"
