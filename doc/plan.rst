@@ -655,6 +655,8 @@ and the tile's own tree 20 ps (its builder's limit is 40 ps, and it builds about
 19 ps). Each level's clock report and flat timing hold the sum to the cap. On the
 first layouts of release 1.5 the flat skew is 100.2 ps at SS (run R49), with the top
 registers' early arrivals spread over 39.6 ps and the tile trees' over 18.8 ps.
+On the layouts that release 1.5 signed off (run R52) it is 87.6 ps at SS and
+63.2 ps at FF.
 
 The per-tile insertion delay at SS and FF is reported against both caps, and until
 that report exists these figures are estimates. On the routed top (run R06) the
@@ -833,8 +835,8 @@ Release 1.5 levers
 
 Release 1.5 aims at 177.4 mW for the block (20% under release 1.4's 221.8 mW, run
 R44) and 7.19 mW for the tile (5% under 7.564 mW), counted as before. Each lever
-below answers a line of R44's power report (``runs/reports/power_isp_*.txt`` and
-``clock_gates.txt``), is judged on ``make power-estimate`` at the stage where it acts,
+below answers a line of R44's power report (``runs/reports/release-1.4/power_isp_*.txt``
+and ``clock_gates.txt``), is judged on ``make power-estimate`` at the stage where it acts,
 and then joins a layout. The order of trial is the order of the table.
 
 ===  ===================================  =================================  =============  ===================================

@@ -25,7 +25,7 @@ It took 3 to 4 s a level and mode for both corners. Each flat session took 23 to
 27 s, one at a time, and all sessions ran on 4 threads. Sign-off's figures are the
 per-endpoint slacks of its own timing tables (``timing/MODE/CORNER/sta.tsv``), and
 the comparison checks that sign-off timed the same final DEFs. The table went to
-``runs/reports/endpoint_compare.txt``.
+``runs/reports/release-1.4/endpoint_compare.txt``.
 
 Flat timing is compared on paths between registers only. It takes the port budgets
 against the mean clock arrival of every flop in the block, and the SDC's reference
