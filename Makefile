@@ -341,6 +341,12 @@ ENDPOINT_REPORT := $(REL_REPORTS)/endpoint_compare.txt
 ENDPOINT_FLOW := $(foreach level,isp_tile isp_top,$(foreach mode,func shift,$(ENDPOINT_DIR)/flow/$(level)_$(mode).tsv))
 ENDPOINT_FLAT := $(foreach run,$(FLAT_RUNS),$(ENDPOINT_DIR)/flat/$(run)/endpoints.tsv)
 
+# POWER SOURCES
+# Each level's committed power sources against the ones that its grid analysis writes
+# from the final layout
+.PHONY: power-sources-check
+power-sources-check: power-sources-check-tile power-sources-check-top
+
 .PHONY: endpoint-compare
 
 endpoint-compare: $(ENDPOINT_FLOW) $(ENDPOINT_FLAT)
@@ -506,11 +512,13 @@ ci-other-checks: ci-build
 	scripts/ci_step floorplan-check-top -- $(MAKE) --no-print-directory floorplan-check-top
 	scripts/ci_step slvt -- $(MAKE) --no-print-directory slvt
 	scripts/ci_step spare-census -- $(MAKE) --no-print-directory spare-census-tile spare-census-top
+	scripts/ci_step power-sources-check -- $(MAKE) --no-print-directory power-sources-check
 
 # SIGN-OFF
 # Whole runs, outside CI, then the project's own scripts: equivalence of the routed
 # netlists, scan shift, flat timing, four-state reset, SLVT share, floorplan, spare
-# census and the abstracts' pins against release 1.1's. The top's check of levels
+# census, the tile's power sources against its final layout and the abstracts' pins
+# against release 1.1's. The top's check of levels
 # reads the tile's run.
 # Every part runs, and the target fails at the end if any part failed.
 release-layouts: $(REL_LAYOUTS)
@@ -528,6 +536,7 @@ signoff: release-layouts $(REL_SOURCES_READY)
 	$(MAKE) --no-print-directory slvt || failed="$$failed slvt"; \
 	$(MAKE) --no-print-directory floorplan-check || failed="$$failed floorplan-check"; \
 	$(MAKE) --no-print-directory spare-census || failed="$$failed spare-census"; \
+	$(MAKE) --no-print-directory power-sources-check || failed="$$failed power-sources-check"; \
 	$(MAKE) --no-print-directory abstract-check || failed="$$failed abstract-check"; \
 	$(MAKE) --no-print-directory power-breakdown || failed="$$failed power-breakdown"; \
 	$(MAKE) --no-print-directory endpoint-compare || failed="$$failed endpoint-compare"; \

@@ -14,7 +14,7 @@ TILE_VT_FLAVORS := L SL
 GDS_PYTHON := $(or $(PYTHON_EXE),python3)
 
 .PHONY: tile-clock-census layout-tile tile-floorplan tile-pdn tile-place tile-clock tile-route tile-final tile-views tile-gds \
-	tile-ir tile-picture
+	tile-ir tile-picture tile-power-sources power-sources-check-tile
 
 layout-tile: tile-final tile-views tile-gds
 tile-floorplan: $(TILE_PNR)/1_floorplan.odb
@@ -78,11 +78,22 @@ $(TILE_GDS): $(TILE_PNR)/$(TILE_VIEW_STAGE).odb flow/common/stream_gds.py
 		--out $@ >$(TILE_PNR)/gds.log 2>&1 || { tail -n 30 $(TILE_PNR)/gds.log; exit 1; }
 
 # STATIC DROP
-# The open tool's grid analysis of the final layout, fed at the top's M7 straps; it also
-# writes flow/isp_tile/power_sources.toml, the worst feeds as sign-off's power sources
+# The router's grid analysis of the final layout, fed at the top's M7 straps in every
+# phase of their pitch. It writes the worst phase's feeds as sign-off's power sources
+# into the build; make tile-power-sources copies them to flow/isp_tile/power_sources.toml,
+# which sign-off reads, and make power-sources-check fails while that file differs
 $(TILE_PNR)/ir/drop.txt: $(TILE_PNR)/$(TILE_VIEW_STAGE).odb $(TILE_FLOW)/ir.tcl $(TILE_FLOW_COMMON)
-	IR_STAGE=$(TILE_VIEW_STAGE) openroad -no_init -no_splash -threads $(PNR_THREADS) -exit $(TILE_FLOW)/ir.tcl \
-		>$(TILE_PNR)/ir.log 2>&1 || { tail -n 30 $(TILE_PNR)/ir.log; exit 1; }
+	IR_STAGE=$(TILE_VIEW_STAGE) ISP_TILE_POWER_SOURCES=$(CURDIR)/$(TILE_PNR)/ir/power_sources.toml \
+		$(PNR) $(TILE_FLOW)/ir.tcl >$(TILE_PNR)/ir.log 2>&1 || { tail -n 30 $(TILE_PNR)/ir.log; exit 1; }
+
+$(TILE_PNR)/ir/power_sources.toml $(TILE_PNR)/ir/power.rpt: $(TILE_PNR)/ir/drop.txt ;
+
+# Generated file, committed: sign-off's power sources of the tile, from the final layout
+tile-power-sources: $(TILE_PNR)/ir/power_sources.toml
+	cp $< $(TILE_FLOW)/power_sources.toml
+
+power-sources-check-tile: $(TILE_PNR)/ir/power_sources.toml scripts/power_sources_check
+	scripts/power_sources_check isp_tile $< $(TILE_FLOW)/power_sources.toml tile-power-sources
 
 # PICTURE
 # Generated file, committed: the placed tile as the open viewer draws it, cut to 16 colours

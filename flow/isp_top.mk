@@ -10,7 +10,7 @@ TOP_PICTURE := doc/images/isp_top_placed.png
 TOP_ROUTED_PICTURE := doc/images/isp_top_routed.png
 
 .PHONY: top-clock-census layout-top top-floorplan top-pdn top-place top-congestion top-clock top-clock-report top-route \
-	top-final top-final-clock-report top-ir top-gds top-views top-picture
+	top-final top-final-clock-report top-ir top-gds top-views top-picture power-sources-check-top
 
 layout-top: top-congestion top-clock-report top-final top-final-clock-report
 top-floorplan: $(TOP_PNR)/1_floorplan.odb
@@ -79,6 +79,12 @@ $(TOP_PNR)/ir/drop.txt: $(TOP_PNR)/6_final.odb $(TOP_FLOW)/ir.tcl build/isp_tile
 # Generated file, committed: the bumps as sign-off's power sources
 flow/isp_top/power_sources.toml: $(TOP_PNR)/ir/drop.txt
 	cp $(TOP_PNR)/ir/power_sources.toml $@
+
+$(TOP_PNR)/ir/power_sources.toml: $(TOP_PNR)/ir/drop.txt ;
+
+power-sources-check-top: $(TOP_PNR)/ir/power_sources.toml scripts/power_sources_check
+	scripts/power_sources_check isp_top $< flow/isp_top/power_sources.toml top-ir
+
 
 # GDS
 # The final DEF with the kit's cells and the tile's GDS; the kit has no SRAM layout

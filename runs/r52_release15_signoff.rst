@@ -176,13 +176,15 @@ that is not the worst for this layout. The router and the open tool, each runnin
 script, pick the same position and write the same file; their drop figures differ by
 up to 0.8 mV a position.
 
-``make power-sources-check`` now compares the committed file with the one that the
-script writes from the final layout, in ``make signoff`` and in CI. On R52's layout,
-with the old file, it fails as it should:
+``make power-sources-check`` now compares each level's committed file with the one that
+its script writes from the final layout, in ``make signoff`` and in CI. The top's
+sources are bumps on its M9 straps and come out as committed. On R52's layout, with
+the tile's old file, the check fails as it should (and it failed on the top's too,
+with one feed moved by hand as a bad input):
 
 .. code-block:: text
 
-   power-sources-check: flow/isp_tile/power_sources.toml differs from the final layout's worst feeds (build/isp_tile/pnr/ir/power_sources.toml); make tile-power-sources writes them
+   power-sources-check isp_tile: flow/isp_tile/power_sources.toml differs from the final layout's sources (build/isp_tile/pnr/ir/power_sources.toml); make tile-power-sources writes them
    1,2c1,2
    < sources.VDD = [["M6", 11.072, 1.977]
    < sources.VSS = [["M6", 9.236, 1.593]
