@@ -103,6 +103,9 @@ R52    a3b9b2e     both      make signoff, PASS  +7.9      0        +9.6     0  
                              release 1.5, one                                                  8,135 top
                              pass; tile power
                              sources stale
+R53    0442351     both      make signoff, PASS  +7.9      0        +9.6     0         0      5,693 tile,  `r53_release15_signoff_clean.rst`_
+                             release 1.5, one                                                  8,135 top
+                             pass
 =====  ==========  ========  ==================  ========  =======  =======  ========  =====  ===========  ==============================
 
 R03's -5.8 ps is a scan path from the west to the east end timed at 667 ps, and its
@@ -176,13 +179,14 @@ tile's (the top's: +19.0 and +8.9 ps).
 .. _r49_release15_working_signoff.rst: r49_release15_working_signoff.rst
 .. _r50_release15_lever_trials.rst: r50_release15_lever_trials.rst
 .. _r52_release15_signoff.rst: r52_release15_signoff.rst
+.. _r53_release15_signoff_clean.rst: r53_release15_signoff_clean.rst
 
 R40 rebuilt release 1.3 from its commit, with the same final DEFs as R38; its
 figures are sign-off's. R41's figures are the flat block's on release 1.3 after the
 fix to the delay calculation. R42's rows are nine tile layouts, each the flow's own
 final reading, and R43's the top's trial by sign-off. R44's are the worse of the two
 levels by sign-off, setup the tile's and hold the tile's. R47's are the flat block's
-on release 1.4. R52's are the worse of the two levels by sign-off, setup and hold the
-tile's.
+on release 1.4. R52's and R53's are the worse of the two levels by sign-off, setup and hold
+the tile's.
 
 The project's own checks have their records in ``checks/``.

@@ -46,6 +46,17 @@ check. The final DEFs: sha256 isp_tile 07016269b4e4, isp_top 6c3240d82adf.
 ``--record`` wrote release 1.5's figures to ``runs/signoff.csv`` in place of release
 1.4's, so the record check of the release bars compares with them.
 
+The release bars ran in the same clone and build after the pass, each level with its
+own ``--out`` and both side by side, from 04:02 to about 04:55, and both passed, the
+record check against the figures just recorded included:
+
+.. code-block:: text
+
+   SIGNOFF PASS isp_tile: 29 passed; not applicable: frozen, macros, antenna, rebuilt, levels
+   SIGNOFF PASS isp_top: 31 passed; not applicable: frozen, antenna, rebuilt
+
+They are superseded by R54's, on the sources that R53 signed off.
+
 The faults: 14 of 14 at the tile and 8 of 8 at the top caught, among them every
 fault of ``checks/`` (each named by its assertion's message).
 
