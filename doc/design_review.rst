@@ -587,7 +587,7 @@ Release 1.5 closes or covers the cases that releases 1.4 and 1.5 left open:
 case   what release 1.5 did                                      cover
 =====  ========================================================  ==========================================
 44     the SRAMs are clocked through a gate (lever 9), and the   the block's power goal of sign-off; the
-       block's goal counts them; their Liberty part fell from    power breakdown (R49)
+       block's goal counts them; their Liberty part fell from    power breakdown (R49, R53)
        66.53 to 3.74 mW
 45     operand isolation at the pre-adder (lever 8), and at the  ``make gate-checks`` and the faults of
        MAC's rounding, the ALU and the lookup (lever 11)         both configurations; sign-off's power
@@ -596,8 +596,8 @@ case   what release 1.5 did                                      cover
        the final stage stops under the setup margin or the       ps against 10, tile 0.5 ps against 1)
        hold floor
 48     the endpoint comparison is a script, run on release       ``make endpoint-compare`` in ``make
-       1.4's layouts (R47) and on each of release 1.5's (R49)    signoff``, failing where a derived
-       in both modes at SS and FF                                margin exceeds the flow's
+       1.4's layouts (R47) and on each of release 1.5's (R49,    signoff``, failing where a derived
+       R53) in both modes at SS and FF                           margin exceeds the flow's
 49     the top's margin is derived: 20 ps of setup and a 12 ps   as 48
        hold floor (R47, R49)
 55     the plan's sentence and the crossbar's duty row follow    ``input_at_pixel`` and
@@ -606,7 +606,8 @@ case   what release 1.5 did                                      cover
        three levels above the leaf, and hold repair covers the   the flow's clock report lists the SRAM
        SRAMs' hold                                               clocks (R49: 388.5 to 420.4 ps early)
 57     no change                                                 the tile's sign-off timing and flat
-                                                                 timing (into a tile +85.5 ps at SS, R49)
+                                                                 timing (into a tile +85.5 ps at SS, R49;
+                                                                 +102.4 ps, R53)
 58     the ALU and lookup take held registers, not a mux; the    the tile's sign-off timing; the glitch is
        pre-adder keeps its mux                                   not measured by any check
 59     assertions bound into the RTL from ``checks/``            ``make gate-checks``, each seen to fail

@@ -10,10 +10,65 @@ interface note (*Lyskamm-ISP interface*), the block's sizes and budgets are deri
 in the plan (*Lyskamm-ISP plan*), and the views are described in the hand-off note
 (*Lyskamm-ISP hand-off*). These notes say what the SoC must provide and what it gets.
 
-The current release is 1.4. The figures in the sections after the release sections
+The current release is 1.5. The figures in the sections after the release sections
 are from run R19, the sign-off of both levels at commit 8ac0a6c, which release 1.0
 (run R20) repeated byte for byte, unless a figure names another run. Releases 1.1 to
-1.4 move the figures that their sections name.
+1.5 move the figures that their sections name.
+
+Release 1.5
+-----------
+
+Release 1.5 is a new layout of both levels with release 1.3's function, pins and
+outline, built to draw less power. Its RTL gates each line-buffer SRAM's clock with
+the SRAM's chip enable, gates the tile's input and bus registers, holds the operand
+selects of the pre-adder, the MAC's rounding, the ALU and the lookup between loads,
+and keeps the configuration bus's last stage once for each tile column (plan, section
+"Release 1.5 levers"). Run R53 signed it off.
+
+What the SoC must redo:
+
+- Nothing at the pins. Each level's abstract has release 1.1's size and pin shapes,
+  in the same order, which ``make abstract-check`` compares. The ports' function,
+  the stream latency and the configuration bus's order of writes and applies are
+  unchanged.
+- Every mask of both levels: the base layers, the metals and the vias are all new.
+- Load the new GDS, Liberty, netlist, SPEF and SDC of both levels, and run the SoC's
+  timing, DRC, LVS and IR analysis around the block again. The block's clock insertion
+  and its mean clock arrival at the ports move, so the SoC's tree must balance the
+  block again. The block draws less power, so the SoC's power budget and its IR
+  analysis around the block move too.
+- The SRAMs now take their clock through a clock gate beside each of them, so an SRAM
+  sees an edge only for a read or a write. Where the SoC fills the SRAMs' empty cells
+  with their own layout, it finds the same pins and connections; only the net on each
+  SRAM's clock pin is now the gate's output.
+
+Figures that moved, release 1.4 (R44, rebuilt by R48) against release 1.5 (R53):
+
+==============================================  ===============  ===============
+figure                                          release 1.4      release 1.5
+==============================================  ===============  ===============
+power on the workload, tile                     7.564 mW         6.094 mW
+power on the workload, block                    221.81 mW        140.81 mW
+power, top's own logic                          16.51 mW         15.94 mW
+power, SRAMs' Liberty part (16)                 66.53 mW         3.74 mW
+setup at SS, sign-off, tile / top               +3.3 / +6.2      +7.9 / +36.1 ps
+setup at SS, flat, block                        +1.2 ps          +3.2 ps
+hold at FF, sign-off, tile / top                +7.3 / +9.0      +9.6 / +14.3 ps
+hold at FF, flat, block                         +8.1 ps          +9.7 ps
+worst crossbar pair, setup SS / hold FF, flat   +11.9 / +29.5    +38.6 / +52.6 ps
+clock insertion, port to any flop, SS / FF      522.9 / 343.9    471.1 / 309.5 ps
+clock insertion inside a tile, SS / FF          200.4 / 126.1    191.0 / 118.7 ps
+clock skew, SS / FF, flat                       109.4 / 77.3     87.6 / 63.2 ps
+static IR drop, tile / top                      0.19% / 1.07%    0.17% / 0.69%
+SLVT share, tile / top                          2.7% / 4.5%      3.2% / 3.2%
+==============================================  ===============  ===============
+
+The clock now arrives about 50 ps earlier at SS and the skew has 32 ps left of its
+120 ps cap. The top's setup margin is derived from a comparison of the flow's,
+sign-off's and flat timing at every endpoint, and is 20 ps. The tile's drop is read
+with its feeds at the worst position of the top's M7 straps for this layout (R53);
+release 1.4's figure was read at the position that an earlier layout gave. The mean
+clock arrivals of the hand-off SDC files are written from R53's layouts.
 
 Release 1.4
 -----------

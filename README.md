@@ -12,59 +12,80 @@ the stream stages and the configuration decoder.
 
 <img src="doc/images/isp_top_routed.png" width="420" alt="Routed isp_top: twelve tiles in two rows around the spine">
 
-The routed top of release 1.4 (run R44, commit 0eaa4f2), 555.6 x 348.6 um, wires
-on M5 to M7: tiles north and south, the spine with the SRAM pairs west and east of the
-crossbar.
+The routed top of release 1.5 (run R52, commit a3b9b2e, the layout that R53 built
+again), 555.6 x 348.6 um, wires on M5 to M7: tiles north and south, the spine with
+the SRAM pairs west and east of the crossbar.
 
-## Release 1.4
+## Release 1.5
 
-Release 1.4 is commit 121ca01. Its sources and flow are those of commit 0eaa4f2,
-which a `make signoff` (run R44) and the release bars (`signoff run --release`, run
-R45) signed off at both levels; the commits after it change records and documents
-only. `make handoff` built release 1.4 at 121ca01 and its read-back passed (R45),
-and CI from a fresh clone passed there (R46). It is a new layout of both levels, with
-release 1.3's function, pins and outline, built to draw less power:
+Release 1.5's sources and flow are those of commit 0442351. One `make signoff` from a
+fresh clone signed it off at both levels, with every project script passing, in one
+pass with no fix between (run R53), and the release bars (`signoff run --release`)
+passed at both levels (R54). The commits after 0442351 change records and documents
+only. The pass before it, R52 at commit a3b9b2e, also passed, but the tile's IR feeds
+that sign-off reads had been written from an earlier layout; a new check found them
+stale, they were written anew, and the whole pass ran again (R53). Release 1.4 was
+rebuilt once from its commit by `make release-1.4`, and both final DEFs equal R44's
+(R48).
 
-- ECO 2 is folded into `rtl/`, `model/` and `tb/` (commit 0a4f484), and the testbench
-  is release 1.3's, locked. `make eco2-fold-check` shows that commit's sources equal
-  release 1.3's with ECO 2's patches applied. Every register of the layouts is proved
-  equal to these sources, which are release 1.3's function.
-- The clock trees of both levels are built of x4 to x12 buffers in place of x12 and
-  x16f, with the leaves aimed at 60 ps at SS in place of 50, and repair gives the slack
-  beyond its margin back as smaller cells. The tile's setup margin is 1 ps, derived
-  from the cause below, in place of 30.
-- The spare islands of release 1.2's plan are laid again, all free.
+It is a new layout of both levels, with release 1.3's function, release 1.1's pins,
+the locked outline and the locked bench, built to draw less power. Its RTL changes are
+the plan's levers (plan, section "Power", "Release 1.5 levers"), each taken for a line
+of release 1.4's power report:
 
-Power on the workload at TT, by sign-off (release 1.3: run R40, which rebuilt R38's
-layouts; release 1.4: run R44):
+- Each line-buffer SRAM is clocked through a clock gate enabled by its registered chip
+  enable, so that it sees an edge only for an access (lever 9, commit d48dfad). Its free
+  clock had drawn 64.4 mW of release 1.4's 221.8 mW.
+- The tile's 80 input data and 25 bus flip-flops load through clock gates, only with a
+  valid link pixel or a bus write or apply (lever 7), and the pre-adder's stream select
+  follows the stream bit only with a valid centre (lever 8, both commit a302162). The
+  MAC's rounding, the ALU and the lookup take the stream of the samples that they hold
+  from a register, in place of a stream bit that changes in every cycle (lever 11,
+  commit c11f7a2).
+- The configuration bus's last stage toward the tiles is kept once for each tile
+  column, between its two tiles (lever 10, commit 1e47529). As one register it reached
+  the far tiles through about 19 repeaters and missed setup at SS by 28.8 ps in R44's
+  second pass. Latency and the order of writes and the apply are unchanged.
 
-| figure | release 1.3 | release 1.4 | change | goal |
+The flow changes with it. The tile's hold repair keeps its setup margin, and the final
+stage of both levels stops under its setup margin or its hold floor (design review,
+case 47). The top's margins are derived from a comparison of the flow's, sign-off's and
+flat timing at every endpoint (`make endpoint-compare`): 20 ps of setup and a 12 ps
+hold floor, where R53 derives 19 and 10 (cases 48 and 49). The tile's tree builder
+takes a skew limit of 40 ps inside its share, which took its buffers from 786 to 419
+(R50). The SRAM gates' clock pins hang on the register tree three levels above the
+leaf, as the SRAMs did.
+
+Power on the workload at TT, by sign-off, counted as release 1.4 counts it (release
+1.4: run R44; release 1.5: run R53):
+
+| figure | release 1.4 | release 1.5 | change | goal |
 |---|---|---|---|---|
-| tile, `power_mw` | 8.685 mW | 7.564 mW | -12.9% | at most 7.64 mW |
-| tile clock network (tree, gates, flop clock pins) | 5.256 mW | 4.347 mW | | |
-| top's own logic, `power_mw - macro_power_mw` | 19.903 mW | 16.507 mW | -17.1% | at most 17.51 mW |
-| block apart from the SRAMs (tiles and top logic) | 124.13 mW | 107.27 mW | -13.6% | |
-| block, `power_mw` | 238.66 mW | 221.81 mW | -7.1% | reported |
-| SLVT share, tile / top | 11.7% / 14.7% | 2.7% / 4.5% | | at or below release 1.3's |
+| tile, `power_mw` | 7.564 mW | 6.094 mW | -19.4% | at most 7.19 mW |
+| block, `power_mw` | 221.81 mW | 140.81 mW | -36.5% | at most 177.4 mW |
+| SRAMs, Liberty part | 66.53 mW | 3.74 mW | | reported |
+| SRAMs, the locked 3 mW each | 48.00 mW | 48.00 mW | | reported |
+| top's own logic, `power_mw - macro_power_mw` | 16.51 mW | 15.94 mW | -3.5% | reported |
+| tile clock network (tree, gates, flop clock pins) | 4.347 mW | 4.080 mW | | |
+| static IR drop, tile / top | 0.19% / 1.07% | 0.17% / 0.69% | | at most 1% / 2% |
+| SLVT share, tile / top | 2.7% / 4.5% | 3.2% / 3.2% | | at most 35% |
 
-Sign-off counts the tiles as macros at the top, so `power_mw - macro_power_mw` is the
-top's own logic. The breakdown by group, kind, unit and flavour of both releases is in
-the plan (section "Power") and in `runs/reports/power_*.txt` (release 1.4) and
-`runs/reports/release-1.3/` (release 1.3). Each lever's trial is in
-[runs/r42_tile_power_trials.rst](runs/r42_tile_power_trials.rst) and
-[runs/r43_top_power_trial.rst](runs/r43_top_power_trial.rst).
+Both goals stand in each level's own sign-off configuration. The breakdown by group
+and unit of both releases, with each lever's share, is in the run record of R52,
+whose layouts R53 built again byte for byte
+([runs/r52_release15_signoff.rst](runs/r52_release15_signoff.rst)), the reports in
+`runs/reports/power_*.txt` (release 1.5) and `runs/reports/release-1.4/` (release
+1.4), and each lever's trial against its estimate, failed trials included, in
+[runs/r50_release15_lever_trials.rst](runs/r50_release15_lever_trials.rst). The
+project's estimate of that final tile reads 6.154 mW with every register starting
+at 0 and 6.128 mW starting at 1, so the unconfigured second stream unit of tile copy
+0 moves the tile's figure by 0.026 mW (0.4%).
 
-Flat timing had read the tile's ALU compare chain about 25 ps slower in the block than
-the tile alone, which release 1.2 covered with a 30 ps setup margin in the tile. The
-cause was the router's timer: unlike sign-off's, it adds delay for gate inputs that
-it takes to switch together, and which gates get that term depends on which tile
-inputs share a net at the top, so six of the twelve tile copies read the chain 22 to
-31 ps slower (run R41, [runs/r41_flat_versus_tile.rst](runs/r41_flat_versus_tile.rst)).
-The layout stages, the views and flat timing now calculate delays one input at a
-time, as sign-off does. Every tile endpoint then read at most 0.03 ps worse in the
-block than alone, so the tile's margin is 1 ps (plan, section "Timing budgets"). On
-release 1.4 the tile's own final reading is +1.2 ps and flat timing's worst path inside
-a tile copy +1.2 ps (R44).
+The new gates are held by assertions bound into the RTL from `checks/` and run with
+the main bench (`make gate-checks`, 12 of 12 runs), each seen to fail on a fault of
+its own in both levels' sign-off, and by a proof that a gate passes every edge in scan
+shift ([checks/README.rst](checks/README.rst)). The registers that did not change are
+proved equal to release 1.4's RTL (`make equiv-release-1.4`, below).
 
 What the SoC must redo is in the integration notes: every mask and every view of both
 levels, nothing at the pins ([doc/integration.rst](doc/integration.rst)).
@@ -78,25 +99,34 @@ commit out as a git worktree in `build/release-NAME/src` and runs that commit's 
 
 | release | commit | signed off by | command |
 |---|---|---|---|
+| 1.4 | 121ca01 | R44, release bars R45; rebuilt by R48 with the same final DEFs | `make release-1.4` |
 | 1.3 | f350e67 | R38, release bars R38; rebuilt by R40 with the same final DEFs | `make release-1.3` |
 | 1.2 | d396e3a | R30, release bars R31 | `make release-1.2` |
 | 1.1 | 75e8204 | R24, release bars R25; rebuilt by R28 | `make release-1.1` |
 | 1.0 | d1a4281 | R20, again R27; rebuilt by R37 | `make release-1.0` |
 
-Release 1.3 is release 1.2's layout with ECO 2 made in metal alone: a tile MODE write
-with a reserved window or MAC setting, and an odd WIDTH or HEIGHT, are refused
-([eco/eco2](eco/eco2/README.rst)); its reports are in `runs/reports/release-1.3`.
-Release 1.2 is a new layout of both levels with ECO 1 folded into the sources and
-spare islands in the base layers of both. Release 1.1 is release 1.0 with ECO 1, a
-scripted functional ECO of 122 cells on release 1.0's routed tile
-([eco/eco1](eco/eco1/README.rst)). Release 1.0 is the first signed-off layout of both
-levels. In the release folders that these commands build, the sign-off command's lock
-check is not applicable, as no locked limits stand beside the checkout there.
+Release 1.4 is a new layout of both levels with release 1.3's function, built to draw
+less power without an RTL change: ECO 2 folded into the sources (commit 0a4f484,
+`make eco2-fold-check`), clock trees of x4 to x12 buffers with the leaves aimed at
+60 ps, repair that gives spare slack back as smaller cells, and the layout stages,
+views and flat timing calculating delays one input at a time, as sign-off does, so
+that the tile's setup margin is 1 ps (run R41,
+[runs/r41_flat_versus_tile.rst](runs/r41_flat_versus_tile.rst)). Its reports are in
+`runs/reports/release-1.4`. Release 1.3 is release 1.2's layout with ECO 2 made in
+metal alone: a tile MODE write with a reserved window or MAC setting, and an odd WIDTH
+or HEIGHT, are refused ([eco/eco2](eco/eco2/README.rst)); its reports are in
+`runs/reports/release-1.3`. Release 1.2 is a new layout of both levels with ECO 1
+folded into the sources and spare islands in the base layers of both. Release 1.1 is
+release 1.0 with ECO 1, a scripted functional ECO of 122 cells on release 1.0's
+routed tile ([eco/eco1](eco/eco1/README.rst)). Release 1.0 is the first signed-off
+layout of both levels. In the release folders that these commands build, the sign-off
+command's lock check is not applicable, as no locked limits stand beside the checkout
+there.
 
 ## Targets and results
 
-Every figure is from run R44 at commit 0eaa4f2 (release 1.4) unless another run is
-named; release 1.3's figure (R38) is given in brackets where it differs. Timing is
+Every figure is from run R53 at commit 0442351 (release 1.5) unless another run is
+named; release 1.4's figure (R44) is given in brackets where it differs. Timing is
 sign-off's at each level, where the top reads the tile's timing views, and the
 project's flat timing of both levels together (every tile copy on its own
 parasitics); the flat figures are the block's. Paths into and out of the SRAMs and
@@ -104,34 +134,34 @@ their power rest on a typical-only model with a derate, so they are estimates.
 
 | target | specification | measured | run (commit) |
 |---|---|---|---|
-| whole sign-off, tile | SIGNOFF PASS | SIGNOFF PASS, 28 checks; 29 with `--release` (R45) | R44 (0eaa4f2) |
-| whole sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 30 checks; 31 with `--release` (R45) | R44 (0eaa4f2) |
-| power goal, tile | at most 7.64 mW (12% under release 1.3) | 7.564 mW [8.685] | R44 (0eaa4f2) |
-| power goal, top's own logic | at most 17.51 mW (12% under release 1.3) | 16.507 mW [19.903]; block 221.8 mW [238.7], 107.3 mW of it outside the SRAMs [124.1] | R44 (0eaa4f2) |
-| function | release 1.3's | sources equal release 1.3's (`make eco2-fold-check`); both routed netlists proved equal to them with scan_en low; locked bench passes; ECO 2's three faults caught | R44 (0eaa4f2) |
-| pins against release 1.1 | equal, so the SoC sees no change | both abstracts: same size and pin shapes in the same order (272 tile, 951 top) | R44 (0eaa4f2) |
-| spares | the plan's islands, all free | tile 336 of 336, top 504 of 504 free; reach 16.1 and 51.1 um | R44 (0eaa4f2) |
-| setup at SS, 667 ps, 5% OCV, 20 ps | slack >= 0; flat >= 0 with the tile's 1 ps margin | tile +3.3 ps [+44.2], top +6.2 ps [+22.1] (sign-off); block +1.2 ps [+11.0] (flat, inside a tile) | R44 (0eaa4f2) |
-| hold at FF, 8 ps | slack >= 0 | tile +7.3 ps [+8.7], top +9.0 ps [+8.7] (sign-off); block +8.1 ps [+8.8] (flat) | R44 (0eaa4f2) |
-| every crossbar pair, 256 | slack >= 0 | worst setup +11.9 ps at SS [+48.5], worst hold +29.5 ps at FF [+44.9] (flat) | R44 (0eaa4f2) |
-| clock insertion inside a tile | <= 380 ps | 200.4 ps at SS [182.2], 126.1 ps at FF [115.9] (flat) | R44 (0eaa4f2) |
-| clock insertion, port to any flop | <= 640 ps | 522.9 ps at SS [462.3], 343.9 ps at FF [315.2] (flat) | R44 (0eaa4f2) |
-| clock skew, with 5% OCV | <= 120 ps | 109.4 ps at SS [97.6], 77.3 ps at FF [70.0] (flat) | R44 (0eaa4f2) |
-| clock slew at flop clock pins, TT | <= 60 ps | tile 35.1 ps, top 29.6 ps (sign-off) | R44 (0eaa4f2) |
-| stream throughput | <= 2.0 cycles a pixel | 2.000 (workload run of the bench) | R44 (0eaa4f2) |
-| SLVT share | <= 35% of cells; at or below release 1.3's | tile 2.7% [11.7%], top 4.5% [14.7%] (routed) | R44 (0eaa4f2) |
-| static IR drop, tile | <= 1% | 0.19% on the workload [0.23%] | R44 (0eaa4f2) |
-| static IR drop, top | <= 2% | 1.07% on the workload [1.14%], SRAMs at about 7.2 mW each | R44 (0eaa4f2) |
-| tile utilization at start | 68% | 68.0% at the floorplan | R44 (0eaa4f2) |
+| whole sign-off, tile | SIGNOFF PASS | SIGNOFF PASS, 28 checks; 29 with `--release` (R53) | R53 (0442351) |
+| whole sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 30 checks; 31 with `--release` (R53) | R53 (0442351) |
+| power goal, tile | at most 7.19 mW (5% under release 1.4) | 6.094 mW [7.564] | R53 (0442351) |
+| power goal, block | at most 177.4 mW (20% under release 1.4) | 140.81 mW [221.81]; top's own logic 15.94 mW [16.51], SRAMs' Liberty part 3.74 mW [66.53] | R53 (0442351) |
+| function | release 1.3's | the locked bench passes (twelve runs, the workload, the four-state reset run); both routed netlists proved equal to the RTL with scan_en low; the registers that did not change proved equal to release 1.4's RTL; the gate assertions pass all twelve runs, and each fails on its fault | R53 (0442351) |
+| pins against release 1.1 | equal, so the SoC sees no change | both abstracts: same size and pin shapes in the same order (272 tile, 951 top) | R53 (0442351) |
+| spares | the plan's islands, all free | tile 336 of 336, top 504 of 504 free; reach 16.2 and 51.1 um | R53 (0442351) |
+| setup at SS, 667 ps, 5% OCV, 20 ps | slack >= 0; flat >= 0 with the derived margins | tile +7.9 ps [+3.3], top +36.1 ps [+6.2] (sign-off); block +3.2 ps [+1.2] (flat, inside a tile) | R53 (0442351) |
+| hold at FF, 8 ps | slack >= 0 | tile +9.6 ps [+7.3], top +14.3 ps [+9.0] (sign-off); block +9.7 ps [+8.1] (flat) | R53 (0442351) |
+| every crossbar pair, 256 | slack >= 0 | worst setup +38.6 ps at SS [+11.9], worst hold +52.6 ps at FF [+29.5] (flat) | R53 (0442351) |
+| clock insertion inside a tile | <= 380 ps | 191.0 ps at SS [200.4], 118.7 ps at FF [126.1] (flat) | R53 (0442351) |
+| clock insertion, port to any flop | <= 640 ps | 471.1 ps at SS [522.9], 309.5 ps at FF [343.9] (flat) | R53 (0442351) |
+| clock skew, with 5% OCV | <= 120 ps | 87.6 ps at SS [109.4], 63.2 ps at FF [77.3] (flat) | R53 (0442351) |
+| clock slew at flop clock pins, TT | <= 60 ps | tile 38.4 ps [35.1], top 28.8 ps [29.6] (sign-off) | R53 (0442351) |
+| stream throughput | <= 2.0 cycles a pixel | 2.000 (workload run of the bench) | R53 (0442351) |
+| SLVT share | <= 35% of cells | tile 3.2% [2.7%], top 3.2% [4.5%] (routed) | R53 (0442351) |
+| static IR drop, tile | <= 1% | 0.17% on the workload [0.19%], feeds at the worst position of the top's straps for this layout (0.18% with the feeds of an earlier layout, R52) | R53 (0442351) |
+| static IR drop, top | <= 2% | 0.69% on the workload [1.07%], SRAMs at their Liberty power plus 3 mW each | R53 (0442351) |
+| tile utilization at start | 68% | 68.7% at the floorplan [68.0%], inside the floorplan check's 68 +/- 1 | R53 (0442351) |
 | channels between tiles | <= 12 um | 11.664 um | R20 (d1a4281) |
-| outline | about 1.6:1; locked die area | 555.552 x 348.570 um, 1.59:1; tile 7,850.3 um2 (at most 7,850.5), top 193,648.8 um2 (at most 193,649.0) | R44 (0eaa4f2) |
-| router violations | 0 | tile 0, top 0 | R44 (0eaa4f2) |
-| DRC and LVS | no error beyond a stock block's | both pass; DRC on 36 of 90 tile windows and 392 of 1,960 top windows | R44 (0eaa4f2) |
-| scan chains shift | every chain | 4 tile chains, 16 top chains | R44 (0eaa4f2) |
-| coverage, lines and branches | >= 90% | 100% at both levels | R45 (0eaa4f2) |
-| mutants caught by the main bench | >= 85% of all, >= 70% of control | tile 29 of 30 (96.7%) and control 19 of 20 (95.0%); top 29 of 30 (96.7%) and control 20 of 20 (100%) | R45 (0eaa4f2) |
-| cells | about 333,000 | 347,748 synthesized for the layouts (26,631 a tile, 28,176 top), NUM_TILES = 12; in the layouts 4,536 spares and 648 tie cells, all spares free | R44 (0eaa4f2) |
-| CI from a fresh clone | about 30 minutes | 12.3 minutes (736 s), every step passing, both final DEFs equal to R44's | R46 (121ca01) |
+| outline | about 1.6:1; locked die area | 555.552 x 348.570 um, 1.59:1; tile 7,850.3 um2 (at most 7,850.5), top 193,648.8 um2 (at most 193,649.0) | R53 (0442351) |
+| router violations | 0 | tile 0, top 0 | R53 (0442351) |
+| DRC and LVS | no error beyond a stock block's | both pass; DRC on 36 of 90 tile windows and 392 of 1,960 top windows | R53 (0442351) |
+| scan chains shift | every chain | 4 tile chains, 16 top chains | R53 (0442351) |
+| coverage, lines and branches | >= 90%; at or above release 1.4's | 100% at both levels | R53 (0442351) |
+| mutants caught by the main bench | >= 85% of all, >= 70% of control; at or above release 1.4's | tile 29 of 30 (96.7%) and control 19 of 20 (95.0%), as release 1.4; top 28 of 30 (93.3%) [29 of 30], a miss, and control 20 of 20 (100%) | R53 (0442351) |
+| cells | about 333,000 | 354,256 synthesized for the layouts (27,194 a tile, 27,928 top), NUM_TILES = 12; in the layouts 4,536 spares and 648 tie cells, all spares free | R53 (0442351) |
+| CI from a fresh clone | about 30 minutes | not yet run on release 1.5's commit; release 1.4's took 12.3 minutes (736 s) | R46 (121ca01) |
 
 ## RTL freeze
 
@@ -141,14 +171,15 @@ from the 68% tile utilization (see the plan, section "RTL freeze"). The locked l
 carry the outline as a die-area goal at each level. A later RTL change needs a reason
 from a report, a review or a failing test.
 
-Two changes have been made since, each first as an ECO and then folded into the
-sources at the next new layout. ECO 1 (ALU operation 7 becomes the step) was made on
-release 1.0's routed tile for release 1.1 and folded at release 1.2 (commit 05f2ce7,
-`make eco1-fold-check`). ECO 2 (reserved MODE settings and odd geometry refused) was
-made in metal for release 1.3 and folded at release 1.4 (commit 0a4f484, `make
-eco2-fold-check`). Release 1.4 changes no RTL for power: its levers are in the layout
-flow, and the two RTL levers that the power review found (design review, cases 45
-and 46) are left for a later release.
+ECO 1 (ALU operation 7 becomes the step) was made on release 1.0's routed tile for
+release 1.1 and folded at release 1.2 (commit 05f2ce7, `make eco1-fold-check`). ECO 2
+(reserved MODE settings and odd geometry refused) was made in metal for release 1.3
+and folded at release 1.4 (commit 0a4f484, `make eco2-fold-check`). Release 1.4 changed
+no RTL for power. Release 1.5's RTL changes are the five levers above, each with the
+line of release 1.4's power report, or for lever 10 the failing path of R44's second
+pass, that called for it (plan, section "Release 1.5 levers"). None changes a port, a
+register's function as the bench sees it, or the latency of a stream or of the
+configuration bus.
 
 ## Registers against release 1.4
 
@@ -157,9 +188,10 @@ levels equal to release 1.4's RTL (commit 121ca01), paired one to one by name, b
 the proofs against their own RTL. Release 1.4's RTL is synthesized again with a
 word-level reference that names each register as the netlists do, and that reference
 is proved equal to release 1.4's RTL first. Each register's data and clock pins and
-each clock gate's enable are compared. At commit 757186b this proves 7,335 flip-flops
-and 172 clock gates of the tile and 8,975 flip-flops and 236 clock gates of the top,
-in about 20 s a level. The generated report `runs/reports/equiv_release14.txt` lists
+each clock gate's enable are compared. At commit 0442351 (run R53) this proves 7,335
+flip-flops and 172 clock gates of the tile and 8,975 flip-flops and 236 clock gates of
+the top, in about 20 s a level, and leaves out 684 flip-flops and clock gates of the
+tile and 178 of the top. The generated report `runs/reports/equiv_release14.txt` lists
 them.
 
 The decoder's stage 3 strobes moved into the column copies (`write`) and into
@@ -182,59 +214,68 @@ target fail until the list follows it.
 
 ## What is closed and what is open
 
-Release 1.4 has SIGNOFF PASS at both levels from `make signoff` (R44) and from the
-release bars (R45), with every project script passing, both power goals met and the
-flat-versus-tile difference explained and fixed at its cause. 
+Release 1.5 has SIGNOFF PASS at both levels from one `make signoff` in a fresh clone
+(R53) and from the release bars (R54), with every project script passing and both
+power goals met: the tile at 6.094 mW against 7.19, the block at 140.81 mW against
+177.4. The configuration bus is fixed at its cause by the column copies of its last
+stage, and design review cases 44 to 49 and 55 to 61 are closed, each with its cover
+(design review, the table of release 1.5's cases).
 
 Open or thin, each written down where it belongs:
 
-- R44 did not pass in one go. Its first pass stopped at the flow's clock report,
-  where the top's branch to the tile pins took 324.5 ps against the plan's old 320 ps
-  budget, and the split was drawn again (commit 828c721). Its second pass failed the
-  top's setup by 28.8 ps on the configuration bus with the tile's clock leaves at
-  70 ps, and the tile went back to 60 ps (commit 0eaa4f2). The third pass, in the
-  same clone and build, rebuilt both levels from synthesis of the top and the tile's
-  floorplan on and passed. CI's fresh clone (R46) then rebuilt both final DEFs byte for
-  byte (sha256 isp_tile fb4407d197ef, isp_top c156e066c3f2), so a clean checkout
-  builds the layouts that R44 signed off; a single clean pass of `make signoff` was
-  not run again.
-- The margins are thinner than release 1.3's, as the power asked: flat setup is
-  +1.2 ps inside a tile (the tile's 1 ps aim), the top's sign-off setup +6.2 ps, the
-  worst crossbar pair +11.9 ps, and skew 109.4 ps of 120 at SS. The tile's hold
-  repairs carry no setup margin, so only the final reading (+1.2 ps) shows the aim
-  held (design review, case 47). The top's 10 ps setup margin was kept, not derived
-  anew (case 49), and R41's endpoint comparison was not repeated on release 1.4's
-  layouts (case 48); flat timing of every copy stands in for it.
-- The block's total falls 7.1%, because the SRAMs (114.5 mW, 64.4 mW of it their
-  free clock) lie outside both goals (design review, case 44). The two RTL levers
-  that the review found, operand isolation at the pre-adder and gates for the
-  tile's bus and input registers (cases 45 and 46), are left for a later release.
+- The top's mutants fall one short of release 1.4's: 28 of 30 caught by the main bench
+  against 29. The new survivor inverts bit 0 of tile 11's stream-0 window shape. It
+  changes that tile's sums, but the configuration of the bench's runs masks them at
+  the ALU's maximum and the output format, so no output differs. The assertion
+  `centre_shape` in `checks/` catches it (it fails four of the twelve runs with the
+  bit forced), but sign-off's campaign runs the locked bench without the checks, so
+  the figure stays 28 of 30. The clock-gate inversion mutant survives at the top as
+  in every release (design review, case 16), and the tile's main bench misses one
+  mutant that its extra benches catch. The bench is locked, so they are listed here,
+  not mended.
+- Sign-off's design check refuses a `bind` in the bench, so the gate assertions run
+  outside sign-off's bench: by `make gate-checks` (in `make signoff` and CI) and by
+  the `[[fault]]` entries of both configurations, which require each fault to fail
+  the bench with its assertion. Sign-off's gate-level runs and mutants go without them.
+- The selects at the ALU and the lookup are not held by an assertion: the checks hold
+  the stream that arrives with the samples, and a select that went back to the free
+  stream bit would give the same results and pass (`checks/README.rst`, section "Not
+  covered"). The checks do not run on the gate-level netlists.
+- Scan shift through the new gates rests on a k-induction proof of one register behind
+  the bench's model of the kit's gate (`checks/formal`), which is run by its own
+  command and is not part of `make signoff` or CI, and on `make scan-shift`, which
+  shifts every chain of the routed netlists.
+- The pre-adder's select mux can glitch when the stream bit and a centre's valid
+  change on the same edge. Power comes from a simulation without cell delays, so no
+  figure counts glitch power.
+- The top's setup margin of 20 ps covers up to 18.94 ps by which the router's timer
+  reads a crossbar path better than sign-off (R53, `runs/reports/endpoint_compare.txt`),
+  mostly on paths through the tile's timing view. The cause of that difference was
+  not taken apart, and the largest difference moved by up to 4 ps from one layout to
+  the next (R49), so a later layout may need the margin again.
 - Power and IR drop are estimates. Each SRAM counts at what its typical-only model
-  states plus the 3 mW that the locked limits add, about 7.2 mW, where the
-  specification gives 3 mW for IR analysis, so the top's drop is pessimistic (pending
-  item lock-sram-power). Every tile copy counts at tile 0's workload power, though
-  six copies carry no pixel in the workload, and the activity comes from a simulation
-  without cell delays, so glitch power is left out.
-- Tile 0's second stream unit is never configured in the workload, so its window and
-  coefficient registers keep their start state, and the tile's figure depends on it:
-  the sign-off run starts every register at 0, and the project's estimate gives
-  8.04 to 9.74 mW for release 1.3's tile from other start states (unknown, random,
-  all ones).
-- The SRAMs' clock pins run free and draw 64.4 mW of the block; gating them is outside
-  both goals and is left for a later release (design review, case 44).
+  states plus the 3 mW that the locked limits add, where the specification gives
+  3 mW for IR analysis (pending item lock-sram-power). Every tile copy counts at tile
+  0's workload power, though six copies carry no pixel in the workload, so a gate for
+  unmapped tiles would not show in sign-off's figure and was not taken. Tile 0's
+  second stream unit is never configured in the workload; its start state moves the
+  project's estimate by 0.026 mW (0.4%) (R52's layout, which R53 built again).
+- The tile's IR feeds sit where the project's vectorless grid analysis finds the
+  worst position of the top's M7 straps. Sign-off, on the workload, read 0.17% there
+  (R53) and 0.18% at the position that an earlier layout gave (R52); the other two
+  positions were not read by sign-off. All lie far under the 1% limit.
 - Paths into and out of the SRAMs rest on the same typical-only model with a 10%
   derate, so their slacks, and the block's Liberty views where an SRAM path sets
-  them, are estimates.
+  them, are estimates. The SRAM gate adds its delay to the SRAM clock, and hold repair
+  covers the SRAMs' 50 ps of hold on that model.
+- Not taken: narrowing the last shared bus stage's payload gate (case 62), gates for
+  the top's one-cycle qualifiers and counters, and a tile-wide gate for unmapped tiles
+  (plan, section "Release 1.5 levers").
+- `make equiv-release-1.4` leaves out the registers that the levers changed (table
+  above); the bench and the gate assertions cover those.
 - Sign-off's DRC runs the kit's deck on a sample of windows drawn by its seed. The rest
   of the die has not been checked by the deck; the router's own check found no
   violation anywhere.
-- The clock-gate inversion mutant still survives at the top: the top's decoder never
-  issues a write and an apply in one cycle, so no top-level bench that stays within
-  the bench rules can show it (design review, case 16). The tile's main bench misses
-  one mutant of all and one of control that the tile's extra benches catch. The
-  bench is locked, so they are listed here, not mended.
-- CI runs the main bench and the top's mutants, not the tile's extra benches; those
-  run in the tile's sign-off within `make signoff`.
 - The project's own SDC files source the sign-off command's Tcl procedures for the
   mean clock arrival at the port registers. The hand-off SDC files write that arrival
   in as numbers; they count from the mean, where sign-off counts from the register
@@ -244,34 +285,39 @@ Open or thin, each written down where it belongs:
   which changes that chain's length and polarity in every tile (design review, case
   29).
 - Cell counts: the requirements estimate 25,000 cells a tile and 33,000 at the top;
-  synthesis gives 26,631 and 28,176. The locked sizes, 50,000 and
-  66,000, are ceilings at twice each estimate, and the size check passes against them.
+  synthesis gives 27,194 and 27,928. The locked sizes, 50,000 and 66,000, are
+  ceilings at twice each estimate, and the size check passes against them.
 - The equivalence proofs hold scan_en low and leave the scan outputs to the shift
   simulation; the spare flops are free registers of the proofs.
+- CI runs the main bench, the gate assertions and the top's mutants, not the tile's
+  extra benches or the fault check; those run in the sign-off within `make signoff`.
 
 ## Using it
 
 `make ci` is the test command; `.ci/run` installs what it needs and calls it. It runs
 three lanes side by side: the sign-off command's lock, design and bench checks at both
-levels, with mutants and coverage at the top, the four-state reset run and the
-model's known-answer cases; synthesis, the equivalence of each synthesized netlist to
+levels, with mutants and coverage at the top, the four-state reset run, the bench with
+the gate assertions of `checks/` and the model's known-answer cases; synthesis, the equivalence of each synthesized netlist to
 the RTL, the layout of both levels through detailed routing and the equivalence of
 each routed netlist to the RTL; then sign-off's layout and timing checks on each
-level, the early constraint checks, and the project's own floorplan, SLVT and spare
-census checks. It fails on a router violation or negative slack that `tb/pending`
+level, the early constraint checks, and the project's own floorplan, SLVT, spare
+census and power sources checks. It fails on a router violation or negative slack that `tb/pending`
 does not list.
 
 | target | what it does |
 |---|---|
 | `make ci` | the test command above |
-| `make signoff` | release 1.4: both levels' layouts with views and GDS, the whole sign-off of the tile, then the top, then the project's own scripts: routed-netlist equivalence, scan shift, flat timing with the two reports, four-state reset, SLVT share, floorplan, spare census, the abstracts' pins against release 1.1's and the power breakdown; fails at the end if any part failed |
-| `make release-1.3`, `make release-1.2`, `make release-1.1`, `make release-1.0` | an earlier release from its commit, in `build/release-NAME/` |
+| `make signoff` | release 1.5: both levels' layouts with views and GDS, the whole sign-off of the tile, then the top, then the project's own scripts: routed-netlist equivalence, scan shift, flat timing with the two reports, four-state reset, the bench with the gate assertions, SLVT share, floorplan, spare census, each level's power sources against its final layout, the abstracts' pins against release 1.1's, the power breakdown, the endpoint comparison and the registers against release 1.4's RTL; fails at the end if any part failed |
+| `make release-1.4`, `make release-1.3`, `make release-1.2`, `make release-1.1`, `make release-1.0` | an earlier release from its commit, in `build/release-NAME/` |
 | `make eco1-fold-check`, `make eco2-fold-check` | the commit that folded each ECO against the release before it with the ECO's patches applied |
 | `make power-estimate POWER_STAGE=4_clock` | a layout stage's power on the workload at TT, from a simulation of its netlist (`POWER_LEVEL=isp_top` with `POWER_TILE_MW` for the top) |
 | `make power-breakdown` | each level's sign-off power by group, kind, unit and flavour, and the clock gates' duty, into `runs/reports/` |
 | `make spare-census` | the spare islands of both final layouts against the plan, all free, into `runs/reports/spare_census.txt` |
+| `make power-sources-check` | each level's committed power sources, which sign-off reads, against those that its grid analysis writes from the final layout (`make tile-power-sources` and `make top-ir` write them anew) |
 | `make abstract-check` | both abstracts' size and pins against release 1.1's lists in `runs/reports/release-1.1/` |
 | `make model-test` | the reference model's known-answer cases |
+| `make gate-checks` | the main bench's twelve runs with the clock-gate and select assertions of `checks/` bound into the RTL |
+| `make endpoint-compare` | each level's final endpoints as the flow, sign-off and flat timing read them, at SS and FF in both modes; fails where a derived margin exceeds the flow's; writes `runs/reports/endpoint_compare.txt` |
 | `make equiv-final` | proves each level's routed, scan-stitched netlist equal to the RTL |
 | `make equiv-release-1.4` | proves the registers of both synthesized netlists equal to release 1.4's RTL, paired by name, and writes `runs/reports/equiv_release14.txt` |
 | `make scan-shift` | shifts every scan chain of the routed netlists in simulation |
@@ -305,6 +351,7 @@ other. `make signoff RUN=NAME` names the run in the flat timing reports.
 | `eco/` | the patches of ECO 1 (release 1.1) and ECO 2 (release 1.3), both now folded into the sources |
 | `tb/` | the locked testbench: the top-level bench, the tile's tag and write-with-apply benches, the four-state reset and scan shift benches, own simulation models, and the pending list |
 | `tests/faults/` | the sign-off faults of the main configurations |
+| `checks/` | assertions on release 1.5's clock gates and selects, bound into the RTL for the bench runs and named by the faults of both configurations, and the scan-shift proof of the gate |
 | `constraints/` | SDC by level and mode |
 | `flow/` | the layout flow: setup, floorplan, grid, placement with the spare islands, clock, routing and the final stage per level |
 | `signoff/` | sign-off configuration and the locked limits |
