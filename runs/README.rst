@@ -106,6 +106,10 @@ R52    a3b9b2e     both      make signoff, PASS  +7.9      0        +9.6     0  
 R53    0442351     both      make signoff, PASS  +7.9      0        +9.6     0         0      5,693 tile,  `r53_release15_signoff_clean.rst`_
                              release 1.5, one                                                  8,135 top
                              pass
+R54    0442351     both      release bars and    +7.9      0        +9.6     0         0      5,693 tile,  `r54_release15_bars_and_handoff.rst`_
+                             hand-off, PASS                                                    8,135 top
+R55    0470b91     both      CI, fresh clone     +7.9      0        +9.6     --        0      5,693 tile,  `r55_ci_fresh_clone.rst`_
+                                                                                               8,135 top
 =====  ==========  ========  ==================  ========  =======  =======  ========  =====  ===========  ==============================
 
 R03's -5.8 ps is a scan path from the west to the east end timed at 667 ps, and its
@@ -180,6 +184,8 @@ tile's (the top's: +19.0 and +8.9 ps).
 .. _r50_release15_lever_trials.rst: r50_release15_lever_trials.rst
 .. _r52_release15_signoff.rst: r52_release15_signoff.rst
 .. _r53_release15_signoff_clean.rst: r53_release15_signoff_clean.rst
+.. _r54_release15_bars_and_handoff.rst: r54_release15_bars_and_handoff.rst
+.. _r55_ci_fresh_clone.rst: r55_ci_fresh_clone.rst
 
 R40 rebuilt release 1.3 from its commit, with the same final DEFs as R38; its
 figures are sign-off's. R41's figures are the flat block's on release 1.3 after the

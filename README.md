@@ -18,15 +18,16 @@ the SRAM pairs west and east of the crossbar.
 
 ## Release 1.5
 
-Release 1.5's sources and flow are those of commit 0442351. One `make signoff` from a
-fresh clone signed it off at both levels, with every project script passing, in one
-pass with no fix between (run R53), and the release bars (`signoff run --release`)
-passed at both levels (R54). The commits after 0442351 change records and documents
-only. The pass before it, R52 at commit a3b9b2e, also passed, but the tile's IR feeds
-that sign-off reads had been written from an earlier layout; a new check found them
-stale, they were written anew, and the whole pass ran again (R53). Release 1.4 was
-rebuilt once from its commit by `make release-1.4`, and both final DEFs equal R44's
-(R48).
+Release 1.5 is commit 0470b91. Its sources and flow are those of commit 0442351, which
+one `make signoff` from a fresh clone signed off at both levels, with every project
+script passing, in one pass with no fix between (run R53); the release bars (`signoff
+run --release`) passed at both levels (R54). The commits after 0442351 change records
+and documents only. `make handoff` built release 1.5 at 0470b91 and its read-back
+passed (R54), and CI from a fresh clone passed there in 15.6 minutes (R55). The pass
+before, R52 at commit a3b9b2e, also passed, but the tile's IR feeds that sign-off
+reads had been written from an earlier layout; a new check found them stale, they
+were written anew, and the whole pass ran again (R53). Release 1.4 was rebuilt once
+from its commit by `make release-1.4`, and both final DEFs equal R44's (R48).
 
 It is a new layout of both levels, with release 1.3's function, release 1.1's pins,
 the locked outline and the locked bench, built to draw less power. Its RTL changes are
@@ -161,7 +162,7 @@ their power rest on a typical-only model with a derate, so they are estimates.
 | coverage, lines and branches | >= 90%; at or above release 1.4's | 100% at both levels | R53 (0442351) |
 | mutants caught by the main bench | >= 85% of all, >= 70% of control; at or above release 1.4's | tile 29 of 30 (96.7%) and control 19 of 20 (95.0%), as release 1.4; top 28 of 30 (93.3%) [29 of 30], a miss, and control 20 of 20 (100%) | R53 (0442351) |
 | cells | about 333,000 | 354,256 synthesized for the layouts (27,194 a tile, 27,928 top), NUM_TILES = 12; in the layouts 4,536 spares and 648 tie cells, all spares free | R53 (0442351) |
-| CI from a fresh clone | about 30 minutes | not yet run on release 1.5's commit; release 1.4's took 12.3 minutes (736 s) | R46 (121ca01) |
+| CI from a fresh clone | about 30 minutes | 15.6 minutes (936 s), every step passing, both final DEFs equal to R53's | R55 (0470b91) |
 
 ## RTL freeze
 
@@ -215,7 +216,8 @@ target fail until the list follows it.
 ## What is closed and what is open
 
 Release 1.5 has SIGNOFF PASS at both levels from one `make signoff` in a fresh clone
-(R53) and from the release bars (R54), with every project script passing and both
+(R53) and from the release bars (R54), with every project script passing, its
+hand-off built and read back (R54), CI passing from a fresh clone (R55) and both
 power goals met: the tile at 6.094 mW against 7.19, the block at 140.81 mW against
 177.4. The configuration bus is fixed at its cause by the column copies of its last
 stage, and design review cases 44 to 49 and 55 to 61 are closed, each with its cover
