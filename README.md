@@ -32,7 +32,7 @@ from its commit by `make release-1.4`, and both final DEFs equal R44's (R48).
 It is a new layout of both levels, with release 1.3's function, release 1.1's pins,
 the locked outline and the locked bench, built to draw less power. Its RTL changes are
 the plan's levers (plan, section "Power", "Release 1.5 levers"), each taken for a line
-of release 1.4's power report:
+of release 1.4's power report or, for lever 10, for a failing path:
 
 - Each line-buffer SRAM is clocked through a clock gate enabled by its registered chip
   enable, so that it sees an edge only for an access (lever 9, commit d48dfad). Its free
@@ -178,8 +178,8 @@ release 1.1 and folded at release 1.2 (commit 05f2ce7, `make eco1-fold-check`). 
 and folded at release 1.4 (commit 0a4f484, `make eco2-fold-check`). Release 1.4 changed
 no RTL for power. Release 1.5's RTL changes are the five levers above, each with the
 line of release 1.4's power report, or for lever 10 the failing path of R44's second
-pass, that called for it (plan, section "Release 1.5 levers"). None changes a port, a
-register's function as the bench sees it, or the latency of a stream or of the
+pass, that called for it (plan, section "Release 1.5 levers"). None changes a port,
+an output of the locked bench's runs, or the latency of a stream or of the
 configuration bus.
 
 ## Registers against release 1.4
