@@ -710,17 +710,17 @@ macro, and the tiles 104.23 mW.
 
 Tile, by group and kind (mW):
 
-=============================================  =====  ========  =========  =======  =====
-group                                          cells  internal  switching  leakage  total
-=============================================  =====  ========  =========  =======  =====
-clock tree ahead of the clock gates               76     1.002      0.683    0.003  1.688
-clock tree behind the clock gates                489     0.559      0.547    0.038  1.145
-clock gates                                      175     0.154      0.013    0.004  0.171
-flip-flop clock pins (estimate)                    .     2.252          .        .  2.252
-flip-flops, the rest                           8,058     0.635      0.293    0.041  0.968
-combinational                                 45,887     0.836      1.569    0.056  2.461
-total                                                    5.438      3.105    0.143  8.685
-=============================================  =====  ========  =========  =======  =====
+=============================================  ======  ========  =========  =======  =====
+group                                           cells  internal  switching  leakage  total
+=============================================  ======  ========  =========  =======  =====
+clock tree ahead of the clock gates                76     1.002      0.683    0.003  1.688
+clock tree behind the clock gates                 489     0.559      0.547    0.038  1.145
+clock gates                                       175     0.154      0.013    0.004  0.171
+flip-flop clock pins (estimate)                     .     2.252          .        .  2.252
+flip-flops, the rest                            8,058     0.635      0.293    0.041  0.968
+combinational                                  45,887     0.836      1.569    0.056  2.461
+total                                                     5.438      3.105    0.143  8.685
+=============================================  ======  ========  =========  =======  =====
 
 The clock network (tree, gates and the flip-flops' clock pins) is 5.26 mW, 60.5% of
 the tile. The tree's switching power holds the loads of its nets, the flip-flops'
@@ -754,20 +754,19 @@ none. A gate's duty is the share of workload cycles in which it passes the clock
 counted in the RTL run and read again from sign-off's activity (they agree to
 0.0002).
 
-=============================================  =======  =====  ========================
-gate group                                     flops    duty   loads when
-=============================================  =======  =====  ========================
-tile pre-adder, MAC, lookup, ALU, format and   2,507    0.329  a stage holds a valid
-output stages                                                  pixel
-tile window, stream 0 and stream 1            816      0.329  its stream shifts
-                                                        and 0
-tile context registers (158 gates)             4,492    0.0007 reset and writes
-top crossbar destination data                  1,088    0.276  its route is enabled
-top line-buffer info pipeline                  576      0.493  a line-buffer beat
-top line-buffer words, lanes, addresses        1,408    0.04   an SRAM access
-top output stage entries                       3,200    0.010  an entry is written
-top input stage entries                        152      0.084  an entry is written
-=============================================  =======  =====  ========================
+=============================================  =======  ===========  ========================
+gate group                                     flops    duty         loads when
+=============================================  =======  ===========  ========================
+tile pre-adder, MAC, lookup, ALU, format and   2,507    0.329        a stage holds a valid
+output stages                                                        pixel
+tile window, stream 0 and stream 1             816      0.329 and 0  its stream shifts
+tile context registers (158 gates)             4,492    0.0007       reset and writes
+top crossbar destination data                  1,088    0.276        its route is enabled
+top line-buffer info pipeline                  576      0.493        a line-buffer beat
+top line-buffer words, lanes, addresses        1,408    0.04         an SRAM access
+top output stage entries                       3,200    0.010        an entry is written
+top input stage entries                        152      0.084        an entry is written
+=============================================  =======  ===========  ========================
 
 The top's rows are its largest groups, 6,424 of its 8,126 gated flip-flops. In the
 tile 7,815 of 8,058 flip-flops sit behind a gate, and the flip-flops see 14.9%

@@ -15,21 +15,21 @@ stage on 4 threads, where the other trials ran on 8, so its layout may differ a
 little from the one that sign-off measured. The estimate of a placed stage builds a trial tree with the settings of the tree
 it runs in, so the placed stages were not compared; the clock stage has the real tree.
 
-======  ==============================================  ======  ======  =======  ========  =====  ======  ======  ======
-trial   change against the trial before                 est.    est.    est.     sign-off  clock  SLVT    cell    flow
-                                                        4_clock 5_route 6_final  mW        bufs   share   area    setup
-======  ==============================================  ======  ======  =======  ========  =====  ======  ======  ======
-base    release 1.3's settings, commit 1779f19          8.858   --      --       8.828     552    9.2%    5,840   +43.0
-t1      delays one input at a time, margin 30 to 1 ps   8.945   --      --       8.802     552    4.3%    5,826   +15.9
-t2      clock buffers x4, x8, x12 in place of x12,      8.022   --      --       7.962     420    3.7%    5,695   +14.1
+======  ==============================================  =======  =======  =======  ========  =====  ======  ======  ======
+trial   change against the trial before                 est.     est.     est.     sign-off  clock  SLVT    cell    flow
+                                                        4_clock  5_route  6_final  mW        bufs   share   area    setup
+======  ==============================================  =======  =======  =======  ========  =====  ======  ======  ======
+base    release 1.3's settings, commit 1779f19          8.858    --       --       8.828     552    9.2%    5,840   +43.0
+t1      delays one input at a time, margin 30 to 1 ps   8.945    --       --       8.802     552    4.3%    5,826   +15.9
+t2      clock buffers x4, x8, x12 in place of x12,      8.022    --       --       7.962     420    3.7%    5,695   +14.1
         x16f; root x12
-t3      clock leaves aimed at 60 ps at SS, not 50       7.846   7.851   7.872    7.780     329    3.6%    5,710   +9.9
-t4      t3 and power recovery on the global routes      7.846   7.736   7.749    7.656     329    3.0%    5,681   +7.5
-t5      t3 with the clock tree in LVT                   8.067   --      --       7.892     683    2.5%    5,794   +13.7
-t6      t4 with the leaves at 70 ps                     7.560   7.503   7.518    7.428     279    3.3%    5,690   +13.3
-t7      t4 and power recovery on the extracted wires    7.846   7.736   7.658    7.564     329    2.8%    5,648   +1.2
-t8      t6 and t7 together (release 1.4's settings)     7.560   7.503   7.414    7.323     279    2.4%    5,657   +1.1
-======  ==============================================  ======  ======  =======  ========  =====  ======  ======  ======
+t3      clock leaves aimed at 60 ps at SS, not 50       7.846    7.851    7.872    7.780     329    3.6%    5,710   +9.9
+t4      t3 and power recovery on the global routes      7.846    7.736    7.749    7.656     329    3.0%    5,681   +7.5
+t5      t3 with the clock tree in LVT                   8.067    --       --       7.892     683    2.5%    5,794   +13.7
+t6      t4 with the leaves at 70 ps                     7.560    7.503    7.518    7.428     279    3.3%    5,690   +13.3
+t7      t4 and power recovery on the extracted wires    7.846    7.736    7.658    7.564     329    2.8%    5,648   +1.2
+t8      t6 and t7 together (release 1.4's settings)     7.560    7.503    7.414    7.323     279    2.4%    5,657   +1.1
+======  ==============================================  =======  =======  =======  ========  =====  ======  ======  ======
 
 The final-stage estimate reads 1.2% above sign-off, with the flow's own extraction;
 the ranking is the same at every stage where the lever has acted.

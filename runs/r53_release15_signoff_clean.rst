@@ -40,12 +40,14 @@ targets and of power by group and unit therefore stand for R53. Only the tile's 
 moved, with its feeds at the position that the grid analysis finds worst for this
 layout:
 
-=====================================  ==================  ==================
-tile drop by sign-off, on the workload R52 (earlier feeds)  R53 (feeds renewed)
-=====================================  ==================  ==================
-VDD                                    0.173%, 1.21 mV     0.169%, 1.18 mV
-VSS                                    0.176%, 1.23 mV     0.172%, 1.20 mV
-=====================================  ==================  ==================
+=========  ========================  ========================
+tile drop  R52 (earlier feeds)       R53 (feeds renewed)
+=========  ========================  ========================
+VDD        0.173%, 1.21 mV           0.169%, 1.18 mV
+VSS        0.176%, 1.23 mV           0.172%, 1.20 mV
+=========  ========================  ========================
+
+Sign-off's figures, on the workload.
 
 The grid analysis ranks the positions by a vectorless activity of 0.2 at every input;
 on the workload, sign-off reads the new position 0.004 points better than the old. The
