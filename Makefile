@@ -47,7 +47,7 @@ BENCH_LIST := $(REL_SOURCE)tb/isp_tb.f
 BENCH_TOP = $(call design_field,$(REL_TOP_DESIGN),bench.top)
 BENCH_MODELS := $(REL_SOURCE)tb/models/ICGx2_ASAP7_75t_L.sv $(REL_SOURCE)tb/models/fakeram_256x128.sv
 BENCH_SOURCES = $(addprefix -I ,$(call design_field,$(REL_TOP_DESIGN),bench.inc)) $(BENCH_MODELS) $(REL_TOP_SOURCES)
-CLOCK_PERIOD_NS := 0.667
+CLOCK_PERIOD_NS := 0.625
 NUM_TILES ?=
 TEST ?= workload
 # Name of the run that the flat timing reports are recorded under, if any
@@ -331,6 +331,27 @@ $(addprefix $(REL_REPORTS)/,$(FLAT_REPORTS)) &: $(foreach run,$(FLAT_RUNS),$(FLA
 	mkdir -p $(REL_REPORTS)
 	cp $(addprefix $(FLAT)/report/,$(FLAT_REPORTS)) $(REL_REPORTS)/
 
+# SLACK BY GROUP
+# Each level's worst setup and hold by group of endpoints at one or more layout stages,
+# with what limits each group's worst path: logic depth, wire, fanout, SLVT cells and
+# the clock's arrival at both ends
+#   make slack-groups GROUP_STAGES="3_place 4_clock"
+GROUP_STAGES ?= 3_place 4_clock 6_final
+GROUP_DIR ?= $(REL_BUILD)/groups
+
+.PHONY: slack-groups
+slack-groups:
+	mkdir -p $(GROUP_DIR)
+	for level in isp_tile isp_top; do \
+		for stage in $(GROUP_STAGES); do \
+			GROUP_LEVEL=$$level GROUP_STAGE=$$stage GROUP_PNR_DIR=$$([[ $$level == isp_tile ]] && echo $(REL_TILE_PNR) || echo $(REL_TOP_PNR)) \
+			GROUP_TILE_VIEWS=$(REL_TILE_VIEWS) GROUP_OUT=$(GROUP_DIR)/$${level}_$${stage}_func.txt \
+			$(PNR_SCRIPT) scripts/slack_by_group.tcl >$(GROUP_DIR)/$${level}_$${stage}.log 2>&1 \
+				|| { tail -n 20 $(GROUP_DIR)/$${level}_$${stage}.log; exit 1; }; \
+			column -t -s $$'\t' $(GROUP_DIR)/$${level}_$${stage}_func.txt | cut -c 1-160; \
+		done; \
+	done
+
 # ENDPOINT COMPARISON
 # Each level's final reading against flat timing and sign-off, endpoint by endpoint,
 # in both modes at SS and FF, and the setup and hold margins that follow from it.
@@ -407,7 +428,7 @@ $(REL_REPORTS)/clock_gates.txt: build/signoff/isp_tile/report.json build/signoff
 		--level isp_tile $(REL_TILE_PNR)/6_final.def build/signoff/isp_tile \
 		--level isp_top $(REL_TOP_PNR)/6_final.def build/signoff/isp_top \
 		--lef $(POWER_LEFS) $(KIT)/lef/fakeram_256x128.lef $(REL_TILE_VIEWS)/isp_tile.lef \
-		--work build/power/duty --out $@
+		--period-ns $(CLOCK_PERIOD_NS) --work build/power/duty --out $@
 
 # POWER ESTIMATE
 # One level's power at TT on the workload, from one layout stage. The stage's netlist

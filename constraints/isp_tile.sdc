@@ -9,10 +9,14 @@ if {![info exists sdc_mode]} {
 }
 
 # CLOCK
+# The 1.6 GHz grade. The 1.5 GHz grade's hand-off constraints set clock_period to 667
+if {![info exists clock_period]} {
+    set clock_period 625
+}
 if {$sdc_mode eq "shift"} {
     create_clock -name clk -period 10000 [get_ports clk]
 } else {
-    create_clock -name clk -period 667 [get_ports clk]
+    create_clock -name clk -period $clock_period [get_ports clk]
 }
 set_clock_uncertainty -setup 20 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
@@ -45,7 +49,7 @@ set outside [at_mean_arrival clk]
 # LINK AND CONFIGURATION INPUTS
 # The crossbar register to tile input register hop is wire only: clock-to-Q
 # 85 ps and up to 320 um of repeated M6 (150 ps) with 5% OCV take about
-# 250 ps. We allow 300 ps, which leaves the tile 347 ps for its port buffer
+# 250 ps. We allow 300 ps, which leaves the tile 325 ps for its port buffer
 # and setup. The configuration bus and the reset pipeline end in registers of
 # the same kind.
 set registered_inputs [get_ports {link_in_* cfg_* rst_n}]
@@ -56,7 +60,7 @@ set_input_delay {*}$outside -min 0 $registered_inputs
 # The tile output register to crossbar register hop carries the 16:1
 # selection (155 ps), up to 320 um of wire (150 ps) and the crossbar
 # register's setup (35 ps), about 360 ps with 5% OCV. We allow 400 ps, which
-# leaves the tile 247 ps for clock-to-Q and its output buffer.
+# leaves the tile 225 ps for clock-to-Q and its output buffer.
 set link_outputs [get_ports link_out_*]
 set_output_delay {*}$outside -max 400 $link_outputs
 set_output_delay {*}$outside -min 0 $link_outputs
@@ -69,8 +73,8 @@ set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 
 if {$sdc_mode eq "flow"} {
     # scan_en is held in functional mode and switches only around a shift,
-    # which runs at 10 ns. Fourteen cycles of 667 ps stay inside one shift
-    # period, and hold is still checked at the launching edge.
+    # which runs at 10 ns. Fourteen cycles of either grade stay inside one
+    # shift period, and hold is still checked at the launching edge.
     set_multicycle_path -setup 14 -from [get_ports scan_en]
     set_multicycle_path -hold 13 -from [get_ports scan_en]
 }

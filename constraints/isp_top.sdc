@@ -9,10 +9,14 @@ if {![info exists sdc_mode]} {
 }
 
 # CLOCK
+# The 1.6 GHz grade. The 1.5 GHz grade's hand-off constraints set clock_period to 667
+if {![info exists clock_period]} {
+    set clock_period 625
+}
 if {$sdc_mode eq "shift"} {
     create_clock -name clk -period 10000 [get_ports clk]
 } else {
-    create_clock -name clk -period 667 [get_ports clk]
+    create_clock -name clk -period $clock_period [get_ports clk]
 }
 set_clock_uncertainty -setup 20 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
@@ -72,8 +76,8 @@ set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 
 if {$sdc_mode eq "flow"} {
     # scan_en is held in functional mode and switches only around a shift,
-    # which runs at 10 ns. Fourteen cycles of 667 ps stay inside one shift
-    # period, and hold is still checked at the launching edge.
+    # which runs at 10 ns. Fourteen cycles of either grade stay inside one
+    # shift period, and hold is still checked at the launching edge.
     set_multicycle_path -setup 14 -from [get_ports scan_en]
     set_multicycle_path -hold 13 -from [get_ports scan_en]
 }

@@ -16,8 +16,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 0.667,
-      "target_ns": 0.667
+      "period_ns": 0.625,
+      "target_ns": 0.625
     }
   ],
   "reset": {
