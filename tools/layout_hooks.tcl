@@ -12,3 +12,13 @@ proc clock_tree_tool_options {skew_ps} {
 proc timer_tool_setup {} {
   set_joint_inputs 0
 }
+
+# REPAIR
+# laypnr's repair prices a percent of the period in percent of area, and by default
+# stops a near miss where the core still has room; -close_reachable goes on to the
+# ends within reach
+proc repair_tool_setup {area_per_period_pct} {
+  if {$area_per_period_pct ne ""} {
+    set_opt_config -area_per_period $area_per_period_pct -close_reachable 1
+  }
+}
