@@ -23,6 +23,9 @@ proc clock_tree_tool_options {skew_ps} {
 proc timer_tool_setup {} {
 }
 
+proc repair_tool_setup {area_per_period_pct} {
+}
+
 set tool_hooks [setting LAYOUT_TOOL_HOOKS ""]
 if {$tool_hooks ne ""} {
   source $tool_hooks

@@ -96,6 +96,10 @@ set hold_floor_ps 12
 # The kit's delay cells fall under the *xp* pattern of dont_use_cells and are freed
 # for hold repair alone: with buffers only it took 1,466 cells, with them 850.
 set hold_margin_ps 14
+
+# The top's cells take a tenth of its core, so repair may spend area for speed: 10% of
+# area for 1% of the period, where the router's default stops at about 3%
+set repair_area_per_period_pct [setting ISP_TOP_AREA_PER_PERIOD 10]
 set hold_cells HB*xp67_ASAP7_75t_L
 
 # Clock limits of the specification, and the plan's budget from the port to a tile pin:
@@ -231,6 +235,7 @@ proc read_netlist {} {
   read_sdc $::sdc_file
   source $::platform/setRC.tcl
   timer_tool_setup
+  repair_tool_setup $::repair_area_per_period_pct
   set_dont_use $::dont_use_cells
   set_dont_use $::slvt_cells
 }
@@ -243,6 +248,7 @@ proc load_stage {name} {
   read_sdc $::sdc_file
   source $::platform/setRC.tcl
   timer_tool_setup
+  repair_tool_setup $::repair_area_per_period_pct
   set_dont_use $::dont_use_cells
   set_dont_use $::slvt_cells
 }
