@@ -601,6 +601,91 @@ worst flat copy than in the tile's own final stage, and the router's final readi
 stays 1.4 to 14.1 ps under sign-off's (R41). The tile's margin is that 0.03 ps taken
 up to the flow's 1 ps step, so repair aims 1 ps past zero. The top keeps its 10 ps.
 
+Release 1.6 at 625 ps
+~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.6 is the same block at 1.6 GHz (625 ps), 800 Mpixel/s a stream at two cycles
+a pixel, with release 1.5's function, pins, outline and bench. Every other figure of
+the specification stays as it is, so the stream ports keep their budgets in ps and
+the inside of each port path shrinks by 42 ps: 355 ps from an input port to its
+register and 325 ps from an output register to its port. The hop tables above keep
+their terms, and the 515 ps of the source hop's budget leave 110 ps of 625. The clock
+caps are in ps and do not move. The constraints take the period from one variable, so
+the 1.5 GHz grade's hand-off constraints are the same files at 667 ps.
+
+We first laid out both levels at 625 ps with release 1.5's flow unchanged (run R57).
+Worst setup slack by group in ps, by the flow's timer in the mode's own constraints:
+
+============================  ================  ==========  ===========  ==========
+group                         release 1.5's     trial,      trial,       trial,
+                              layout at 625     placement   clock stage  last stage
+============================  ================  ==========  ===========  ==========
+tile: pre-adder               -38.3             +22.9       +17.2        +11.8
+tile: MAC lanes               -38.8             +30.7       +12.5        +14.4
+tile: rounding, saturation    -36.9             +22.4       +14.3        +10.1
+tile: ALU                     -37.9             +29.2       +15.8        +11.5
+tile: lookup                  -36.7             +34.2       +17.5        +11.4
+tile: window                  -3.9              +42.7       +18.5        +23.2
+tile: contexts                +76.2             +148.0      +126.2       +129.3
+tile: clock-gate enables      +27.0             +164.9      +78.7        +80.1
+top: tile to crossbar         -4.9              +76.9       +5.1         +38.7
+top: crossbar to tile         +61.5             +85.8       -4.1         +67.2
+top: configuration to tiles   +74.9             +97.1       +14.5        +86.9
+top: into SRAMs               +67.8             +120.5      +69.0        +61.3
+top: out of SRAMs             +209.1            +282.9      +207.9       +182.7
+top: SRAM clock gates         +141.2            +204.3      +113.1       +117.3
+top: clock-gate enables       -5.1              +149.3      -5.5         +19.3
+top: stream inputs            +13.3             +70.2       +48.2        +45.4
+top: stream outputs           -10.8             +64.7       +2.0         +16.9
+top: decoder                  +8.7              +89.5       +18.1        +50.5
+============================  ================  ==========  ===========  ==========
+
+The tile's last stage is its final one, and the top's is the routed one, since the
+top's final stage stopped 2.2 ps inside its 20 ps margin. Placement reads with ideal
+clocks. Inside the tile every datapath group is limited by logic depth: 15 to 19 cells
+and 477 to 489 ps of cell delay against 2 to 4 ps of wire, with the launching context
+and stage registers clocked 25 to 30 ps after the capturing ones. The repair closed
+all of them at a cost of 1.9% of cell area and 0.7% more SLVT cells (3.9% of 35%),
+so the tile needs no lever. The top is limited by the ``m_axisN_tready`` port into
+the output FIFO's entry gates and count. Its 300 ps budget leaves 325 ps, two gates
+take about 105 ps, and the entry gates' clock pins are clocked about 130 ps before the
+registers' mean arrival, from which the budget counts, with 50 ps of setup at the
+gate. The router's repair stopped there on its price of area for speed, with the
+top's cells on a tenth of its core.
+
+===  ======================================  =====================  ============  ==================================
+no.  lever                                   groups it acts on      estimate      judged at, result
+===  ======================================  =====================  ============  ==================================
+12   Repair may spend 10% of area for 1% of  every top group, most  +5 ps final,  clock stage: worst -5.5 to +19.4
+     the period at the top, and goes on to   the port paths into    +0.2 mW       ps; final +22.7 ps flow, +26.7
+     the ends within reach                   clock gates                          sign-off (R58). Taken
+13   SLVT by slack in the tile, up to the    tile datapath groups   +20 to +30    not needed: the tile closes on
+     cap                                                            ps, +0.3 mW   the trial's repair
+14   Useful skew: the FIFO entry gates'      top stream outputs     +20 to +40    not needed after lever 12; the
+     clock pins a level lower                and their gates        ps, 0         gated entries' arrival moves the
+                                                                                  top's skew
+15   RTL retiming inside a stage             tile datapath groups   by path       not needed: no path at 625 ps
+                                                                                  calls for it
+16   Placement of the MAC lanes and of the   tile MAC lanes, top    under 5 ps    not needed: wire is 2 to 4 ps of
+     crossbar registers, link wires on       crossbar               inside a      the tile's paths, and the worst
+     wider rules                                                    tile          crossbar pair keeps +52.6 ps
+===  ======================================  =====================  ============  ==================================
+
+Each lever is judged at the clock stage, where the trial's worst groups missed, and
+at global route before it joins a layout, on the flow's own reading and then on
+sign-off's slack check. Lever 12 took the flow's final reading of the top from +17.8
+to +22.7 ps for 0.6% of the top's cell area, and the SLVT share of the top's final
+layout fell from 7.1% to 3.6%, since the repair sized up in LVT before it swapped.
+
+On lever 12's layouts the flat block reads +10.1 ps of setup at SS and +10.2 ps of
+hold at FF, both inside a tile, the worst crossbar pair keeps +52.6 ps, the skew is
+94.4 ps at SS and 67.0 ps at FF of the 120 ps cap, and the latest flop is 498.3 ps
+from the port (R58). Hold at FF after the faster grade's sizing is +9.2 ps in the tile
+and +14.8 ps at the top by sign-off. The workload estimate at 625 ps is 6.663 mW for
+the tile and 149.9 mW for the block, of which 18.0 mW is the top's own logic, inside
+release 1.5's goals of 7.19 and 177.4 mW, which are release 1.6's power budget. The
+power grows with the clock, so the static drop grows by up to the same 6.7%.
+
 Clocking
 --------
 

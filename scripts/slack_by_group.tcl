@@ -106,7 +106,7 @@ if {$level eq "isp_tile"} {
     "crossbar to tile"         {end {^g_tile\[\d+\]\.u_tile/link_in} start {^u_crossbar\.}}
     "crossbar, all paths"      {end {^u_crossbar\.}}
     "configuration to tiles"   {end {^g_tile\[\d+\]\.u_tile/(cfg_|rst_n)}}
-    "tiles, other pins"        {end {^g_tile\[}}
+    "tile pins, all paths"     {end {^g_tile\[}}
     "into SRAMs"               {end {u_sram\.u_sram/}}
     "out of SRAMs"             {end {.} start {u_sram\.u_sram/}}
     "line buffers"             {end {^g_channel}}
