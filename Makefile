@@ -20,9 +20,9 @@ TOP_SOURCES := $(call design_field,design.json,files)
 TILE_SOURCES := $(call design_field,designs/isp_tile.json,files)
 
 # RELEASE
-# The sources build release 1.4; earlier releases are rebuilt from their own commits
+# The sources build release 1.6; earlier releases are rebuilt from their own commits
 # (see EARLIER RELEASES)
-RELEASE := 1.5
+RELEASE := 1.6
 REL_SOURCE :=
 REL_SOURCES_READY :=
 REL_TILE_DESIGN := designs/isp_tile.json
