@@ -74,10 +74,45 @@ proc read_stage {odb {corners ""}} {
   set_dont_use $::slvt_cells
 }
 
-# Timing sees extracted wires only once their SPEF is read back
-proc extract_for_timing {spef_file} {
-  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
-  write_spef $spef_file
+# EXTRACTION
+# Wires are extracted by OpenROAD from the stage's DEF, with the kit's via
+# resistances, as sign-off extracts them. The router's own extraction read the
+# top's crossbar paths up to 18.9 ps better than sign-off, 15.2 ps of it from
+# capacitance and 3.8 ps from the vias (run R56).
+proc cut_resistances {} {
+  set found {}
+  set channel [open $::platform/setRC.tcl]
+  foreach line [split [read $channel] \n] {
+    if {[regexp {^\s*set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)} $line -> layer kilohms]} {
+      lappend found $layer [expr {$kilohms * 1000.0}]
+    }
+  }
+  close $channel
+  if {[llength $found] == 0} {
+    error "$::platform/setRC.tcl gives no via resistance"
+  }
+  return $found
+}
+
+proc extract_for_timing {def_file spef_file} {
+  set lefs [list $::tech_lef]
+  foreach flavor $::vt_flavors {
+    lappend lefs $::platform/lef/asap7sc7p5t_28_${flavor}_1x_220121a.lef
+  }
+  if {[info exists ::macro_lefs]} {
+    lappend lefs {*}$::macro_lefs
+  }
+  set ::env(EXTRACT_LEFS) $lefs
+  set ::env(EXTRACT_DEF) $def_file
+  set ::env(EXTRACT_SPEF) $spef_file
+  set ::env(EXTRACT_RULES) $::platform/rcx_patterns.rules
+  set ::env(EXTRACT_CUT_OHMS) [cut_resistances]
+  set log [file rootname $spef_file]_extract.log
+  file delete $spef_file
+  if {[catch {exec openroad -threads 1 -no_init -no_splash -exit $::common_dir/extract.tcl >$log 2>@1}]
+      || ![file exists $spef_file]} {
+    error "extraction of $def_file failed, see $log"
+  }
   read_spef $spef_file
 }
 

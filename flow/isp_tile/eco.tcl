@@ -9,7 +9,7 @@ set_extraction_rules_file $platform/rcx_patterns.rules
 
 # REPAIR ON EXTRACTED WIRES
 # Hold and setup are repaired on the router's wires; the nets that change are routed again.
-extract_for_timing $pnr_dir/5_route.spef
+extract_for_timing $pnr_dir/5_route.def $pnr_dir/5_route.spef
 # The nets that this repair changes are routed again after it, which moved the tile's
 # final reading by up to 0.5 ps, so the repair aims past the margin by an allowance.
 set eco_aim_ps [expr {$setup_margin_ps + $eco_allowance_ps}]
@@ -33,7 +33,7 @@ check_placement -verbose
 # EXTRACTED TIMING
 # The database and DEF are written before extraction, which drops the router's patches
 save_stage 6_final
-extract_for_timing $pnr_dir/6_final.spef
+extract_for_timing $pnr_dir/6_final.def $pnr_dir/6_final.spef
 report_stage 6_final
 check_final_margin 6_final
 report_clock_latency -corner $setup_corner -digits 1 >> $pnr_dir/6_final.rpt

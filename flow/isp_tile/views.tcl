@@ -17,7 +17,7 @@ if {$stage in $clock_tree_stages} {
   set_propagated_clock [all_clocks]
 }
 if {$stage in $routed_stages} {
-  extract_for_timing $views_dir/${design}_$corner.spef
+  extract_for_timing $pnr_dir/$stage.def $views_dir/${design}_$corner.spef
 } else {
   estimate_parasitics -placement
 }

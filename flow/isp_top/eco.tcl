@@ -12,7 +12,7 @@ set_extraction_rules_file $platform/rcx_patterns.rules
 # REPAIR ON EXTRACTED WIRES
 # Setup and hold are repaired on the router's wires. The fill leaves room for the new
 # cells and comes back before the changed nets are routed again.
-extract_for_timing $pnr_dir/5_route.spef
+extract_for_timing $pnr_dir/5_route.def $pnr_dir/5_route.spef
 set before [net_snapshot]
 remove_fillers
 global_route -start_incremental
@@ -54,7 +54,7 @@ check_placement -verbose
 # EXTRACTED TIMING
 # The database and DEF are written before extraction, which drops the router's patches
 save_stage 6_final
-extract_for_timing $pnr_dir/6_final.spef
+extract_for_timing $pnr_dir/6_final.def $pnr_dir/6_final.spef
 report_stage 6_final
 check_final_margin 6_final
 file delete $pnr_dir/6_final_paths.rpt

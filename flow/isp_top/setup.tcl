@@ -144,6 +144,7 @@ set sram_lef $platform/lef/fakeram_256x128.lef
 set sram_lib $platform/lib/NLDM/fakeram_256x128.lib
 set tile_master isp_tile
 set tile_lef $tile_views_dir/isp_tile.lef
+set macro_lefs [list $sram_lef $tile_lef]
 
 # The tile's timing views give its own clock insertion as the clock pin's
 # max_clock_tree_path, which the timer counts at the tile clock pins, also before the
