@@ -38,16 +38,17 @@ if {[string trim [info body timer_tool_setup]] eq ""} {
 }
 
 # FINAL LAYOUT
-# Timing is set up as in the ECO stage, which makes the final reading
+# Timing is set up as in the ECO stage, which makes the final reading: the wires
+# first, then the constraints with the tree built
 if {$level eq "isp_tile"} {
   read_stage $pnr_dir/6_final.odb
 } else {
   load_stage 6_final
 }
+read_spef $pnr_dir/6_final.spef
 set ::clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
-read_spef $pnr_dir/6_final.spef
 
 # ENDPOINTS
 # Every endpoint at both of the flow's corners, and those on paths between

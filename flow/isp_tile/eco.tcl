@@ -1,15 +1,17 @@
 source [file join [file dirname [info script]] setup.tcl]
 
 read_stage $pnr_dir/5_route.odb
-set ::clock_tree_built 1
-read_sdc $sdc_file
-set_propagated_clock [all_clocks]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_extraction_rules_file $platform/rcx_patterns.rules
 
 # REPAIR ON EXTRACTED WIRES
-# Hold and setup are repaired on the router's wires; the nets that change are routed again.
+# Hold and setup are repaired on the extracted wires; the nets that change are routed again.
+# The constraints follow the wires, as at the top, so that the port budgets take
+# their reference register from extracted clock arrivals.
 extract_for_timing $pnr_dir/5_route.def $pnr_dir/5_route.spef
+set ::clock_tree_built 1
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
 # The nets that this repair changes are routed again after it, which moved the tile's
 # final reading by up to 0.5 ps, so the repair aims past the margin by an allowance.
 set eco_aim_ps [expr {$setup_margin_ps + $eco_allowance_ps}]

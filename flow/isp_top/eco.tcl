@@ -3,16 +3,20 @@ source [file join [file dirname [info script]] reports.tcl]
 source [file join [file dirname [info script]] clocking.tcl]
 
 load_stage 5_route
-set ::clock_tree_built 1
-read_sdc $sdc_file
-set_propagated_clock [all_clocks]
 set_routing_resources
 set_extraction_rules_file $platform/rcx_patterns.rules
 
 # REPAIR ON EXTRACTED WIRES
-# Setup and hold are repaired on the router's wires. The fill leaves room for the new
+# Setup and hold are repaired on the extracted wires. The fill leaves room for the new
 # cells and comes back before the changed nets are routed again.
 extract_for_timing $pnr_dir/5_route.def $pnr_dir/5_route.spef
+
+# The constraints come after the wires, as in sign-off, because the port budgets
+# take their reference register from the clock arrivals at the time they are read.
+# Read before the wires, the reference moved the port paths by up to 7.6 ps (R56).
+set ::clock_tree_built 1
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
 set before [net_snapshot]
 remove_fillers
 global_route -start_incremental
