@@ -601,6 +601,20 @@ worst flat copy than in the tile's own final stage, and the router's final readi
 stays 1.4 to 14.1 ps under sign-off's (R41). The tile's margin is that 0.03 ps taken
 up to the flow's 1 ps step, so repair aims 1 ps past zero. The top keeps its 10 ps.
 
+Release 1.5's top carried 20 ps because the flow read crossbar paths up to 18.94 ps
+better than sign-off (R53). Run R56 found that difference in the router's own
+extraction, which reads other capacitance than sign-off's extraction and no via
+resistance of the kit's, and 7 ps more on port paths in reading the constraints before
+the wires. The flow now extracts for timing as sign-off does and reads the
+constraints after the wires. On R52's layouts every endpoint but the top's output
+ports then reads within 0.27 ps of sign-off in setup and 0.82 ps in hold, and the
+top's flat timing within 1.06 ps through the tile pins. For 625 ps each margin is the
+largest shortfall of ``make endpoint-compare`` at SS (setup) and FF (hold) in both
+modes, taken up to 1 ps, plus 1 ps for the movement between layouts at the top and in
+the tile's hold. On R52's layouts that gives 3 ps of setup and a 3 ps hold floor at
+the top, and 1 ps and 2 ps at the tile. The values in the flow change only once the
+first layouts at 625 ps have been compared.
+
 Clocking
 --------
 

@@ -110,6 +110,10 @@ R54    0442351     both      release bars and    +7.9      0        +9.6     0  
                              hand-off, PASS                                                    8,135 top
 R55    0470b91     both      CI, fresh clone     +7.9      0        +9.6     --        0      5,693 tile,  `r55_ci_fresh_clone.rst`_
                                                                                                8,135 top
+R56    e51575e     both      router against      --        --       --       --        --     --           `r56_router_versus_signoff.rst`_
+                             sign-off on R52's
+                             layouts, endpoint
+                             comparison
 =====  ==========  ========  ==================  ========  =======  =======  ========  =====  ===========  ==============================
 
 R03's -5.8 ps is a scan path from the west to the east end timed at 667 ps, and its
@@ -186,6 +190,7 @@ tile's (the top's: +19.0 and +8.9 ps).
 .. _r53_release15_signoff_clean.rst: r53_release15_signoff_clean.rst
 .. _r54_release15_bars_and_handoff.rst: r54_release15_bars_and_handoff.rst
 .. _r55_ci_fresh_clone.rst: r55_ci_fresh_clone.rst
+.. _r56_router_versus_signoff.rst: r56_router_versus_signoff.rst
 
 R40 rebuilt release 1.3 from its commit, with the same final DEFs as R38; its
 figures are sign-off's. R41's figures are the flat block's on release 1.3 after the
@@ -193,6 +198,7 @@ fix to the delay calculation. R42's rows are nine tile layouts, each the flow's 
 final reading, and R43's the top's trial by sign-off. R44's are the worse of the two
 levels by sign-off, setup the tile's and hold the tile's. R47's are the flat block's
 on release 1.4. R52's and R53's are the worse of the two levels by sign-off, setup and hold
-the tile's.
+the tile's. R56 built no layout and timed R52's, so its figures are in its
+record.
 
 The project's own checks have their records in ``checks/``.

@@ -250,11 +250,17 @@ Open or thin, each written down where it belongs:
 - The pre-adder's select mux can glitch when the stream bit and a centre's valid
   change on the same edge. Power comes from a simulation without cell delays, so no
   figure counts glitch power.
-- The top's setup margin of 20 ps covers up to 18.94 ps by which the router's timer
-  reads a crossbar path better than sign-off (R53, `runs/reports/endpoint_compare.txt`),
-  mostly on paths through the tile's timing view. The cause of that difference was
-  not taken apart, and the largest difference moved by up to 4 ps from one layout to
-  the next (R49), so a later layout may need the margin again.
+- The top's setup margin of 20 ps covers up to 18.94 ps by which the flow reads a
+  crossbar path better than sign-off (R53, `runs/reports/endpoint_compare.txt`). R56
+  found the cause in the router's own extraction (15.2 ps of capacitance and 3.8 ps
+  of vias on the worst path), not in the tile's view. The flow now extracts as
+  sign-off does and reads its constraints after the wires, and on R52's layouts it
+  then reads within 0.27 ps of sign-off at both levels' setup and within 0.82 ps in
+  hold ([runs/r56_router_versus_signoff.rst](runs/r56_router_versus_signoff.rst)).
+  Release 1.5's layouts were built before that fix, and the margins stay at 20 and
+  12 ps until the first layouts at 625 ps are compared. R56 proposes 3 ps of setup and
+  a 3 ps hold floor for the top from that comparison. The top's output ports read up
+  to 58 ps worse in the flow than in sign-off, and that was not taken apart.
 - Power and IR drop are estimates. Each SRAM counts at what its typical-only model
   states plus the 3 mW that the locked limits add, where the specification gives
   3 mW for IR analysis (pending item lock-sram-power). Every tile copy counts at tile
