@@ -29,6 +29,16 @@ cycle, ``make xcheck``, lint and the tile's apply and tag benches. Every run pas
 The checkers are not kept in the tree. Synthesis, equivalence, layout, timing, scan
 shift and the power estimate were not run on release 1.5.
 
+Cases 63 to 73 come from a review of release 1.6 at 625 ps (commit 367fe10), made after
+runs R57 and R58. It read the plan's section "Release 1.6 at 625 ps" and the sections
+it rests on against the RTL, the constraints, the flow and the reports of lever 12's
+layouts: the stage logs, the clock and drop reports of both levels, sign-off's slack
+runs of both levels and the flat timing of R58. Read-only queries with the flow's own
+setup and timer were made on copies of R58's final layouts: the top in its func mode
+at SS and FF and in the flow's constraints, and the final tile's vectorless power at
+TT with the period at 625 and at 667 ps. Sign-off, the bench, synthesis, equivalence
+and the power estimate were not run, and no layout was changed.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 36 7 36 16
@@ -580,6 +590,168 @@ shift and the power estimate were not run on release 1.5.
        copy so changed passed six of the bench runs with the same output beats as
        release 1.4's RTL.
      - open: the twelve bench runs after the change
+   * - 63
+     - The constraints derate the SRAM with ``-cell_delay``, which the timer applies
+       to its clock to output (218 ps in the typical view, about 240 ps late at SS
+       and 196.2 ps early at FF) and not to its setup and hold checks. On lever 12's
+       final top the worst setup into an SRAM (``wd_in[44]`` of channel 1, slot 3,
+       bank 1) is timed with a library setup time of 50.0 ps at SS, and the worst
+       hold (``addr_in[1]`` of channel 0, slot 3, bank 1) with a hold time of
+       50.0 ps at FF. The plan's "55 ps derated setup" and its "every SRAM path
+       carries a 10% derate" therefore do not hold for the paths into the SRAMs.
+       The queries read setup into the SRAMs at +50.0 ps at SS and hold at
+       +22.3 ps at FF, and with both checks 10% longer they would read about
+       +45.0 and +17.3 ps.
+     - medium
+     - The constraints are to derate the SRAM's checks as well
+       (``set_timing_derate -cell_check`` on the same library cell, so that setup
+       and hold each grow by 10%), and the plan is to say what the derate covers.
+       Until then the margins into the SRAMs are 5 ps smaller than they read.
+       Sign-off's constraint check passed release 1.5's constraints with the delay
+       derate alone (R53).
+     - open: setup at SS and hold at FF into the sixteen SRAMs with the check
+       derate, in the top's sign-off timing
+   * - 64
+     - The plan puts the longest write path, the shared write word, at about 250 ps.
+       On lever 12's final top it is the worst path into an SRAM and takes 476.1 ps
+       at SS from the lane register's clock (490.3 ps) to ``wd_in[44]`` of channel
+       1, slot 3, bank 1 (966.4 ps), through 12 cells. Two of them are hold buffers
+       (HB1xp67, 49.5 ps together) close to the lane register, ahead of the chain
+       that carries the word along the channel, and the SRAM's clock pin is 59.1 ps
+       earlier than the lane register's (431.2 against 490.3 ps). In R58 the group
+       lost 16.9 ps from the clock stage to the final stage (+66.9 to +50.0 ps).
+     - low
+     - None needed for release 1.6 at +50.0 ps (+45.0 ps with the check derate of
+       case 63). The plan's figure is to follow the layout. If the group is needed
+       later, hold repair into the SRAMs can be kept to the nets behind the fan-out
+       to the pairs, so that no hold buffer sits on the shared part.
+     - the top's sign-off timing; the hold buffers on the write word are counted
+       by no check
+   * - 65
+     - The plan's timing budgets say that ``m_axisN_tready`` drives only the output
+       register's load enable and the FIFO read, and the comment at the output
+       register of ``isp_output_stage`` adds only the overflow decision. In the RTL the port also
+       enters ``room``, and through it the enables of all 32 entry gates,
+       ``push``, the write pointer, the count, ``full`` and the overflow decision.
+       At 625 ps this is the block's worst path at sign-off: ``m_axis1_tready`` to
+       the enable of ``u_output_stage1.g_entry[12].u_entry_gate`` at +26.7 ps at SS.
+       Of the 325 ps inside, four cells take 93.7 ps, the gate's clock pin comes
+       133.3 ps before the reference register's (357.0 against 490.3 ps), and the
+       gate (ICGx4) needs 51.2 ps of setup.
+     - medium
+     - No RTL change in release 1.6. The plan's sentence is to follow the RTL and
+       name the entry gates as the port's tightest load. Lever 14 (the entry gates'
+       clock pins a level lower) stays the reserve for this path, because the
+       SoC's 300 ps are fixed by the interface note.
+     - the top's sign-off timing, item setup/func/SS (R58)
+   * - 66
+     - The plan says that the static drop grows with the clock by up to 6.7% and
+       gives no figure at 625 ps, and neither level's 1.6 layout has had sign-off's
+       ir or power check (R57 and R58 ran the slack check only). The flow's
+       vectorless analysis does follow the period: on the same final tile it reads
+       86.02 mW at 625 ps and 80.61 mW at 667 ps. On lever 12's layouts its reports
+       (``make tile-ir`` and ``make top-ir``) give 0.895% in the tile (6.27 mV on VDD, against 1%) and 1.825% in the top
+       (12.77 mV, against 2%) at 1,177.2 mW for the block, 2.72% of the shared 3%
+       together (release 1.5's layouts 0.908% and 1.819%). The tile's analysis
+       prints its drop and does not fail over 1%, where the top's fails over 2%,
+       and neither drop rule depends on the constraints, which hold the period. A new
+       period on an unchanged layout therefore leaves both analyses stale.
+     - low
+     - The plan is to give both levels' drops at 625 ps. The tile's analysis is to
+       fail over 1%, and both drop rules are to depend on their level's
+       constraints. The SRAMs' locked 3 mW each does not follow the period, but
+       their Liberty power in the same analysis is 2.08 mW each (33.2 mW for the
+       sixteen), so the fixed figure still covers them.
+     - open: sign-off's ir and power checks on lever 12's layouts; ``make tile-ir``
+       and ``make top-ir`` after the dependency change
+   * - 67
+     - Sign-off holds ``scan_en`` constant in both modes, so its switching is timed
+       only in the flow's constraints, under a multicycle of 14 cycles. There, at SS
+       on lever 12's final top, ``scan_en`` reaches its latest pin (``SE`` of
+       ``u_output_stage0.g_entry[11].data_q[31]``) 2,525.5 ps after the clock edge
+       and 1,775.9 ps after the port, through a chain of 41 buffers of x2 to x5 that
+       the repair put in for slew, and the pin of tile 5 at 2,079.2 ps. That takes
+       four cycles of 625 ps, and the 14 cycles (8,750 ps) keep 6,591.1 ps, so the
+       rule that a whole 10 ns period follows each change holds. Hold from
+       ``scan_en`` at FF is +40.9 ps. The integration notes still give the window
+       as 14 cycles of 667 ps, no report gives the settling time, and the scan bench
+       runs at 10 ns throughout, so no run changes ``scan_en`` next to a functional
+       edge.
+     - low
+     - None in the design. The integration notes are to give 8.75 ns at 625 ps and
+       the measured 2.5 ns. A buffer tree for ``scan_en`` is needed only for a
+       faster return to functional mode, which the plan does not ask for.
+     - open: the settling time of ``scan_en`` at SS in the flow's constraints,
+       reported with each layout; the multicycle rests on the SoC's protocol and
+       has no assertion
+   * - 68
+     - The plan's share of the 120 ps skew cap gives the tile's own tree 20 ps and
+       says it builds about 19 ps. At 625 ps the tile's tree has 23.8 ps at the
+       clock stage (180.9 to 204.7 ps), and the top registers' early arrivals
+       spread over 32.9 ps at SS (403.8 to 436.7 ps). The sum stays inside the cap
+       (94.4 ps at SS and 67.0 ps at FF in R58's flat timing), and insertion stays
+       inside both caps (193.7 ps inside a tile against 380 ps, 498.3 ps from the
+       port against 640 ps). The tile's datapath runs against its tree: the worst
+       path launches from a context register at 194.3 ps and is captured at
+       164.1 ps, 30.2 ps against it, because the context registers hang one gate
+       deeper. The builder kept no skew on purpose, since the nearest such tree
+       passed its 40 ps limit by 9 ps.
+     - low
+     - The plan's share is to give the measured parts. No change to the trees in
+       release 1.6, since the tile signs off at +12.7 ps. Clocking the context
+       gates a level earlier is the first lever if the tile needs more, as it costs
+       only the contexts' own slack as endpoints (+129.3 ps) and no power.
+     - the flow's clock reports of both levels, flat timing
+   * - 69
+     - The plan says that the clock caps are in ps and do not move. Sign-off's clock
+       check holds the registers on port paths within 5% of the period of their
+       mean arrival, 33.35 ps at 667 ps (R53) and so 31.25 ps at 625 ps. Release
+       1.5 read 14.06 ps at the top and 7.73 ps in the tile (R53), and the check
+       has not been run on release 1.6's layouts.
+     - low
+     - The plan's sentence is to name this limit as the one that follows the
+       period.
+     - open: sign-off's clocks check on lever 12's layouts
+   * - 70
+     - The plan says that the SRAM clock gate adds about 20 ps at SS. On lever 12's
+       final top the gate (ICGx2 into the SRAM's 25 fF clock pin) takes 63.3 ps at
+       SS and 34.3 ps at FF from the buffer that feeds it to its output, and the
+       wire to the SRAM 11.3 ps more at SS. Hung three levels above the leaves, the SRAM clocks
+       still arrive at 413.8 to 436.5 ps early at SS, among the registers.
+     - low
+     - The plan's figure is to follow the layout. No change, since hold into the
+       SRAMs keeps +22.3 ps at FF and setup out of them +225.0 ps at SS.
+     - the top's clock insertion report and sign-off timing
+   * - 71
+     - Several sentences still give the 1.5 GHz grade's figures where release 1.6
+       is meant. The plan's opening gives 1.5 GHz (667 ps), the hop tables total
+       "of 667" and end with more than 150 ps to spare (110 ps of 625 by the
+       budget, and +52.6 ps of setup at SS and +48.2 ps of hold at FF for the worst
+       crossbar pairs in R58's flat timing), the SRAM read cycle is "310 ps of 667",
+       and the power section counts the workload in cycles of 667 ps. The
+       integration notes give the clock as 1.5 GHz, the func mode at 667 ps and the
+       ``scan_en`` window as 14 cycles of 667 ps.
+     - low
+     - Each sentence is to give the grade it belongs to, or both.
+     - none needed beyond the documents
+   * - 72
+     - R58's flat figures (+10.1 and +10.2 ps, the worst pair's +52.6 ps, the skew
+       of 94.4 and 67.0 ps, the latest flop at 498.3 ps) come from a flat report
+       whose header reads "commit d9c443d with uncommitted changes", and R58 does
+       not say what was uncommitted.
+     - low
+     - Flat timing is to be repeated from a committed tree before the figures stand
+       in the plan, as ``make signoff`` does.
+     - open: ``make flat-timing`` on lever 12's layouts from a committed tree
+   * - 73
+     - Two figures of the plan's new section differ from the reports. The tile's
+       repair cost 1.9 points of utilization (75.7% to 77.6%), which is 2.5% of
+       cell area (5,689.5 to 5,829.6 um2 on the final tiles of release 1.5 and of
+       the trial), not 1.9% of it. The port path to the entry gates passes four
+       cells in 93.7 ps at sign-off, not two gates in about 105 ps.
+     - low
+     - The plan's sentences are to give these figures.
+     - the tile's final reports of R53 and R58, the top's sign-off timing
 
 Release 1.5 closes or covers the cases that releases 1.4 and 1.5 left open:
 
