@@ -66,8 +66,11 @@ if {[llength $clock_gates]} {
 }
 
 # SYNTHESIS
+# The tile is built at high effort: at medium its netlist for 625 ps filled 69.3% of
+# the frozen core at the floorplan, over the plan's 68 +/- 1%
+set effort [expr {$top eq "isp_tile" ? "high" : "medium"}]
 file mkdir $out_dir
-synthesize -stages $out_dir/stages
+synthesize -effort $effort -stages $out_dir/stages
 
 # REPORTS
 proc write_summary {file} {
