@@ -36,9 +36,13 @@ set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
-# The line-buffer SRAM has a typical view only, so its arcs carry 10%
+# The line-buffer SRAM has a typical view only, so its arcs carry 10%. Its setup and
+# hold times each grow by 10%, since a check takes the late derate for setup and the
+# early one for hold.
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x128]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x128]
+set_timing_derate -early -cell_check 1.10 [get_lib_cells */fakeram_256x128]
+set_timing_derate -late -cell_check 1.10 [get_lib_cells */fakeram_256x128]
 
 # DRIVERS AND LOADS
 # The SoC's drivers and loads. Timing views leave both out, because a model would

@@ -82,7 +82,7 @@ $(TILE_GDS): $(TILE_PNR)/$(TILE_VIEW_STAGE).odb flow/common/stream_gds.py
 # phase of their pitch. It writes the worst phase's feeds as sign-off's power sources
 # into the build; make tile-power-sources copies them to flow/isp_tile/power_sources.toml,
 # which sign-off reads, and make power-sources-check fails while that file differs
-$(TILE_PNR)/ir/drop.txt: $(TILE_PNR)/$(TILE_VIEW_STAGE).odb $(TILE_FLOW)/ir.tcl $(TILE_FLOW_COMMON)
+$(TILE_PNR)/ir/drop.txt: $(TILE_PNR)/$(TILE_VIEW_STAGE).odb $(TILE_FLOW)/ir.tcl $(TILE_FLOW_COMMON) constraints/isp_tile.sdc
 	IR_STAGE=$(TILE_VIEW_STAGE) ISP_TILE_POWER_SOURCES=$(CURDIR)/$(TILE_PNR)/ir/power_sources.toml \
 		$(PNR) $(TILE_FLOW)/ir.tcl >$(TILE_PNR)/ir.log 2>&1 || { tail -n 30 $(TILE_PNR)/ir.log; exit 1; }
 

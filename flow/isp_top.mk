@@ -73,7 +73,7 @@ $(TOP_PNR)/%_insertion_SS.rpt $(TOP_PNR)/%_insertion_FF.rpt: $(TOP_PNR)/%.odb $(
 # IR DROP
 # Static drop from bumps on M9 at the typical corner; fails over the top's 2%. The
 # tiles draw the power of the tile's own analysis.
-$(TOP_PNR)/ir/drop.txt: $(TOP_PNR)/6_final.odb $(TOP_FLOW)/ir.tcl build/isp_tile/pnr/ir/power.rpt $(TOP_FLOW_COMMON)
+$(TOP_PNR)/ir/drop.txt: $(TOP_PNR)/6_final.odb $(TOP_FLOW)/ir.tcl build/isp_tile/pnr/ir/power.rpt $(TOP_FLOW_COMMON) constraints/isp_top.sdc
 	$(call top_stage,ir,ir)
 
 # Generated file, committed: the bumps as sign-off's power sources

@@ -129,3 +129,16 @@ foreach net {VDD VSS} {
   puts $sources "sources.$net = \[[join $entries {, }]\]"
 }
 close $sources
+
+# LIMIT
+# The tile's share of the drop, after the feeds are written so that sign-off can read
+# the worst position
+set missed {}
+foreach net {VDD VSS} {
+  if {[lindex [dict get $worst $net] 0] > $ir_limit_pct} {
+    lappend missed $net
+  }
+}
+if {[llength $missed]} {
+  error "static drop over $ir_limit_pct% on [join $missed {, }]"
+}

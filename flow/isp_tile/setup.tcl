@@ -80,6 +80,7 @@ set supply_pin_layer M6
 # STATIC DROP
 # The grid is fed as in the top, where M7 straps cross the tile's M6 supply pins
 set ir_corner TT
+set ir_limit_pct 1.0
 set ir_supply_v 0.70
 set ir_input_activity 0.2
 set top_feed {layer M7 width 0.544 spacing 0.320 pitch 10.8}
