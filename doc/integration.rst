@@ -320,7 +320,8 @@ and bit 0 of ``scan_in`` at 236.844 um. The LEF gives every pin's shape.
 Clock
 -----
 
-``clk`` runs at 1.5 GHz (667 ps) in function and at 100 MHz (10 ns) in scan shift. It
+``clk`` runs at 1.6 GHz (625 ps) in function, or at 1.5 GHz (667 ps) in the slower
+grade, which the same layout serves, and at 100 MHz (10 ns) in scan shift. It
 must also run during reset, because reset is synchronous inside. The block builds
 its own tree from the port, through a trunk in each logic band to the tiles and the
 spine's registers. The trees of both levels, trunks and clock gates included, are
@@ -401,7 +402,7 @@ scan_out                                       270 ps  pin to the capturing flop
 clk                                            --      --                            BUFx4_ASAP7_75t_L      --
 =============================================  ======  ============================  =====================  ====
 
-The block uses the rest of the 667 ps cycle inside. Hold is timed with no outside
+The block uses the rest of the cycle inside. Hold is timed with no outside
 delay. An input may change at the pin from M on, and the block holds each output
 until M. Because both shares count from M, the block's insertion delay is part of
 neither, provided the SoC balances the clock as above. The same budgets hold in shift
@@ -507,7 +508,7 @@ The constraints set ``scan_en`` by case analysis in each mode:
 =====  ===========  ===========  ==========================================
 mode   ``scan_en``  clock        use
 =====  ===========  ===========  ==========================================
-func   0            667 ps       function, the scan muxes pass the data path
+func   0            625 ps       function, the scan muxes pass the data path
 shift  1            10 ns        shift, every scan mux passes its scan input
 =====  ===========  ===========  ==========================================
 
@@ -518,9 +519,10 @@ feeds each chain from its ``scan_in`` bit and compares ``scan_out``, sampled bef
 each rising edge, one chain length later.
 
 Because sign-off holds ``scan_en`` constant in each mode, its switching is timed only
-by the layout flow, which allows it 14 cycles of 667 ps. The SoC must therefore switch
-``scan_en`` only while ``clk`` runs at the shift rate, so that a whole 10 ns period
-follows each change.
+by the layout flow, which allows it 14 cycles (8.75 ns at 625 ps). On release 1.6's
+first layouts it settles at its latest pin 2.5 ns after the clock edge at SS (design
+review, case 67). The SoC must therefore switch ``scan_en`` only while ``clk`` runs at
+the shift rate, so that a whole 10 ns period follows each change.
 
 In R19 ``make scan-shift`` shifted every chain of the routed netlists, four in the
 tile and sixteen at the top, with the lengths and polarities above, and ended

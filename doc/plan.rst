@@ -2,7 +2,8 @@ Lyskamm-ISP plan
 ================
 
 Lyskamm-ISP is the dual-stream image stream processor of the camera SoC, hardened as
-one ASAP7 macro that runs at 1.5 GHz (667 ps). Two raw Bayer streams enter on the west
+one ASAP7 macro that runs at 1.6 GHz (625 ps), and at 1.5 GHz (667 ps) as the grade of
+releases 1.0 to 1.5. Two raw Bayer streams enter on the west
 edge, pass through a chain of stage-element tiles that the configuration maps onto a
 central crossbar, and leave on the east edge as RGB. Each stream moves at most one
 pixel every two cycles, so every unit works on stream 0 in one cycle and on stream 1
@@ -164,12 +165,15 @@ cycle  step
 =====  ========================================================================
 
 Because the column pick happens in the pair channel, only 16 bits per slot travel
-back along the spine. The SRAM Liberty has a typical view only, so every SRAM path
-carries a 10% derate in timing, and every SRAM figure in this plan is an estimate. The
-read path is then about 240 ps from the SRAM clock to its output, and the whole read
-cycle about 310 ps of 667. The longest write path is the shared write word, which
-reaches all four pairs over up to 180 um. It takes about 250 ps, with the SRAM's
-55 ps derated setup.
+back along the spine. The SRAM Liberty has a typical view only, so every SRAM arc,
+and from release 1.6 its setup and hold times too, carries a 10% derate in timing, and
+every SRAM figure in this plan is an estimate. The read path is then about 240 ps
+from the SRAM clock to its output, and the whole read cycle about 310 ps of the
+period. The longest write path is the shared write word, which reaches all four
+pairs over up to 180 um. We estimated it at about 250 ps with the SRAM's 55 ps derated
+setup, and on release 1.6's first layouts it takes 476 ps from the lane register's
+clock, two hold buffers included, with 45 ps to spare at 625 ps (design review, case
+64).
 
 Configuration and apply
 -----------------------
@@ -560,7 +564,7 @@ total, of 667                              340          347          390
 Our source figure is lower than the budget, mainly because the scan flop's clock to
 output and setup are smaller in the Liberty than the budget assumed. Our destination
 figure is about the same, with a larger clock OCV term. Either way the hop closes with
-more than 150 ps to spare, even when the crossbar uses its whole area, so we place the
+more than 150 ps to spare at 667 ps and 110 ps at 625 ps, even when the crossbar uses its whole area, so we place the
 crossbar registers freely within it and do not need a tighter region. Flat timing of
 every crossbar pair at both corners replaces these figures.
 
@@ -580,8 +584,11 @@ output register to output port       367 ps        clock to output, at most
 
 Both keep about 200 ps or more after uncertainty and OCV, provided the port
 registers sit at their edge. ``s_axisN_tready`` comes straight from a register, and
-``m_axisN_tready`` drives only the output register's load enable and the FIFO read
-through one buffer tree. The port registers of each stream hang on one leaf branch
+``m_axisN_tready`` drives the output register's load enable and the FIFO read, and
+through the FIFO's room also the enables of its 32 entry gates, the write pointer, the
+count and the overflow decision. The entry gates are its tightest load, since their
+clock pins come about 130 ps before the registers' mean arrival (design review, case
+65). The port registers of each stream hang on one leaf branch
 of the clock, so that their arrival stays close to their mean.
 
 Repair margins
@@ -624,7 +631,8 @@ the specification stays as it is, so the stream ports keep their budgets in ps a
 the inside of each port path shrinks by 42 ps: 355 ps from an input port to its
 register and 325 ps from an output register to its port. The hop tables above keep
 their terms, and the 515 ps of the source hop's budget leave 110 ps of 625. The clock
-caps are in ps and do not move. The constraints take the period from one variable, so
+caps are in ps and do not move. Sign-off's limit for the registers on port paths is
+5% of the period, so it tightens from 33.35 to 31.25 ps. The constraints take the period from one variable, so
 the 1.5 GHz grade's hand-off constraints are the same files at 667 ps.
 
 We first laid out both levels at 625 ps with release 1.5's flow unchanged (run R57).
@@ -659,12 +667,11 @@ top's final stage stopped 2.2 ps inside its 20 ps margin. Placement reads with i
 clocks. Inside the tile every datapath group is limited by logic depth: 15 to 19 cells
 and 477 to 489 ps of cell delay against 2 to 4 ps of wire, with the launching context
 and stage registers clocked 25 to 30 ps after the capturing ones. The repair closed
-all of them at a cost of 1.9% of cell area and 0.7% more SLVT cells (3.9% of 35%),
-so the tile needs no lever. The top is limited by the ``m_axisN_tready`` port into
-the output FIFO's entry gates and count. Its 300 ps budget leaves 325 ps, two gates
-take about 105 ps, and the entry gates' clock pins are clocked about 130 ps before the
-registers' mean arrival, from which the budget counts, with 50 ps of setup at the
-gate. The router's repair stopped there on its price of area for speed, with the
+all of them at a cost of 2.5% of cell area (1.9 points of utilization) and 0.7% more
+SLVT cells (3.9% of 35%), so the tile needs no timing lever. The top is limited by the ``m_axisN_tready`` port into
+the output FIFO's entry gates and count. Its 300 ps budget leaves 325 ps, four cells
+take 94 ps, and the entry gates' clock pins are clocked 133 ps before the registers'
+mean arrival, from which the budget counts, with 51 ps of setup at the gate. The router's repair stopped there on its price of area for speed, with the
 top's cells on a tenth of its core.
 
 ===  ======================================  =====================  ============  ==================================
@@ -698,7 +705,9 @@ from the port (R58). Hold at FF after the faster grade's sizing is +9.2 ps in th
 and +14.8 ps at the top by sign-off. The workload estimate at 625 ps is 6.663 mW for
 the tile and 149.9 mW for the block, of which 18.0 mW is the top's own logic, inside
 release 1.5's goals of 7.19 and 177.4 mW, which are release 1.6's power budget. The
-power grows with the clock, so the static drop grows by up to the same 6.7%.
+power grows with the clock. On lever 12's layouts the flow's drop analysis reads
+0.895% in the tile against its 1% share and 1.825% at the top against 2% (design
+review, case 66).
 
 Clocking
 --------
@@ -755,7 +764,10 @@ and the tile's own tree 20 ps (its builder's limit is 40 ps, and it builds about
 first layouts of release 1.5 the flat skew is 100.2 ps at SS (run R49), with the top
 registers' early arrivals spread over 39.6 ps and the tile trees' over 18.8 ps.
 On the layouts that release 1.5 signed off (run R52) it is 87.6 ps at SS and
-63.2 ps at FF.
+63.2 ps at FF. On release 1.6's layouts of lever 12 (run R58) the tile's own tree
+spreads over 23.8 ps at the clock stage, over its 20 ps share, and the top registers'
+early arrivals over 32.9 ps, so the flat skew is 94.4 ps at SS and 67.0 ps at FF,
+inside the cap (design review, case 68).
 
 The per-tile insertion delay at SS and FF is reported against both caps, and until
 that report exists these figures are estimates. On the routed top (run R06) the
@@ -796,7 +808,8 @@ Power
 
 Release 1.3 draws 8.69 mW a tile and 238.7 mW for the block on the workload at TT
 (run R38; run R40 rebuilt the same final layouts and gave the same figures). The
-workload is the main bench's ``+test=workload``: 49,850 cycles of 667 ps, reset and
+workload is the main bench's ``+test=workload``: 49,850 cycles of the period (667 ps
+up to release 1.5, 625 ps from release 1.6), reset and
 configuration included. Sign-off simulates tile copy 0 for the tile's figure and
 counts every tile copy at the top at that figure. The tables below come from
 ``scripts/power_breakdown.py`` on R40's per-instance power and
@@ -978,7 +991,7 @@ enable's timing. Two accesses of one SRAM come at least two cycles apart, since
 stage 3 holds a pixel only in its owner's slots, and each gets its own edge. One word
 is read and then written two cycles later where a row's last block has two columns,
 after the word register has taken the read, and at WIDTH 8 a row writes its only
-block two cycles before the next row reads it. The gate adds its delay (about 20 ps at SS) to the SRAM's
+block two cycles before the next row reads it. The gate adds its delay (63 ps at SS on release 1.6's first layouts) to the SRAM's
 clock, which costs hold into the SRAM (50 ps on every input) and setup from its read
 data. The flow takes the gate's clock pin, not the SRAM's, from three levels above the
 nearest ungated leaf, as it took the SRAM's. Taken a level higher to make up for the
