@@ -570,7 +570,11 @@ signoff: release-layouts $(REL_SOURCES_READY)
 # beside them
 HANDOFF_WORK := $(REL_BUILD)/handoff_work
 HANDOFF_LEVELS := isp_tile isp_top
-HANDOFF_MODES := func shift
+# Each hand-off mode with the clock period in ps that its SDC must give. func667 is
+# the functional mode of the 1.5 GHz grade, and shift runs at 10 ns in both grades.
+# The target stems split MODE_CORNER on '_', so a mode name has none.
+HANDOFF_PERIODS := func:625 func667:667 shift:10000
+HANDOFF_MODES := $(foreach pair,$(HANDOFF_PERIODS),$(firstword $(subst :, ,$(pair))))
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_SDC := $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_WORK)/$(level)/$(level)_$(mode).sdc))
 HANDOFF_REPORTS := $(addprefix $(REL_REPORTS)/,$(FLAT_REPORTS))
@@ -627,7 +631,7 @@ handoff: release-layouts $(FLAT)/inputs/isp_tile.v $(FLAT)/inputs/isp_top.v \
 # Each view read back as the SoC team reads it, one session a level, mode and corner;
 # the record goes to HANDOFF/readback/summary.txt
 handoff-check:
-	HANDOFF_PYTHON=$(HANDOFF_PYTHON) scripts/handoff_check $(HANDOFF)
+	HANDOFF_PYTHON=$(HANDOFF_PYTHON) HANDOFF_PERIODS="$(HANDOFF_PERIODS)" scripts/handoff_check $(HANDOFF)
 
 # ECOS IN THE SOURCES
 # The commit that folded each ECO into the sources holds the rtl, model and tb folders

@@ -8,8 +8,8 @@ proc input_setting {name default} {
 set level [input_setting HANDOFF_LEVEL ""]
 set mode [input_setting HANDOFF_MODE ""]
 set corner [input_setting HANDOFF_CORNER ""]
-if {$level ni {isp_tile isp_top} || $mode ni {func shift} || $corner ni {SS TT FF}} {
-  error "HANDOFF_LEVEL, HANDOFF_MODE and HANDOFF_CORNER must name a level, func or shift and SS, TT or FF,\
+if {$level ni {isp_tile isp_top} || $mode ni {func func667 shift} || $corner ni {SS TT FF}} {
+  error "HANDOFF_LEVEL, HANDOFF_MODE and HANDOFF_CORNER must name a level, func, func667 or shift and SS, TT or FF,\
     not '$level', '$mode' and '$corner'"
 }
 set pnr_dir [input_setting HANDOFF_PNR_DIR build/$level/pnr]

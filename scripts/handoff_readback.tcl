@@ -8,8 +8,8 @@ proc input_setting {name default} {
 set level [input_setting HANDOFF_LEVEL ""]
 set mode [input_setting HANDOFF_MODE ""]
 set view_corner [input_setting HANDOFF_CORNER ""]
-if {$level ni {isp_tile isp_top} || $mode ni {func shift} || $view_corner ni {SS TT FF}} {
-  error "HANDOFF_LEVEL, HANDOFF_MODE and HANDOFF_CORNER must name a level, func or shift and SS, TT or FF,\
+if {$level ni {isp_tile isp_top} || $mode ni {func func667 shift} || $view_corner ni {SS TT FF}} {
+  error "HANDOFF_LEVEL, HANDOFF_MODE and HANDOFF_CORNER must name a level, func, func667 or shift and SS, TT or FF,\
     not '$level', '$mode' and '$view_corner'"
 }
 set handoff_dir [input_setting HANDOFF_DIR build/handoff]
@@ -143,6 +143,9 @@ if {$procedures ne ""} {
   error "$sdc_file brings in the sign-off procedures $procedures"
 }
 
+# CLOCKS
+set clock_periods [lmap clock [all_clocks] { list [get_name $clock] [format %.1f [get_property $clock period]] }]
+
 # TIMING
 proc worst_slack {side} {
   set worst ""
@@ -190,6 +193,10 @@ puts $channel "lef $block_lef"
 puts $channel "liberty $block_lib"
 puts $channel "sdc $sdc_file"
 puts $channel "wrapper $wrapper_file"
+puts $channel "clocks [llength $clock_periods]"
+foreach pair $clock_periods {
+  puts $channel "clock_period_ps [join $pair { }]"
+}
 puts $channel "pins [dict size $lef_pins]"
 puts $channel "pin_mismatches [llength $pin_mismatches]"
 foreach mismatch $pin_mismatches {
