@@ -40,9 +40,9 @@ file                    content                               made by
                         and decaps                            DEF
 ``LEVEL.spef``          extracted parasitics, net names as    the final stage's extraction, copied by
                         in the netlist                        ``scripts/flat_inputs.tcl``
-``LEVEL_func.sdc``,     constraints of each mode,             ``scripts/handoff_sdc.tcl``, from the mode
-``LEVEL_shift.sdc``     self-contained                        files and the arrivals that
-                                                              ``scripts/handoff_arrival.tcl`` measures
+``LEVEL_func.sdc``,     constraints of each mode and grade,   ``scripts/handoff_sdc.tcl``, from the mode
+``LEVEL_func667.sdc``,  self-contained (section               files and the arrivals that
+``LEVEL_shift.sdc``     "Constraints")                        ``scripts/handoff_arrival.tcl`` measures
 ======================  ====================================  ============================================
 
 Beside the two folders:
@@ -74,12 +74,37 @@ through the tile's Liberty.
 Constraints
 -----------
 
+The block comes in two speed grades, 1.6 GHz and 1.5 GHz, with the same layout and
+the same views. The grades differ only in the period of the functional clock, so
+each level has three SDC files:
+
+=====================  ==========  =======  ==========
+file                   mode        grade    ``clk``
+=====================  ==========  =======  ==========
+``LEVEL_func.sdc``     function    1.6 GHz  625 ps
+``LEVEL_func667.sdc``  function    1.5 GHz  667 ps
+``LEVEL_shift.sdc``    scan shift  both     10 ns
+=====================  ==========  =======  ==========
+
+Scan shift runs at 10 ns in either grade, so one shift file serves both. The two
+functional files are equal apart from the period. Their port budgets, uncertainty,
+case analysis, derates, drivers and loads and mean arrivals are the same, so at
+667 ps every setup path has 42 ps more slack than at 625 ps and hold is unchanged.
+The block has no falling-edge or multicycle path in function. The header of each
+file gives its clock and period.
+
+Sign-off times the 1.6 GHz grade and the shift mode. The 1.5 GHz file is written
+from ``constraints/LEVEL_func667.sdc``, which sets ``clock_period`` to 667 before it
+reads the functional mode file. That grade is not signed off, and it is timed only
+by the read-back below.
+
 The hand-off SDC is written from the project's own mode files by reading them, so
-the clock, uncertainty, case analysis, derates, drivers and loads and every exception
-of the mode are those that the block was signed off with. The project's files give
-each port budget after the mean clock arrival at the block's registers, which the
-sign-off command measures on the layout. The hand-off files carry that arrival as a
-number for each corner instead, so they need nothing outside themselves:
+the uncertainty, case analysis, derates, drivers and loads and every exception of the
+mode are those that the block was signed off with, and so is the clock of every file
+but the 1.5 GHz grade's. The project's files give each port budget after the mean
+clock arrival at the block's registers, which the sign-off command measures on the
+layout. The hand-off files carry that arrival as a number for each corner instead,
+so they need nothing outside themselves:
 
 - the reader sets ``corner`` to ``SS``, ``TT`` or ``FF`` before ``read_sdc``, and the
   file stops with an error otherwise;
@@ -90,9 +115,12 @@ number for each corner instead, so they need nothing outside themselves:
   block's own clock insertion. With an ideal clock the timer drops the insertion that
   the Liberty models carry, and every port budget comes out short by M.
 
-The first lines of each file name the script, the final DEF with its checksum and the
-commit it was generated at. The arrivals themselves, with the register that the
-sign-off command takes as reference, are kept in ``build/handoff_work/LEVEL/``.
+The mode settings (``sdc_mode`` and ``clock_period``) pick the branches of the
+project's files and are written into the commands as values, so every period is a
+number in the file. The first lines of each file name the script, the final DEF with
+its checksum and the commit it was generated at. The arrivals themselves, with the
+register that the sign-off command takes as reference, are kept in
+``build/handoff_work/LEVEL/``.
 
 Sign-off times each budget from that reference register, whose clock path is derated
 like any other: its late arrival counts for setup at an input and its early arrival
@@ -164,11 +192,13 @@ in a session of its own, and writes ``readback/summary.txt``:
 - every file of the tables above is present and not empty;
 - each GDS has the LEF's macro as its only top cell and a die equal to the LEF's size,
   and every LEF pin shape is drawn on the pin layer with the pin's label inside it;
-- each SDC has no ``source`` and names none of the sign-off command's procedures;
-- for each level, mode and corner, a wrapper netlist holds the block as one cell from
-  its LEF and Liberty and is timed with the hand-off SDC in a session that has no
-  sign-off procedures. The LEF and the Liberty must give the same pins, the session
-  log must hold no warning after the kit is read, no endpoint may be unconstrained,
-  and the worst setup and hold slack must not be negative.
+- each SDC has no ``source``, names none of the sign-off command's procedures, and
+  gives its grade's period in its header;
+- for each level, SDC file and corner, a wrapper netlist holds the block as one cell
+  from its LEF and Liberty and is timed with the hand-off SDC in a session that has
+  no sign-off procedures. The LEF and the Liberty must give the same pins, the
+  session log must hold no warning after the kit is read, the clock period that the
+  timer reads must be the file's (625 ps, 667 ps or 10 ns), no endpoint may be
+  unconstrained, and the worst setup and hold slack must not be negative.
 
 The check fails on any of these. It does not read the netlists and SPEF back.

@@ -597,8 +597,10 @@ Liberty     timing model, clock insertion included,         level and corner (SS
 netlist     routed Verilog without taps, fill and decaps    level
 SPEF        extracted parasitics                            level (ASAP7 has one
                                                             extraction set)
-SDC         constraints, self-contained                     level and mode (``func``,
-                                                            ``shift``)
+SDC         constraints, self-contained                     level, mode and grade
+                                                            (``func`` at 625 ps,
+                                                            ``func667`` at 667 ps,
+                                                            ``shift`` for both)
 ==========  ==============================================  ============================
 
 Beside them are the flat timing reports (the clock insertion of each tile copy, and
@@ -623,8 +625,9 @@ target                      work
 ``make handoff``            the views above from the final layouts, with the hand-off SDC
 ``make handoff-check``      reads the hand-off back as an SoC team would and writes
                             ``readback/summary.txt``, failing on a missing view, a GDS that
-                            differs from its LEF, a sourced file in an SDC, or negative slack
-                            of a level timed as one cell from its LEF and Liberty
+                            differs from its LEF, a sourced file in an SDC, a clock period
+                            other than the SDC's grade, or negative slack of a level timed
+                            as one cell from its LEF and Liberty
 ``make flat-timing``        times both levels flat at SS and FF in both modes and writes the
                             three reports again (``make signoff`` runs it too)
 ==========================  =================================================================
