@@ -135,11 +135,12 @@ set clock_root_buffer BUFx12_ASAP7_75t_SL
 set clock_wire_layer M5
 set clock_slew_target_ps 60
 set clock_skew_target_ps 40
-# At 5 ps the tile signed off at +5.7 ps hold (run R29), under release 1.0's flat +7.9 ps
-set hold_margin_ps 8
-# The router read hold at most 5.67 ps better than sign-off (run R47), so the final
-# stage stops under 6 ps.
-set hold_floor_ps 6
+# With wires extracted as sign-off extracts them, the router reads the tile's hold
+# within 0.82 ps of sign-off (run R56), so the final stage stops under 2 ps, that
+# taken up to 1 ps with 1 ps for the movement between layouts, and repair aims 2 ps
+# above it.
+set hold_margin_ps 4
+set hold_floor_ps 2
 
 # ROUTING
 set routing_adjustment 0.25

@@ -82,20 +82,18 @@ set spare_reach_y_um 7.5
 set spare_reach_um 65
 
 # SETUP AND HOLD
-# The router reads some of the top's endpoints better than sign-off: by up to 12.54 ps
-# in setup and 9.40 ps in hold on release 1.4's layouts (run R47), and by 15.36 and
-# 16.67 ps in setup and 9.95 and 10.99 ps in hold on two layouts of release 1.5 (run
-# R49), each time on other endpoints. The largest moved by up to 4 ps from one layout
-# to the next, so repair aims 20 ps past zero in setup and hold repair keeps that
-# margin, hold repair aims at 14 ps, and the final stage stops under 20 ps of setup
-# or 12 ps of hold.
-set setup_margin_ps 20
+# With wires extracted as sign-off extracts them, the top's final reading is within
+# 0.27 ps of sign-off's and flat timing within 1.06 ps through the tile pins (run R56).
+# Repair aims 3 ps past zero, that difference taken up to 1 ps with 1 ps more for
+# the movement between layouts, and the final stage stops under 3 ps of setup or hold.
+set setup_margin_ps 3
 set eco_allowance_ps 2
-set hold_floor_ps 12
+set hold_floor_ps 3
 
 # The kit's delay cells fall under the *xp* pattern of dont_use_cells and are freed
-# for hold repair alone: with buffers only it took 1,466 cells, with them 850.
-set hold_margin_ps 14
+# for hold repair alone: with buffers only it took 1,466 cells, with them 850. Hold
+# repair aims 2 ps above the floor.
+set hold_margin_ps 5
 
 # The top's cells take a tenth of its core, so repair may spend area for speed: 10% of
 # area for 1% of the period, where the router's default stops at about 3%
