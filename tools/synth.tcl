@@ -3,7 +3,7 @@ set sources [lrange $argv 4 end]
 set platform $::env(FLOW_HOME)/platforms/asap7
 set lib_dir $platform/lib/NLDM
 
-set_thread_count 8
+set_thread_count $::env(SYNTH_THREADS)
 
 # LIBRARIES
 # LVT comes first and sets the units (ps, fF). The macros' views come last,

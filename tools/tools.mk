@@ -1,5 +1,9 @@
 # SYNTHESIS
 SYNTH_VERSION := $(shell gatesyn --version)
+# gatesyn writes the same netlist at any thread count, so a shared machine may
+# run it on fewer (make SYNTH_THREADS=4)
+SYNTH_THREADS ?= 8
+export SYNTH_THREADS
 
 # $(call synthesize,TOP,OUT_DIR,TILE_VIEWS,NUM_TILES,SOURCES); TILE_VIEWS and
 # NUM_TILES are - where not given
@@ -43,9 +47,11 @@ lint = mkdir -p $(3) \
 
 # EQUIVALENCE
 # $(call equivalence,TOP,NETLIST,OUT_DIR,STAGES,SOURCES,REMOVED_PORTS,DROPPED_BOX_PINS);
-# tools/equiv runs the checker on 8 threads, with the outputs in REMOVED_PORTS and the
+# tools/equiv runs the checker on EQUIV_THREADS threads, with the outputs in REMOVED_PORTS and the
 # black-box pins in DROPPED_BOX_PINS (BOX/PIN) left out
 EQUIV_VERSION := $(shell eqcheck --version)
+EQUIV_THREADS ?= 8
+export EQUIV_THREADS
 equivalence = mkdir -p $(3) && tools/equiv $(addprefix --remove-port ,$(6)) $(addprefix --drop-box-pin ,$(7)) $(1) $(2) $(3) $(4) $(5) >$(3)/equiv.log 2>&1 \
 	|| { tail -n 30 $(3)/equiv.log; exit 1; }
 
