@@ -336,13 +336,19 @@ module isp_tile_mac_checks (
 endmodule
 
 module isp_tile_alu_checks (
-  input  logic clk,
-  input  logic reset_n,
-  input  logic test_enable,
-  input  logic valid_in,
-  input  logic stream_in,
-  input  logic sample_stream_in,
-  input  logic sample_stream_out
+  input  logic             clk,
+  input  logic             reset_n,
+  input  logic             test_enable,
+  input  logic             valid_in,
+  input  logic             stream_in,
+  input  logic             sample_stream_in,
+  input  logic             sample_stream_out,
+  input  logic [1:0][7:0]  mode,
+  input  logic [1:0][15:0] alu_a,
+  input  logic [1:0][15:0] alu_b,
+  input  logic [2:0]       operation,
+  input  logic [15:0]      first,
+  input  logic [15:0]      second
 );
 
   bit   reset_seen = 1'b0;
@@ -358,10 +364,17 @@ module isp_tile_alu_checks (
 
   logic load9;
   logic sample_before;
+  bit   loaded = 1'b0;
 
   always_ff @(posedge clk) begin
     load9 <= valid_in;
     sample_before <= sample_stream_out;
+  end
+
+  always @(posedge clk) begin
+    if (reset_n && valid_in === 1'b1) begin
+      loaded <= 1'b1;
+    end
   end
 
   // STAGE 9
@@ -383,15 +396,33 @@ module isp_tile_alu_checks (
       alu_stream_held_reported = 1'b1;
     end
 
+  // SELECT
+  // Checked in every cycle from the first load on, not only at a load, because a
+  // select by the free stream bit gives the same operands whenever stage 9 loads.
+  // Before the first load the held stream is unknown.
+  bit alu_select_reported = 1'b0;
+
+  alu_select : assert property (@(posedge clk)
+    checking && loaded |-> operation === mode[sample_stream_in][6:4] && first === alu_a[sample_stream_in]
+      && second === alu_b[sample_stream_in])
+    else begin
+      if (!alu_select_reported) $error("the ALU selects its operands by a stream other than that of its held samples");
+      alu_select_reported = 1'b1;
+    end
+
 endmodule
 
 module isp_tile_lookup_checks (
-  input  logic clk,
-  input  logic reset_n,
-  input  logic test_enable,
-  input  logic valid_in,
-  input  logic stream_in,
-  input  logic sample_stream_in
+  input  logic                   clk,
+  input  logic                   reset_n,
+  input  logic                   test_enable,
+  input  logic                   valid_in,
+  input  logic                   stream_in,
+  input  logic                   sample_stream_in,
+  input  logic [1:0][7:0]        mode,
+  input  logic [1:0][32:0][15:0] knot,
+  input  logic                   enable,
+  input  logic [32:0][15:0]      table_knots
 );
 
   bit   reset_seen = 1'b0;
@@ -405,6 +436,14 @@ module isp_tile_lookup_checks (
 
   assign checking = reset_seen && reset_n === 1'b1 && test_enable === 1'b0;
 
+  bit loaded = 1'b0;
+
+  always @(posedge clk) begin
+    if (reset_n && valid_in === 1'b1) begin
+      loaded <= 1'b1;
+    end
+  end
+
   // STAGE 10
   bit lookup_stream_reported = 1'b0;
 
@@ -413,6 +452,17 @@ module isp_tile_lookup_checks (
     else begin
       if (!lookup_stream_reported) $error("stage 10 of the lookup selects by a stream other than release 1.4's");
       lookup_stream_reported = 1'b1;
+    end
+
+  // SELECT
+  // In every cycle from the first load on, as at the ALU
+  bit lookup_select_reported = 1'b0;
+
+  lookup_select : assert property (@(posedge clk)
+    checking && loaded |-> enable === mode[sample_stream_in][7] && table_knots === knot[sample_stream_in])
+    else begin
+      if (!lookup_select_reported) $error("the lookup selects its knots by a stream other than that of its held samples");
+      lookup_select_reported = 1'b1;
     end
 
 endmodule

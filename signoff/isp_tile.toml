@@ -153,3 +153,15 @@ says = "the held stream of the ALU changes without a load of stage 9"
 patch = "tests/faults/lookup_stream_from_mac.patch"
 command = "make bench BENCH_LIST=checks/isp_checks.f"
 says = "stage 10 of the lookup selects by a stream other than release 1.4's"
+
+# The ALU's and the lookup's selects taken back to the free stream bit. The results
+# are the same, so the main bench alone passes all 12 runs with either.
+[[fault]]
+patch = "tests/faults/alu_select_free_stream.patch"
+command = "make bench BENCH_LIST=checks/isp_checks.f"
+says = "the ALU selects its operands by a stream other than that of its held samples"
+
+[[fault]]
+patch = "tests/faults/lookup_select_free_stream.patch"
+command = "make bench BENCH_LIST=checks/isp_checks.f"
+says = "the lookup selects its knots by a stream other than that of its held samples"

@@ -239,10 +239,11 @@ Open or thin, each written down where it belongs:
   outside sign-off's bench: by `make gate-checks` (in `make signoff` and CI) and by
   the `[[fault]]` entries of both configurations, which require each fault to fail
   the bench with its assertion. Sign-off's gate-level runs and mutants go without them.
-- The selects at the ALU and the lookup are not held by an assertion: the checks hold
-  the stream that arrives with the samples, and a select that went back to the free
-  stream bit would give the same results and pass (`checks/README.rst`, section "Not
-  covered"). The checks do not run on the gate-level netlists.
+- The MAC's rounding select is not held by an assertion: the checks hold its stream
+  register, and a shift and mode taken back to the free stream bit would give the same
+  results and pass (`checks/README.rst`, section "Not covered"). The selects of the
+  ALU and the lookup are held in every cycle by `alu_select` and `lookup_select`, each
+  seen to fail on its fault. The checks do not run on the gate-level netlists.
 - Scan shift through the new gates rests on a k-induction proof of one register behind
   the bench's model of the kit's gate (`checks/formal`), which is run by its own
   command and is not part of `make signoff` or CI, and on `make scan-shift`, which
