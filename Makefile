@@ -56,7 +56,7 @@ RUN ?=
 SIGNOFF_FLAGS ?=
 SEED ?= 1
 
-.PHONY: gate-checks FORCE synth synth-tile synth-top equiv equiv-tile equiv-top equiv-final equiv-final-tile equiv-final-top lint sim bench xcheck \
+.PHONY: gate-checks formal FORCE synth synth-tile synth-top equiv equiv-tile equiv-top equiv-final equiv-final-tile equiv-final-top lint sim bench xcheck \
 	early early-tile early-top floorplan-check floorplan-check-tile floorplan-check-top spare-census spare-census-tile spare-census-top slvt ci ci-bench ci-build ci-top-layout-checks ci-other-checks signoff handoff \
 	scan-shift scan-shift-tile scan-shift-top flat-timing release-layouts model-test
 
@@ -91,6 +91,14 @@ bench: $(REL_SOURCES_READY)
 # fault of the sign-off configurations.
 gate-checks: $(REL_SOURCES_READY)
 	$(MAKE) --no-print-directory bench BENCH_LIST=$(REL_SOURCE)checks/isp_checks.f
+
+# The scan-shift proof of the clock gate in checks/formal. Its second task swaps in a
+# cell that ignores the test enable, and must fail, so that a proof that holds of
+# any cell does not pass.
+FORMAL_DIR := $(REL_BUILD)/formal
+
+formal: $(REL_SOURCES_READY)
+	scripts/formal_proof $(REL_SOURCE)checks/formal/isp_clock_gate_shift.sby $(FORMAL_DIR) shift=PASS broken=FAIL
 
 # Known-answer cases of the reference model
 model-test: $(REL_SOURCES_READY)
@@ -489,6 +497,7 @@ ci-bench:
 	scripts/ci_step signoff-top -- signoff run signoff/$(REL_TOP_SIGNOFF).toml --only $(CI_TOP_CHECKS) --out build/signoff-work/ci-isp_top
 	scripts/ci_step xcheck -- $(MAKE) --no-print-directory xcheck
 	scripts/ci_step gate-checks -- $(MAKE) --no-print-directory gate-checks
+	scripts/ci_step formal -- $(MAKE) --no-print-directory formal
 	scripts/ci_step model-test -- $(MAKE) --no-print-directory model-test
 
 ci-build:
@@ -533,6 +542,7 @@ signoff: release-layouts $(REL_SOURCES_READY)
 	$(MAKE) --no-print-directory flat-timing || failed="$$failed flat-timing"; \
 	$(MAKE) --no-print-directory xcheck || failed="$$failed xcheck"; \
 	$(MAKE) --no-print-directory gate-checks || failed="$$failed gate-checks"; \
+	$(MAKE) --no-print-directory formal || failed="$$failed formal"; \
 	$(MAKE) --no-print-directory slvt || failed="$$failed slvt"; \
 	$(MAKE) --no-print-directory floorplan-check || failed="$$failed floorplan-check"; \
 	$(MAKE) --no-print-directory spare-census || failed="$$failed spare-census"; \

@@ -245,9 +245,10 @@ Open or thin, each written down where it belongs:
   ALU and the lookup are held in every cycle by `alu_select` and `lookup_select`, each
   seen to fail on its fault. The checks do not run on the gate-level netlists.
 - Scan shift through the new gates rests on a k-induction proof of one register behind
-  the bench's model of the kit's gate (`checks/formal`), which is run by its own
-  command and is not part of `make signoff` or CI, and on `make scan-shift`, which
-  shifts every chain of the routed netlists.
+  the bench's model of the kit's gate (`checks/formal`, run by `make formal` in `make
+  signoff` and CI), and on `make scan-shift`, which shifts every chain of the routed
+  netlists. The proof holds for the bench's model of the cell, not for the kit's own
+  model, which the proof can't read.
 - The pre-adder's select mux can glitch when the stream bit and a centre's valid
   change on the same edge. Power comes from a simulation without cell delays, so no
   figure counts glitch power.
@@ -300,7 +301,7 @@ Open or thin, each written down where it belongs:
 `make ci` is the test command; `.ci/run` installs what it needs and calls it. It runs
 three lanes side by side: the sign-off command's lock, design and bench checks at both
 levels, with mutants and coverage at the top, the four-state reset run, the bench with
-the gate assertions of `checks/` and the model's known-answer cases; synthesis, the equivalence of each synthesized netlist to
+the gate assertions of `checks/`, the scan-shift proof and the model's known-answer cases; synthesis, the equivalence of each synthesized netlist to
 the RTL, the layout of both levels through detailed routing and the equivalence of
 each routed netlist to the RTL; then sign-off's layout and timing checks on each
 level, the early constraint checks, and the project's own floorplan, SLVT, spare
@@ -310,7 +311,7 @@ does not list.
 | target | what it does |
 |---|---|
 | `make ci` | the test command above |
-| `make signoff` | release 1.5: both levels' layouts with views and GDS, the whole sign-off of the tile, then the top, then the project's own scripts: routed-netlist equivalence, scan shift, flat timing with the two reports, four-state reset, the bench with the gate assertions, SLVT share, floorplan, spare census, each level's power sources against its final layout, the abstracts' pins against release 1.1's, the power breakdown, the endpoint comparison and the registers against release 1.4's RTL; fails at the end if any part failed |
+| `make signoff` | release 1.5: both levels' layouts with views and GDS, the whole sign-off of the tile, then the top, then the project's own scripts: routed-netlist equivalence, scan shift, flat timing with the two reports, four-state reset, the bench with the gate assertions, the scan-shift proof, SLVT share, floorplan, spare census, each level's power sources against its final layout, the abstracts' pins against release 1.1's, the power breakdown, the endpoint comparison and the registers against release 1.4's RTL; fails at the end if any part failed |
 | `make release-1.4`, `make release-1.3`, `make release-1.2`, `make release-1.1`, `make release-1.0` | an earlier release from its commit, in `build/release-NAME/` |
 | `make eco1-fold-check`, `make eco2-fold-check` | the commit that folded each ECO against the release before it with the ECO's patches applied |
 | `make power-estimate POWER_STAGE=4_clock` | a layout stage's power on the workload at TT, from a simulation of its netlist (`POWER_LEVEL=isp_top` with `POWER_TILE_MW` for the top) |
@@ -320,6 +321,7 @@ does not list.
 | `make abstract-check` | both abstracts' size and pins against release 1.1's lists in `runs/reports/release-1.1/` |
 | `make model-test` | the reference model's known-answer cases |
 | `make gate-checks` | the main bench's twelve runs with the clock-gate and select assertions of `checks/` bound into the RTL |
+| `make formal` | the scan-shift proof of the clock gate in `checks/formal`, into `build/formal`; passes only on a proof by k-induction with the broken cell's task failing |
 | `make endpoint-compare` | each level's final endpoints as the flow, sign-off and flat timing read them, at SS and FF in both modes; fails where a derived margin exceeds the flow's; writes `runs/reports/endpoint_compare.txt` |
 | `make equiv-final` | proves each level's routed, scan-stitched netlist equal to the RTL |
 | `make equiv-release-1.4` | proves the registers of both synthesized netlists equal to release 1.4's RTL, paired by name, and writes `runs/reports/equiv_release14.txt` |
@@ -337,6 +339,7 @@ The project needs:
 - the synthesis, place-and-route, simulation and equivalence tools named in
   [tools/README.rst](tools/README.rst), with the step each one runs;
 - OpenROAD (flat timing, scan netlists, floorplan, SLVT and spare checks, pictures),
+  Yosys with `sby` and the Yices solver (the scan-shift proof),
   KLayout with its Python module (GDS), Tcl, Python 3, git and ImageMagick (pictures),
   and the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`.
 
