@@ -157,30 +157,34 @@ equiv-final-tile: $(FLAT)/inputs/isp_tile.v build/isp_tile/synth/isp_tile.v $(RE
 equiv-final-top: $(FLAT)/inputs/isp_top.v build/isp_top/synth/isp_top.v $(REL_SOURCES_READY)
 	$(call equivalence,isp_top,$<,$(REL_TOP_PNR)/equiv,build/isp_top/synth/stages,$(REL_TOP_SOURCES),scan_out,isp_tile/scan_in)
 
-# The registers of this release's synthesized netlists against release 1.4's RTL, paired
-# one to one by name. The list names the registers and pins that release 1.5 changed,
-# each left out or renamed with its reason. Generated file, committed: the report.
-EQUIV14_DIR := build/equiv-release-1.4
-EQUIV14_LIST := designs/equiv_release14.tsv
-EQUIV14_REPORT := runs/reports/equiv_release14.txt
+# The registers of this release's synthesized netlists against an earlier release's RTL,
+# paired one to one by name. Each release's list names the registers and pins that
+# changed since that release, each left out or renamed with its reason. Generated
+# files, committed: the reports.
+EQUIV_RELEASES := 1.4 1.5
+EQUIV_RELEASE_GOALS := $(addprefix equiv-release-,$(EQUIV_RELEASES))
+equiv_release_dir = build/equiv-release-$(1)
+equiv_release_list = designs/equiv_release$(subst .,,$(1)).tsv
+equiv_release_report = runs/reports/equiv_release$(subst .,,$(1)).txt
 
-.PHONY: equiv-release-1.4 equiv-release-1.4-tile equiv-release-1.4-top
+.PHONY: $(EQUIV_RELEASE_GOALS) $(addsuffix -tile,$(EQUIV_RELEASE_GOALS)) $(addsuffix -top,$(EQUIV_RELEASE_GOALS))
 
-equiv-release-1.4: equiv-release-1.4-tile equiv-release-1.4-top
-	python3 scripts/equiv_release_report.py --old 1.4 --old-commit $(call release_commit,1.4) \
-		--level isp_tile $(EQUIV14_DIR)/isp_tile/summary.tsv build/isp_tile/synth/isp_tile.v \
-		--level isp_top $(EQUIV14_DIR)/isp_top/summary.tsv build/isp_top/synth/isp_top.v --out $(EQUIV14_REPORT)
+$(EQUIV_RELEASE_GOALS): equiv-release-%: equiv-release-%-tile equiv-release-%-top
+	python3 scripts/equiv_release_report.py --old $* --old-commit $(call release_commit,$*) \
+		--level isp_tile $(call equiv_release_dir,$*)/isp_tile/summary.tsv build/isp_tile/synth/isp_tile.v \
+		--level isp_top $(call equiv_release_dir,$*)/isp_top/summary.tsv build/isp_top/synth/isp_top.v \
+		--out $(call equiv_release_report,$*)
 
-$(EQUIV14_DIR)/src/design.json:
-	rm -rf $(EQUIV14_DIR)/src
-	mkdir -p $(EQUIV14_DIR)/src
-	git archive $(call release_commit,1.4) rtl constraints designs design.json | tar -x -C $(EQUIV14_DIR)/src
+build/equiv-release-%/src/design.json:
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	git archive $(call release_commit,$*) rtl constraints designs design.json | tar -x -C $(@D)
 
-equiv-release-1.4-tile: synth-tile $(EQUIV14_DIR)/src/design.json
-	$(call equivalence_release,isp_tile,build/isp_tile/synth/isp_tile.v,$(EQUIV14_DIR)/isp_tile,$(EQUIV14_LIST),$(EQUIV14_DIR)/src,-,$$(scripts/design_field $(EQUIV14_DIR)/src/designs/isp_tile.json files))
+$(addsuffix -tile,$(EQUIV_RELEASE_GOALS)): equiv-release-%-tile: synth-tile build/equiv-release-%/src/design.json
+	$(call equivalence_release,isp_tile,build/isp_tile/synth/isp_tile.v,$(call equiv_release_dir,$*)/isp_tile,$(call equiv_release_list,$*),$(call equiv_release_dir,$*)/src,-,$$(scripts/design_field $(call equiv_release_dir,$*)/src/designs/isp_tile.json files))
 
-equiv-release-1.4-top: synth-top $(EQUIV14_DIR)/src/design.json
-	$(call equivalence_release,isp_top,build/isp_top/synth/isp_top.v,$(EQUIV14_DIR)/isp_top,$(EQUIV14_LIST),$(EQUIV14_DIR)/src,$(or $(NUM_TILES),-),$$(scripts/design_field $(EQUIV14_DIR)/src/design.json files))
+$(addsuffix -top,$(EQUIV_RELEASE_GOALS)): equiv-release-%-top: synth-top build/equiv-release-%/src/design.json
+	$(call equivalence_release,isp_top,build/isp_top/synth/isp_top.v,$(call equiv_release_dir,$*)/isp_top,$(call equiv_release_list,$*),$(call equiv_release_dir,$*)/src,$(or $(NUM_TILES),-),$$(scripts/design_field $(call equiv_release_dir,$*)/src/design.json files))
 
 # LAYOUT
 -include flow/isp_tile.mk
@@ -550,7 +554,7 @@ signoff: release-layouts $(REL_SOURCES_READY)
 	$(MAKE) --no-print-directory abstract-check || failed="$$failed abstract-check"; \
 	$(MAKE) --no-print-directory power-breakdown || failed="$$failed power-breakdown"; \
 	$(MAKE) --no-print-directory endpoint-compare || failed="$$failed endpoint-compare"; \
-	$(MAKE) --no-print-directory equiv-release-1.4 || failed="$$failed equiv-release-1.4"; \
+	$(MAKE) --no-print-directory equiv-release-1.5 || failed="$$failed equiv-release-1.5"; \
 	if [[ -n $$failed ]]; then echo "signoff: failed:$$failed"; exit 1; fi
 
 # HAND-OFF
@@ -652,7 +656,7 @@ eco2-fold-check:
 # there on an empty build folder. Its scripts name the commit, so the checkout must be
 # a git worktree, not a bare copy of the files. Each goal's log and exit status go to
 # build/release-NAME.
-RELEASE_COMMITS := 1.0:d1a4281 1.1:75e8204 1.2:d396e3a 1.3:f350e67 1.4:121ca01
+RELEASE_COMMITS := 1.0:d1a4281 1.1:75e8204 1.2:d396e3a 1.3:f350e67 1.4:121ca01 1.5:0470b91
 RELEASE_GOALS := signoff handoff handoff-check
 release_commit = $(patsubst $(1):%,%,$(filter $(1):%,$(RELEASE_COMMITS)))
 

@@ -104,13 +104,20 @@ for name, proofs, paired, left, _ in levels:
     lines += [name, "-" * len(name), ""]
     lines += table([(text.format(old=old), "done" if key == "synthesis" else "equal", f"{proofs[key][1]:.1f}")
                     for key, text in PROOFS], ("proof", "result", "time (s)"))
-    lines += [
-        "",
-        f"{flops:,} flip-flops and {gates} clock gates are compared and proved. {cut_bits} flip-flops and",
-        "clock gates of this release's netlist are left out, and they are listed below with the",
-        "pins that are left out and the registers that are renamed.",
-        "",
-    ]
+    if left:
+        lines += [
+            "",
+            f"{flops:,} flip-flops and {gates} clock gates are compared and proved. {cut_bits} flip-flops and",
+            "clock gates of this release's netlist are left out, and they are listed below with the",
+            "pins that are left out and the registers that are renamed.",
+            "",
+        ]
+    else:
+        lines += [
+            "",
+            f"{flops:,} flip-flops and {gates} clock gates are compared and proved. The list names no",
+            "register or pin of this level, so none is left out or renamed.",
+        ]
     for kind, entry, before, after, reason in left:
         if kind == "pair":
             now, _, then = entry.partition("=")
