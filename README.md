@@ -213,6 +213,21 @@ target fail until the list follows it.
 | isp_top | the SRAM clock gates, and the SRAMs' clock pins | new gates. The clock pins are tied to `clk` in both designs, so the other SRAM pins are compared |
 | isp_top | the tiles' `cfg_apply`, `cfg_stream`, `cfg_addr` and `cfg_data` pins | driven by the column copies |
 
+## Registers against release 1.5
+
+`make equiv-release-1.5` makes the same proof against release 1.5's RTL (commit
+0470b91), with its own list, `designs/equiv_release15.tsv`, and writes the generated
+report `runs/reports/equiv_release15.txt`. `make signoff` runs it in place of `make
+equiv-release-1.4`, which still runs by its own command. The RTL has not changed since
+release 1.5, so the list names nothing. Run at commit 69911eb on the synthesized
+netlists of that commit, the proof pairs every register: 8,014 flip-flops and 177
+clock gates of the tile and 9,131 flip-flops and 258 clock gates of the top, in about
+20 s a level. A register that a later change retimes, moves or loads otherwise must
+be listed with its reason, as in release 1.4's list. In a scratch copy whose ALU took
+its operands by the free stream bit, the tile's proof failed on the 48 data pins of
+`alu.sample_out` (not equivalent, exit 1), and passed once the list left that
+register out.
+
 ## What is closed and what is open
 
 Release 1.5 has SIGNOFF PASS at both levels from one `make signoff` in a fresh clone
@@ -311,7 +326,7 @@ does not list.
 | target | what it does |
 |---|---|
 | `make ci` | the test command above |
-| `make signoff` | release 1.5: both levels' layouts with views and GDS, the whole sign-off of the tile, then the top, then the project's own scripts: routed-netlist equivalence, scan shift, flat timing with the two reports, four-state reset, the bench with the gate assertions, the scan-shift proof, SLVT share, floorplan, spare census, each level's power sources against its final layout, the abstracts' pins against release 1.1's, the power breakdown, the endpoint comparison and the registers against release 1.4's RTL; fails at the end if any part failed |
+| `make signoff` | release 1.5: both levels' layouts with views and GDS, the whole sign-off of the tile, then the top, then the project's own scripts: routed-netlist equivalence, scan shift, flat timing with the two reports, four-state reset, the bench with the gate assertions, the scan-shift proof, SLVT share, floorplan, spare census, each level's power sources against its final layout, the abstracts' pins against release 1.1's, the power breakdown, the endpoint comparison and the registers against release 1.5's RTL; fails at the end if any part failed |
 | `make release-1.4`, `make release-1.3`, `make release-1.2`, `make release-1.1`, `make release-1.0` | an earlier release from its commit, in `build/release-NAME/` |
 | `make eco1-fold-check`, `make eco2-fold-check` | the commit that folded each ECO against the release before it with the ECO's patches applied |
 | `make power-estimate POWER_STAGE=4_clock` | a layout stage's power on the workload at TT, from a simulation of its netlist (`POWER_LEVEL=isp_top` with `POWER_TILE_MW` for the top) |
@@ -325,6 +340,7 @@ does not list.
 | `make endpoint-compare` | each level's final endpoints as the flow, sign-off and flat timing read them, at SS and FF in both modes; fails where a derived margin exceeds the flow's; writes `runs/reports/endpoint_compare.txt` |
 | `make equiv-final` | proves each level's routed, scan-stitched netlist equal to the RTL |
 | `make equiv-release-1.4` | proves the registers of both synthesized netlists equal to release 1.4's RTL, paired by name, and writes `runs/reports/equiv_release14.txt` |
+| `make equiv-release-1.5` | the same against release 1.5's RTL, with `designs/equiv_release15.tsv`, and writes `runs/reports/equiv_release15.txt` |
 | `make scan-shift` | shifts every scan chain of the routed netlists in simulation |
 | `make flat-timing` | times both levels flat at SS and FF in both modes and writes the crossbar pair and insertion reports to `runs/reports/` |
 | `make handoff` | collects, for each level, the GDS, routed netlist, SPEF, LEF abstract, Liberty at SS, TT and FF and self-contained SDC files by mode, with both reports, the spare census and the hand-off note, in `build/handoff/` |
