@@ -71,8 +71,12 @@ sim: $(REL_SOURCES_READY)
 	$(call simulate,$(BENCH_LIST),$(BENCH_TOP),+test=$(TEST) +period_ns=$(CLOCK_PERIOD_NS),$(SEED),$(BENCH_SOURCES))
 
 bench: $(REL_SOURCES_READY)
-	failed=0; \
+	failed=0; runs=0; \
+	list=$$(scripts/design_field $(REL_TOP_DESIGN) bench.plusargs --lines) \
+		|| { echo "bench: cannot read the runs of $(REL_TOP_DESIGN)"; exit 1; }; \
 	while read -r plusargs; do \
+		[[ -n $$plusargs ]] || continue; \
+		runs=$$((runs + 1)); \
 		echo "== bench $$plusargs"; \
 		log=$$(mktemp); \
 		if $(call simulate,$(BENCH_LIST),$(BENCH_TOP),$$plusargs +period_ns=$(CLOCK_PERIOD_NS),1,$(BENCH_SOURCES)) </dev/null 2>&1 | tee $$log \
@@ -83,7 +87,8 @@ bench: $(REL_SOURCES_READY)
 			failed=$$((failed + 1)); \
 		fi; \
 		rm -f $$log; \
-	done < <(scripts/design_field $(REL_TOP_DESIGN) bench.plusargs --lines); \
+	done <<<"$$list"; \
+	if [[ $$runs -eq 0 ]]; then echo "bench: no run listed in $(REL_TOP_DESIGN)"; exit 1; fi; \
 	[[ $$failed -eq 0 ]]
 
 # The bench with the clock-gate assertions of checks/ bound into the RTL. Sign-off's

@@ -252,6 +252,7 @@ def main():
 
         results = []
         details = []
+        pin_notes = []
         settings = {level: margin_settings(Path(arguments.settings) / level / "setup.tcl") for level in LEVELS}
         for level, def_path in (("isp_tile", arguments.tile_def), ("isp_top", arguments.top_def)):
             check_signoff_layout(Path(arguments.signoff) / level, level, def_path)
@@ -267,8 +268,19 @@ def main():
                         if threshold >= windows[side]:
                             raise CompareError(f"flat {mode} {corner} window of {windows[side]:.0f} ps is not past {threshold:.0f} ps")
                         scope = "registers" if level == "isp_tile" else "all"
+                        flat_side = flat_by_level[level][side]
+                        if level == "isp_tile":
+                            # A chain that leaves a tile copy and enters it again through the
+                            # top reaches a flop that the tile alone times only from its pin.
+                            # Flat timing takes it as launched in the same copy; the top's
+                            # comparison holds it at the tile pin.
+                            from_pins = set(flow["all", corner, side]) - set(flow["registers", corner, side])
+                            left = sorted(set(flat_side) & from_pins)
+                            if left:
+                                flat_side = {name: reading for name, reading in flat_side.items() if name not in from_pins}
+                                pin_notes.append(f"{mode} {corner} {SIDES[side]}: {len(left)}, first {left[0]}")
                         pairs = (
-                            ("flat", flow[scope, corner, side], flat_by_level[level][side], windows[side]),
+                            ("flat", flow[scope, corner, side], flat_side, windows[side]),
                             ("sign-off", flow["all", corner, side], signoff[side], None),
                         )
                         for against, mine, theirs, window in pairs:
@@ -316,6 +328,11 @@ def main():
         out += format_table(["mode", "corner", "check", "against", "endpoints", "shortfall", "endpoint",
                              "flow / other"], rows)
         out.append("")
+
+    if pin_notes:
+        out += ["Tile endpoints that the tile alone reaches only from its pins, which flat timing reaches from",
+                "the same copy through the top, are left to the top's comparison at the tile pins:", ""]
+        out += [f"- {note}" for note in pin_notes] + [""]
 
     out += ["Margins", "-------", ""]
     margin_rows = []

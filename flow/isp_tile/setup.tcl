@@ -91,10 +91,11 @@ set signal_layers M2-M6
 set clock_layers M4-M6
 set place_density 0.74
 
-# Repair aims 1 ps past zero at every stage, the extracted one too, and takes SLVT
-# cells where LVT can't reach that. With delays calculated as in sign-off, flat
-# timing reads no tile endpoint more than 0.03 ps worse than the tile alone (run R41).
-set setup_margin_ps 1
+# Repair aims 2 ps past zero at every stage, the extracted one too, and takes SLVT
+# cells where LVT can't reach that. On release 1.6's first layouts sign-off reads a
+# tile endpoint at most 0.64 ps worse than the flow and flat timing 0.05 ps (run
+# R59), taken up to 1 ps with 1 ps for the movement between layouts.
+set setup_margin_ps 2
 set eco_allowance_ps 2
 
 # SCAN
@@ -136,9 +137,9 @@ set clock_wire_layer M5
 set clock_slew_target_ps 60
 set clock_skew_target_ps 40
 # With wires extracted as sign-off extracts them, the router reads the tile's hold
-# within 0.82 ps of sign-off (run R56), so the final stage stops under 2 ps, that
-# taken up to 1 ps with 1 ps for the movement between layouts, and repair aims 2 ps
-# above it.
+# within 0.82 ps of sign-off on release 1.5's layouts (run R56) and 0.28 ps at FF on
+# release 1.6's first (R59), so the final stage stops under 2 ps, that taken up to
+# 1 ps with 1 ps for the movement between layouts, and repair aims 2 ps above it.
 set hold_margin_ps 4
 set hold_floor_ps 2
 

@@ -82,11 +82,13 @@ set spare_reach_y_um 7.5
 set spare_reach_um 65
 
 # SETUP AND HOLD
-# With wires extracted as sign-off extracts them, the top's final reading is within
-# 0.27 ps of sign-off's and flat timing within 1.06 ps through the tile pins (run R56).
-# Repair aims 3 ps past zero, that difference taken up to 1 ps with 1 ps more for
-# the movement between layouts, and the final stage stops under 3 ps of setup or hold.
-set setup_margin_ps 3
+# With wires extracted as sign-off extracts them, the top's final reading on release
+# 1.6's first layouts is within 0.35 ps of sign-off's, and flat timing reads up to
+# 2.06 ps worse in setup at the tile pins and 1.53 ps in hold at FF (run R59). Each
+# margin is that taken up to 1 ps, with 1 ps more for the movement between layouts:
+# repair aims 4 ps past zero, and the final stage stops under 4 ps of setup or 3 ps
+# of hold.
+set setup_margin_ps 4
 set eco_allowance_ps 2
 set hold_floor_ps 3
 
