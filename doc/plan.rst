@@ -619,8 +619,10 @@ top's flat timing within 1.06 ps through the tile pins. For 625 ps each margin i
 largest shortfall of ``make endpoint-compare`` at SS (setup) and FF (hold) in both
 modes, taken up to 1 ps, plus 1 ps for the movement between layouts at the top and in
 the tile's hold. On R52's layouts that gives 3 ps of setup and a 3 ps hold floor at
-the top, and 1 ps and 2 ps at the tile. The values in the flow change only once the
-first layouts at 625 ps have been compared.
+the top, and 1 ps and 2 ps at the tile. On release 1.6's first layouts (run R59) the
+shortfalls are 0.64 ps of setup and 0.28 ps of hold in the tile and 2.06 and 1.53 ps
+at the top, so the tile aims 2 ps past zero and stops under 2 ps of hold, and the top
+aims 4 ps past zero and stops under 4 ps of setup or 3 ps of hold.
 
 Release 1.6 at 625 ps
 ~~~~~~~~~~~~~~~~~~~~~
@@ -680,14 +682,17 @@ no.  lever                                   groups it acts on      estimate    
 12   Repair may spend 10% of area for 1% of  every top group, most  +5 ps final,  clock stage: worst -5.5 to +19.4
      the period at the top, and goes on to   the port paths into    +0.2 mW       ps; final +22.7 ps flow, +26.7
      the ends within reach                   clock gates                          sign-off (R58). Taken
-13   SLVT by slack in the tile, up to the    tile datapath groups   +20 to +30    not needed: the tile closes on
+13   The tile synthesized at high effort,    the tile's size at     -1.3% of      floorplan: 68.5% against the
+     for the floorplan's 68 +/- 1%, which    the floorplan; its     cell area,    trial's 69.3%; final +7.1 ps
+     the trial's netlist missed (69.3%)      datapath groups        -3 ps         (R58). Taken
+14   SLVT by slack in the tile, up to the    tile datapath groups   +20 to +30    not needed: the tile closes on
      cap                                                            ps, +0.3 mW   the trial's repair
-14   Useful skew: the FIFO entry gates'      top stream outputs     +20 to +40    not needed after lever 12; the
+15   Useful skew: the FIFO entry gates'      top stream outputs     +20 to +40    not needed after lever 12; the
      clock pins a level lower                and their gates        ps, 0         gated entries' arrival moves the
                                                                                   top's skew
-15   RTL retiming inside a stage             tile datapath groups   by path       not needed: no path at 625 ps
+16   RTL retiming inside a stage             tile datapath groups   by path       not needed: no path at 625 ps
                                                                                   calls for it
-16   Placement of the MAC lanes and of the   tile MAC lanes, top    under 5 ps    not needed: wire is 2 to 4 ps of
+17   Placement of the MAC lanes and of the   tile MAC lanes, top    under 5 ps    not needed: wire is 2 to 4 ps of
      crossbar registers, link wires on       crossbar               inside a      the tile's paths, and the worst
      wider rules                                                    tile          crossbar pair keeps +52.6 ps
 ===  ======================================  =====================  ============  ==================================
@@ -697,6 +702,12 @@ at global route before it joins a layout, on the flow's own reading and then on
 sign-off's slack check. Lever 12 took the flow's final reading of the top from +17.8
 to +22.7 ps for 0.6% of the top's cell area, and the SLVT share of the top's final
 layout fell from 7.1% to 3.6%, since the repair sized up in LVT before it swapped.
+
+Lever 13 answers the floorplan check, not a path: at 625 ps synthesis at medium
+effort sized the tile's netlist up to 4,624 um2, and at high effort it gave 4,563 um2,
+less than release 1.5's. The router's extraction read the top's wires lighter than
+sign-off's (run R56), so the layouts now extract as sign-off does, and the margins of
+section "Repair margins" follow from release 1.6's first layouts (run R59).
 
 On lever 12's layouts the flat block reads +10.1 ps of setup at SS and +10.2 ps of
 hold at FF, both inside a tile, the worst crossbar pair keeps +52.6 ps, the skew is

@@ -63,3 +63,57 @@ The flat worst setup is the tile's own (+10.1 ps, the tile's final stage) and th
 paths read +18.7 ps there. The worst path at the top in the flow's reading is now the
 ``m_axis0_tready`` port into the output stage's FIFO clock gates and count, at +19.4
 ps in the mode's own constraints, and sign-off reads the top's worst at +26.7 ps.
+
+Lever 13: the tile's synthesis effort
+-------------------------------------
+
+The trial's tile netlist filled 69.3% of the frozen core at the floorplan, over the
+floorplan check's 68 +/- 1% (``make floorplan-check``, one miss), since synthesis at
+625 ps gave 27,790 cells and 4,624.4 um2 against release 1.5's 27,194 and 4,577.8.
+Synthesis at high effort (commit e55f91e) gave 26,896 cells and 4,562.7 um2, 68.5% at
+the floorplan; at low area effort (``-goal area``) it gave 4,602.7 um2, 69.0%, and
+was not taken. The top stays at medium effort. The trial below is the tile alone,
+laid out from that netlist with lever 12's flow (``make layout-tile`` in a worktree
+of its own).
+
+=======================  ========  =========  =========  =========  ======================================
+group                    T1 final  L13 place  L13 clock  L13 final  limit of the final path               
+=======================  ========  =========  =========  =========  ======================================
+clock-gate enables       +80.1     +156.7     +111.7     +103.6     5 cells, 275+16 ps, fo 13, clk 209/146
+input register           +137.0    +221.5     +166.0     +141.0     4 cells, 115+0 ps, fo 1, clk 210/177  
+window                   +23.2     +48.7      +12.5      +45.6      14 cells, 454+2 ps, fo 10, clk 198/180
+contexts                 +129.3    +108.0     +135.2     +139.1     5 cells, 273+28 ps, fo 18, clk 209/177
+configuration bus        +147.2    +217.2     +156.1     +134.2     4 cells, 112+7 ps, fo 1, clk 210/182  
+pre-adder                +11.8     +25.2      +6.3       +7.5       18 cells, 486+2 ps, fo 2, clk 211/180 
+MAC lanes                +14.4     +18.3      +2.8       +15.7      17 cells, 469+2 ps, fo 2, clk 211/181 
+rounding and saturation  +10.1     +21.2      +21.1      +15.2      12 cells, 480+5 ps, fo 32, clk 216/184
+ALU                      +11.5     +22.8      +5.7       +7.1       15 cells, 475+4 ps, fo 15, clk 213/185
+lookup                   +11.4     +17.8      +6.2       +13.8      9 cells, 425+3 ps, fo 1, clk 210/183  
+format and output        +102.3    +89.4      +129.6     +122.9     7 cells, 332+36 ps, fo 27, clk 203/178
+output ports             +42.8     +46.2      +12.6      +28.4      4 cells, 84+10 ps, fo 2, clk 211/182  
+=======================  ========  =========  =========  =========  ======================================
+
+==================================  ==============  ==============
+figure                              trial (R57)     lever 13
+==================================  ==============  ==============
+synthesized cells                   27,790          26,896
+utilization at the floorplan        69.3%           68.5%
+utilization, final                  77.6%           76.6%
+SLVT cells, final                   3.9%            3.7%
+flow's final setup / hold (ps)      +10.1 / +10.2   +7.1 / +10.0
+workload estimate, final (mW)       6.663           6.661
+==================================  ==============  ==============
+
+The netlist is deeper on a few paths (the pre-adder's 18 cells and 486 ps) but
+smaller, and the final tile keeps 7.1 ps of setup.
+
+Whole sign-off of the trial's tile
+----------------------------------
+
+``signoff run signoff/isp_tile.toml`` on the trial's tile (R57's layout, lever 12's
+top has the same tile) took 24 minutes: 28 checks passed, and ``record`` failed, as
+the figures of ``runs/signoff.csv`` are release 1.5's. It measured ``power_mw`` at
+6.598 mW at 625 ps, the bench at 2 cycles a pixel over 49,850 cycles, and the
+mutants, coverage, gate simulation and drop as passed, and the 14 faults of release
+1.5's list as caught (the two of the ALU's and the lookup's selects joined later). This tile was not taken
+into the release, since lever 13 changed its netlist.
