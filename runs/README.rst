@@ -114,6 +114,16 @@ R56    e51575e     both      router against      --        --       --       -- 
                              sign-off on R52's
                              layouts, endpoint
                              comparison
+R57    80a01c4     both      trial at 625 ps,    +10.1     0        +9.2     0         0      5,830 tile,  `r57_release16_trial.rst`_
+                             release 1.5 flow;                                                8,380 top
+                             top's final stage
+                             stopped
+R58    d9c443d+    both      lever trials at     +12.7 to  0        +9.2 to  0         0      5,755 to     `r58_release16_levers.rst`_
+                             625 ps              +26.7              +14.8                     8,428
+R59    7f2e00b     both      first layouts with  +8.96     0        +7.45    0         0      5,728 tile,  `r59_release16_margins.rst`_
+                             sign-off's                                                       8,026 top
+                             extraction;
+                             margins
 =====  ==========  ========  ==================  ========  =======  =======  ========  =====  ===========  ==============================
 
 R03's -5.8 ps is a scan path from the west to the east end timed at 667 ps, and its
@@ -191,6 +201,9 @@ tile's (the top's: +19.0 and +8.9 ps).
 .. _r54_release15_bars_and_handoff.rst: r54_release15_bars_and_handoff.rst
 .. _r55_ci_fresh_clone.rst: r55_ci_fresh_clone.rst
 .. _r56_router_versus_signoff.rst: r56_router_versus_signoff.rst
+.. _r57_release16_trial.rst: r57_release16_trial.rst
+.. _r58_release16_levers.rst: r58_release16_levers.rst
+.. _r59_release16_margins.rst: r59_release16_margins.rst
 
 R40 rebuilt release 1.3 from its commit, with the same final DEFs as R38; its
 figures are sign-off's. R41's figures are the flat block's on release 1.3 after the
@@ -199,6 +212,8 @@ final reading, and R43's the top's trial by sign-off. R44's are the worse of the
 levels by sign-off, setup the tile's and hold the tile's. R47's are the flat block's
 on release 1.4. R52's and R53's are the worse of the two levels by sign-off, setup and hold
 the tile's. R56 built no layout and timed R52's, so its figures are in its
-record.
+record. R57's figures are the tile's by sign-off's slack check and the top's final
+stage, R58's range over its trials by sign-off's slack check, and R59's are the worse
+of the two levels by sign-off's slack check, setup and hold the tile's.
 
 The project's own checks have their records in ``checks/``.
