@@ -114,7 +114,7 @@ R56    e51575e     both      router against      --        --       --       -- 
                              sign-off on R52's
                              layouts, endpoint
                              comparison
-R57    80a01c4     both      trial at 625 ps,    +10.1     0        +9.2     0         0      5,830 tile,  `r57_release16_trial.rst`_
+R57    80a01c4     both      trial at 625 ps,    +12.7     0        +9.2     0         0      5,830 tile,  `r57_release16_trial.rst`_
                              release 1.5 flow;                                                8,380 top
                              top's final stage
                              stopped
