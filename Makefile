@@ -690,9 +690,9 @@ RELEASE_COMMITS := 1.0:d1a4281 1.1:75e8204 1.2:d396e3a 1.3:f350e67 1.4:121ca01 1
 RELEASE_GOALS := signoff handoff handoff-check
 release_commit = $(patsubst $(1):%,%,$(filter $(1):%,$(RELEASE_COMMITS)))
 
-.PHONY: release-1.0 release-1.1 release-1.2 release-1.3 release-1.4
+.PHONY: release-1.0 release-1.1 release-1.2 release-1.3 release-1.4 release-1.5
 
-release-1.0 release-1.1 release-1.2 release-1.3 release-1.4: release-%:
+release-1.0 release-1.1 release-1.2 release-1.3 release-1.4 release-1.5: release-%:
 	git worktree remove --force build/release-$*/src 2>/dev/null || true
 	rm -rf build/release-$*
 	git worktree prune
