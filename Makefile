@@ -320,8 +320,13 @@ scan-shift-top: $(SCAN_MODELS) $(SCAN_TOP_NETLISTS)
 # release's reports in runs/reports
 FLAT_RUNS := func/SS func/FF shift/SS shift/FF
 FLAT_REPORTS := crossbar_pairs.tsv crossbar_legs.tsv flat_timing.rst
+# The hand-off's constraints of the top, which carry its own mean clock arrival
+FLAT_SDC_DIR := $(REL_BUILD)/handoff_work/isp_top
+FLAT_SDC := $(FLAT_SDC_DIR)/isp_top_func.sdc $(FLAT_SDC_DIR)/isp_top_shift.sdc
 
+# Every run's worst setup and hold must be at least zero
 flat-timing: $(addprefix $(REL_REPORTS)/,$(FLAT_REPORTS))
+	python3 scripts/flat_check.py $(addprefix $(FLAT)/,$(FLAT_RUNS))
 
 $(FLAT)/inputs/isp_tile.v: $(REL_TILE_PNR)/6_final.odb scripts/flat_inputs.tcl
 	mkdir -p $(FLAT)
@@ -336,8 +341,9 @@ $(FLAT)/inputs/isp_top.v: $(REL_TOP_PNR)/6_final.odb $(REL_TILE_VIEWS)/isp_tile.
 		|| { tail -n 30 $(FLAT)/inputs_isp_top.log; exit 1; }
 
 $(FLAT)/%/summary.tsv: $(FLAT)/inputs/isp_tile.v $(FLAT)/inputs/isp_top.v scripts/flat_timing.tcl $(PNR_HOOKS) \
-		constraints/isp_top.sdc constraints/isp_top_func.sdc constraints/isp_top_shift.sdc
+		constraints/isp_top.sdc constraints/isp_top_func.sdc constraints/isp_top_shift.sdc $(FLAT_SDC)
 	FLAT_MODE=$(word 1,$(subst /, ,$*)) FLAT_CORNER=$(word 2,$(subst /, ,$*)) FLAT_INPUT_DIR=$(FLAT)/inputs \
+		FLAT_SDC=$(FLAT_SDC_DIR)/isp_top_$(word 1,$(subst /, ,$*)).sdc \
 		FLAT_OUT_DIR=$(FLAT)/$* $(PNR) scripts/flat_timing.tcl \
 		>$(FLAT)/$(subst /,_,$*).log 2>&1 || { tail -n 30 $(FLAT)/$(subst /,_,$*).log; exit 1; }
 
@@ -408,10 +414,11 @@ $(ENDPOINT_DIR)/flow/isp_top_%.tsv: $(REL_TOP_PNR)/6_final.odb $(REL_TOP_PNR)/6_
 
 # The flat sessions run one after another, each on the script's own thread count
 $(ENDPOINT_FLAT) &: $(FLAT)/inputs/isp_tile.v $(FLAT)/inputs/isp_top.v scripts/flat_timing.tcl $(PNR_HOOKS) \
-		constraints/isp_top.sdc constraints/isp_top_func.sdc constraints/isp_top_shift.sdc
+		constraints/isp_top.sdc constraints/isp_top_func.sdc constraints/isp_top_shift.sdc $(FLAT_SDC)
 	for run in $(FLAT_RUNS); do \
 		mkdir -p $(ENDPOINT_DIR)/flat/$$run; \
 		FLAT_MODE=$${run%/*} FLAT_CORNER=$${run#*/} FLAT_INPUT_DIR=$(FLAT)/inputs FLAT_OUT_DIR=$(ENDPOINT_DIR)/flat/$$run \
+			FLAT_SDC=$(FLAT_SDC_DIR)/isp_top_$${run%/*}.sdc \
 			FLAT_ENDPOINTS=$(ENDPOINT_DIR)/flat/$$run/endpoints.tsv $(PNR_SCRIPT) scripts/flat_timing.tcl \
 			>$(ENDPOINT_DIR)/flat/$${run%/*}_$${run#*/}.log 2>&1 \
 			|| { tail -n 30 $(ENDPOINT_DIR)/flat/$${run%/*}_$${run#*/}.log; exit 1; }; \

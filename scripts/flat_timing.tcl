@@ -24,7 +24,14 @@ set tile_spef [input_setting FLAT_TILE_SPEF $input_dir/isp_tile.spef]
 set copy_spefs [input_setting FLAT_COPY_SPEFS ""]
 
 set platform [input_setting FLOW_HOME /opt/orfs/flow]/platforms/asap7
-set sdc_file constraints/isp_top_$mode.sdc
+# The top's port budgets count from the mean clock arrival at its registers with the
+# tiles as macros, as sign-off and the hand-off take them. Flat timing's own mean would
+# count every tile flop too, which read the port paths 8.8 ps worse (run R60), so the
+# hand-off's constraints of the mode are read, which carry that mean for each corner.
+set sdc_file [input_setting FLAT_SDC constraints/isp_top_$mode.sdc]
+if {![file readable $sdc_file]} {
+  error "missing $sdc_file"
+}
 file mkdir $out_dir
 
 # LIBRARIES
