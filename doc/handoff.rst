@@ -7,17 +7,15 @@ team gets the views of both levels, so that the top can be timed flat as well as
 through its own model. ``make handoff`` collects them from the final layouts into
 ``build/handoff/``, and ``make handoff-check`` reads them back.
 
-The current release is 1.5: a new layout of both levels with release 1.3's function,
-pins equal to release 1.1's and the locked outline, built to draw less power. Its RTL
-gates the line-buffer SRAMs' clocks, the tile's input and bus registers, and the
-operand selects of the pre-adder, the MAC's rounding, the ALU and the lookup, and
-copies the configuration bus's last stage for each tile column (plan, section
-"Release 1.5 levers"). Every mask and every view is new. ``release.txt`` in the
-folder names the release and the commit. Earlier releases are built from their own
-commits: ``make release-1.4``, ``make release-1.3``, ``make release-1.2``, ``make
-release-1.1`` and ``make release-1.0`` check the commit out into
-``build/release-NAME/src`` and run its own sign-off, hand-off and hand-off check
-there.
+The current release is 1.6, the 1.6 GHz grade: a new layout of both levels that closes
+at 625 ps, with release 1.5's function, pins equal to release 1.1's and the locked
+outline. Its RTL is release 1.5's. Every mask and every view is new, and the same views
+serve the 1.5 GHz grade with its own constraints (section "Constraints").
+``release.txt`` in the folder names the release and the commit. Earlier releases are
+built from their own commits: ``make release-1.5``, ``make release-1.4``, ``make
+release-1.3``, ``make release-1.2``, ``make release-1.1`` and ``make release-1.0`` check
+the commit out into ``build/release-NAME/src`` and run its own sign-off, hand-off and
+hand-off check there.
 
 Files
 -----
@@ -140,7 +138,7 @@ through a TIELOx1 of the island and every output open. The flops' clock pins are
 the level's clock tree, and the flops are on no scan chain. Spare gates, ties and tie
 nets are dont_touch, and the flops are not.
 
-Releases 1.4 and 1.5 lay the islands of release 1.2's plan again, and every spare is
+Releases 1.4 to 1.6 lay the islands of release 1.2's plan again, and every spare is
 free. Release 1.3 had taken five into use for ECO 2; those gates are now in the
 sources.
 

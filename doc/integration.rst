@@ -10,10 +10,67 @@ interface note (*Lyskamm-ISP interface*), the block's sizes and budgets are deri
 in the plan (*Lyskamm-ISP plan*), and the views are described in the hand-off note
 (*Lyskamm-ISP hand-off*). These notes say what the SoC must provide and what it gets.
 
-The current release is 1.5. The figures in the sections after the release sections
+The current release is 1.6. The figures in the sections after the release sections
 are from run R19, the sign-off of both levels at commit 8ac0a6c, which release 1.0
 (run R20) repeated byte for byte, unless a figure names another run. Releases 1.1 to
-1.5 move the figures that their sections name.
+1.6 move the figures that their sections name.
+
+Release 1.6
+-----------
+
+Release 1.6 is the 1.6 GHz grade of the block: a new layout of both levels that
+closes at 625 ps, with release 1.5's function, pins, outline and bench. Nothing in the
+RTL changed. The same layout serves the 1.5 GHz grade, whose hand-off constraints are
+the same files with the period at 667 ps (``isp_tile_func667.sdc`` and
+``isp_top_func667.sdc``); the hand-off check times both grades' views at every
+corner, and every path keeps 42 ps more at 667 ps. Run R61 signed it off.
+
+What the SoC must redo:
+
+- Nothing at the pins. Each level's abstract has release 1.1's size and pin shapes,
+  in the same order (``make abstract-check``). The ports' function, the stream
+  latency, the three-cycle hop and the configuration bus are unchanged, and the
+  stream ports keep their budgets in ps: 270 ps in and 300 ps out of the 625 ps cycle.
+- Every mask of both levels: the base layers, the metals and the vias are all new.
+- Load the new GDS, Liberty, netlist, SPEF and SDC of both levels, and run the SoC's
+  timing, DRC, LVS and IR analysis around the block again. The block's clock arrives
+  later at its registers, so the SoC's tree must balance the block again, against the
+  mean arrivals that the hand-off SDC files carry. The block draws more power at the
+  faster clock, so the SoC's power budget and its IR analysis around the block move
+  too.
+- The SoC's scan protocol is unchanged: ``scan_en`` switches only while ``clk`` runs
+  at 100 MHz.
+
+Figures that moved, release 1.5 (R53) against release 1.6 (R61):
+
+==============================================  ===============  ===============
+figure                                          release 1.5      release 1.6
+==============================================  ===============  ===============
+period, functional                              667 ps           625 ps
+power on the workload, tile                     6.094 mW         6.473 mW
+power on the workload, block                    140.81 mW        146.50 mW
+power, top's own logic                          15.94 mW         16.97 mW
+power, SRAMs' Liberty part (16)                 3.74 mW          3.85 mW
+setup at SS, sign-off, tile / top               +7.9 / +36.1     +3.7 / +5.5 ps
+setup at SS, flat, block                        +3.2 ps          +3.6 ps
+hold at FF, sign-off, tile / top                +9.6 / +14.3     +7.5 / +10.3 ps
+hold at FF, flat, block                         +9.7 ps          +7.5 ps
+worst crossbar pair, setup SS / hold FF, flat   +38.6 / +52.6    +9.3 / +46.4 ps
+clock insertion, port to any flop, SS / FF      471.1 / 309.5    515.1 / 342.1 ps
+clock insertion inside a tile, SS / FF          191.0 / 118.7    196.2 / 125.4 ps
+clock skew, SS / FF, flat                       87.6 / 63.2      99.7 / 71.9 ps
+static IR drop, tile / top                      0.17% / 0.69%    0.15% / 0.90%
+SLVT share, tile / top                          3.2% / 3.2%      3.0% / 4.1%
+==============================================  ===============  ===============
+
+The latest flop is clocked 44 ps later at SS, and the skew has 20 ps left of its 120 ps
+cap. Power grows with the clock: the tile's 6.2% and the block's 4.0% are inside
+release 1.5's goals of 7.19 and 177.4 mW, which are release 1.6's power budget. The
+top's drop grows most, since its own logic and its repair buffers draw more. The
+layouts now extract their wires as sign-off does, so the top's setup margin is 4 ps
+and its hold floor 3 ps, where release 1.5's were 20 and 12 ps (plan, section "Repair
+margins"). The mean clock arrivals of the hand-off SDC files are written from R61's
+layouts, and are the same for both grades.
 
 Release 1.5
 -----------
