@@ -1,18 +1,18 @@
 name,figure,value
 isp_tile,bench_cycles,49850
 isp_tile,bench_cycles_per_pixel,2
-isp_tile,cell_area_um2,5693.39
+isp_tile,cell_area_um2,5693.37
 isp_tile,core_area_um2,7511.62
 isp_tile,die_area_um2,7850.34
 isp_tile,excepted_endpoints,0
 isp_tile,exceptions,2
-isp_tile,hold_slack_ns,0.009558
-isp_tile,period_ns,0.667
-isp_tile,power_mw,6.09433
-isp_tile,setup_slack_ns,0.007948
-isp_tile,synth_cells,27194
+isp_tile,hold_slack_ns,0.007509
+isp_tile,period_ns,0.625
+isp_tile,power_mw,6.47297
+isp_tile,setup_slack_ns,0.003714
+isp_tile,synth_cells,26896
 isp_tile,timed_endpoints,32498
-isp_tile,wire_length_um,172921
+isp_tile,wire_length_um,176778
 isp_tile-eco2,bench_cycles,49850
 isp_tile-eco2,bench_cycles_per_pixel,2
 isp_tile-eco2,cell_area_um2,5752.47
@@ -29,18 +29,18 @@ isp_tile-eco2,timed_endpoints,32478
 isp_tile-eco2,wire_length_um,180785
 isp_top,bench_cycles,49850
 isp_top,bench_cycles_per_pixel,2
-isp_top,cell_area_um2,8135.25
+isp_top,cell_area_um2,8052.64
 isp_top,core_area_um2,80173.7
 isp_top,die_area_um2,193649
 isp_top,excepted_endpoints,0
 isp_top,exceptions,2
-isp_top,hold_slack_ns,0.014325
-isp_top,period_ns,0.667
-isp_top,power_mw,140.809
-isp_top,setup_slack_ns,0.036098
-isp_top,synth_cells,27928
+isp_top,hold_slack_ns,0.010291
+isp_top,period_ns,0.625
+isp_top,power_mw,146.497
+isp_top,setup_slack_ns,0.005479
+isp_top,synth_cells,27909
 isp_top,timed_endpoints,44404
-isp_top,wire_length_um,943867
+isp_top,wire_length_um,960027
 isp_top-eco2,bench_cycles,49850
 isp_top-eco2,bench_cycles_per_pixel,2
 isp_top-eco2,cell_area_um2,8329.73
