@@ -791,6 +791,36 @@ case   what release 1.5 did                                      cover
        workload's cycles (plan, section "Power")
 =====  ========================================================  ==========================================
 
+Release 1.6 closes or covers the cases of its review:
+
+=====  ========================================================  ==========================================
+case   what release 1.6 did                                      cover
+=====  ========================================================  ==========================================
+63     the SRAM's setup and hold times take its 10% derate       the top's sign-off timing (R61): into the
+       (commit 0f95a23)                                          SRAMs +64.4 ps setup at SS, +17.6 ps hold
+                                                                 at FF by the flow's reading
+64     the plan's figure follows the layout                      the top's sign-off timing; the hold
+                                                                 buffers on the shared word are counted
+                                                                 by no check
+65     the plan's sentence follows the RTL; the RTL comment      the top's sign-off timing, item
+       stays until the next RTL change, since release 1.6's      setup/func/SS: +5.5 ps on
+       RTL is release 1.5's                                      ``m_axis1_tready`` to the count (R61)
+66     the tile's drop analysis fails over 1%, both analyses     sign-off's ir check (R61: 0.15% tile,
+       follow their constraints, and the plan gives the drops    0.90% top); ``make power-sources-check``
+67     the integration notes give 8.75 ns and the measured       open: the settling time is not reported
+       2.5 ns                                                    with each layout, and the multicycle rests
+                                                                 on the SoC's protocol
+68     the plan gives the measured parts of the skew             flat timing (R61: 99.7 ps at SS, 71.9 at
+                                                                 FF)
+69     the plan names the port-register limit that follows the   sign-off's clocks check (R61: 13.8 ps in
+       period                                                    the tile, 13.5 at the top, of 31.25)
+70     the plan's figure follows the layout                      the top's clock insertion report
+71     each sentence names its grade                             none needed beyond the documents
+72     flat timing runs from a committed tree in ``make          R61, from a fresh clone
+       signoff``
+73     the plan's figures follow the reports                     none needed beyond the documents
+=====  ========================================================  ==========================================
+
 Results of the runs
 -------------------
 

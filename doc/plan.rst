@@ -720,6 +720,13 @@ power grows with the clock. On lever 12's layouts the flow's drop analysis reads
 0.895% in the tile against its 1% share and 1.825% at the top against 2% (design
 review, case 66).
 
+The layouts that release 1.6 signed off (run R61) read +3.7 ps of setup and +7.5 ps
+of hold in the tile and +5.5 and +10.3 ps at the top by sign-off, and +3.6 and +7.5 ps
+flat. The worst crossbar pair keeps +9.3 ps of setup at SS and +46.4 ps of hold at FF,
+the skew is 99.7 ps at SS, and the latest flop is 515.1 ps from the port. The tile
+draws 6.473 mW and the block 146.50 mW on the workload, and the drop is 0.15% in the
+tile and 0.90% at the top.
+
 Clocking
 --------
 

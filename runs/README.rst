@@ -124,6 +124,13 @@ R59    7f2e00b     both      first layouts with  +8.96     0        +7.45    0  
                              sign-off's                                                       8,026 top
                              extraction;
                              margins
+R60    0fecfd9     both      make signoff, PASS  +3.7      0        +7.5     0         0      5,693 tile,  `r60_release16_signoff_first.rst`_
+                             but flat -3.3 ps                                                 8,053 top
+                             unjudged; not
+                             counted
+R61    b7e0c78     both      make signoff, PASS  +3.7      0        +7.5     0         0      5,693 tile,  `r61_release16_signoff.rst`_
+                             release 1.6, one                                                 8,053 top
+                             pass
 =====  ==========  ========  ==================  ========  =======  =======  ========  =====  ===========  ==============================
 
 R03's -5.8 ps is a scan path from the west to the east end timed at 667 ps, and its
@@ -204,6 +211,8 @@ tile's (the top's: +19.0 and +8.9 ps).
 .. _r57_release16_trial.rst: r57_release16_trial.rst
 .. _r58_release16_levers.rst: r58_release16_levers.rst
 .. _r59_release16_margins.rst: r59_release16_margins.rst
+.. _r60_release16_signoff_first.rst: r60_release16_signoff_first.rst
+.. _r61_release16_signoff.rst: r61_release16_signoff.rst
 
 R40 rebuilt release 1.3 from its commit, with the same final DEFs as R38; its
 figures are sign-off's. R41's figures are the flat block's on release 1.3 after the
@@ -214,6 +223,7 @@ on release 1.4. R52's and R53's are the worse of the two levels by sign-off, set
 the tile's. R56 built no layout and timed R52's, so its figures are in its
 record. R57's figures are the tile's by sign-off's slack check and the top's final
 stage, R58's range over its trials by sign-off's slack check, and R59's are the worse
-of the two levels by sign-off's slack check, setup and hold the tile's.
+of the two levels by sign-off's slack check, setup and hold the tile's. R60's and
+R61's are the worse of the two levels by sign-off, setup and hold the tile's.
 
 The project's own checks have their records in ``checks/``.
