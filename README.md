@@ -1,95 +1,87 @@
 # Lyskamm-ISP
 
 Lyskamm-ISP is the dual-stream image stream processor of a camera SoC, hardened as one
-ASAP7 macro at 1.5 GHz (667 ps). Two raw Bayer streams enter on the west edge as
-AXI4-Stream, run through a chain of stage-element tiles that the in-band configuration
-maps onto a central 16 x 16 crossbar, and leave on the east edge as 48-bit RGB. Each
-stream moves one pixel every two cycles, 750 Mpixel/s. The block has two levels:
-`isp_tile`, a hardened partition placed twelve times (window, nine-lane
-multiply-accumulate, pixel ALU, 33-knot lookup, two contexts), and `isp_top`, which
-holds the tiles, the crossbar, two line-buffer channels with sixteen 256x128 SRAMs,
-the stream stages and the configuration decoder.
+ASAP7 macro at 1.6 GHz (625 ps), and at 1.5 GHz (667 ps) from the same layout. Two raw
+Bayer streams enter on the west edge as AXI4-Stream, run through a chain of
+stage-element tiles that the in-band configuration maps onto a central 16 x 16
+crossbar, and leave on the east edge as 48-bit RGB. Each stream moves one pixel every
+two cycles, 800 Mpixel/s at 1.6 GHz. The block has two levels: `isp_tile`, a hardened
+partition placed twelve times (window, nine-lane multiply-accumulate, pixel ALU,
+33-knot lookup, two contexts), and `isp_top`, which holds the tiles, the crossbar, two
+line-buffer channels with sixteen 256x128 SRAMs, the stream stages and the
+configuration decoder.
 
 <img src="doc/images/isp_top_routed.png" width="420" alt="Routed isp_top: twelve tiles in two rows around the spine">
 
-The routed top of release 1.5 (run R52, commit a3b9b2e, the layout that R53 built
-again), 555.6 x 348.6 um, wires on M5 to M7: tiles north and south, the spine with
-the SRAM pairs west and east of the crossbar.
+The routed top of release 1.6 (run R61, commit b7e0c78), 555.6 x 348.6 um, wires on M5
+to M7: tiles north and south, the spine with the SRAM pairs west and east of the
+crossbar.
 
-## Release 1.5
+## Release 1.6
 
-Release 1.5 is commit 0470b91. Its sources and flow are those of commit 0442351, which
-one `make signoff` from a fresh clone signed off at both levels, with every project
-script passing, in one pass with no fix between (run R53); the release bars (`signoff
-run --release`) passed at both levels (R54). The commits after 0442351 change records
-and documents only. `make handoff` built release 1.5 at 0470b91 and its read-back
-passed (R54), and CI from a fresh clone passed there in 15.6 minutes (R55). The pass
-before, R52 at commit a3b9b2e, also passed, but the tile's IR feeds that sign-off
-reads had been written from an earlier layout; a new check found them stale, they
-were written anew, and the whole pass ran again (R53). Release 1.4 was rebuilt once
-from its commit by `make release-1.4`, and both final DEFs equal R44's (R48).
+Release 1.6 is the 1.6 GHz grade. Its sources and flow are those of commit b7e0c78,
+which one `make signoff` from a fresh clone signed off at both levels at 625 ps, with
+every project script passing, in one pass with no fix between (run R61). The commits after b7e0c78 change records
+and documents only. The pass before, R60, also passed every check, but
+its flat timing read -3.3 ps on a stream output port's path, which no check judged;
+flat timing now takes the port budgets from the top's own mean clock arrival, as
+sign-off does, and fails under zero, and the whole pass ran again (R61). The release bars
+(`signoff run --release`), the hand-off of both grades, CI from a fresh clone and the
+rebuild of release 1.5 from its commit (`make release-1.5`) are recorded in `runs/`
+as they are run.
 
-It is a new layout of both levels, with release 1.3's function, release 1.1's pins,
-the locked outline and the locked bench, built to draw less power. Its RTL changes are
-the plan's levers (plan, section "Power", "Release 1.5 levers"), each taken for a line
-of release 1.4's power report or, for lever 10, for a failing path:
+It is a new layout of both levels with release 1.5's function and RTL, release 1.1's
+pins, the locked outline and the locked bench. Both levels were first laid out at
+625 ps with release 1.5's flow (R57): the tile closed, and the top's final stage
+stopped 2.2 ps inside its margin on the `m_axisN_tready` port's path into the output
+FIFO's clock gates. What changed (plan, section "Release 1.6 at 625 ps"):
 
-- Each line-buffer SRAM is clocked through a clock gate enabled by its registered chip
-  enable, so that it sees an edge only for an access (lever 9, commit d48dfad). Its free
-  clock had drawn 64.4 mW of release 1.4's 221.8 mW.
-- The tile's 80 input data and 25 bus flip-flops load through clock gates, only with a
-  valid link pixel or a bus write or apply (lever 7), and the pre-adder's stream select
-  follows the stream bit only with a valid centre (lever 8, both commit a302162). The
-  MAC's rounding, the ALU and the lookup take the stream of the samples that they hold
-  from a register, in place of a stream bit that changes in every cycle (lever 11,
-  commit c11f7a2).
-- The configuration bus's last stage toward the tiles is kept once for each tile
-  column, between its two tiles (lever 10, commit 1e47529). As one register it reached
-  the far tiles through about 19 repeaters and missed setup at SS by 28.8 ps in R44's
-  second pass. Latency and the order of writes and the apply are unchanged.
+- The top's repair may spend 10% of area for 1% of the period (lever 12, R58), where
+  the router's default price stopped it with the top's cells on a tenth of its core.
+- The tile is synthesized at high effort (lever 13, R58): at medium its 625 ps
+  netlist filled 69.3% of the frozen core at the floorplan, over the plan's 68 +/- 1%;
+  at high it fills 68.5%.
+- The layouts extract their wires for timing as sign-off does and read their
+  constraints after the wires. The router's own extraction had read the top's
+  crossbar paths up to 18.94 ps better than sign-off (R56), which the top's 20 ps
+  margin covered. The margins are derived anew from release 1.6's first layouts (R59):
+  the tile aims 2 ps past zero with a 2 ps hold floor, the top 4 ps with a 3 ps floor.
+- The SRAM's setup and hold times take its 10% derate, the tile's drop analysis fails
+  over its 1% share, and both follow the period (design review, cases 63 and 66).
+- The hand-off carries the constraints of both grades (`LEVEL_func.sdc` at 625 ps,
+  `LEVEL_func667.sdc` at 667 ps), and its check times both.
+- The scan-shift proof runs in `make signoff` and CI (`make formal`), and the ALU's and
+  the lookup's selects are held by assertions in `make gate-checks`.
 
-The flow changes with it. The tile's hold repair keeps its setup margin, and the final
-stage of both levels stops under its setup margin or its hold floor (design review,
-case 47). The top's margins are derived from a comparison of the flow's, sign-off's and
-flat timing at every endpoint (`make endpoint-compare`): 20 ps of setup and a 12 ps
-hold floor, where R53 derives 19 and 10 (cases 48 and 49). The tile's tree builder
-takes a skew limit of 40 ps inside its share, which took its buffers from 786 to 419
-(R50). The SRAM gates' clock pins hang on the register tree three levels above the
-leaf, as the SRAMs did.
+Worst setup by group in ps at SS, release 1.5's final layouts read at 625 ps (R57)
+against release 1.6's (R61), in each level's own reading:
 
-Power on the workload at TT, by sign-off, counted as release 1.4 counts it (release
-1.4: run R44; release 1.5: run R53):
+| group | before | after | group | before | after |
+|---|---|---|---|---|---|
+| tile pre-adder | -38.3 | +3.6 | top tile to crossbar | -4.9 | +7.3 |
+| tile MAC lanes | -38.8 | +4.0 | top crossbar to tile | +61.5 | +65.3 |
+| tile rounding, saturation | -36.9 | +6.0 | top into SRAMs | +67.8 | +64.4 |
+| tile ALU | -37.9 | +5.4 | top line buffers | -7.9 | +20.1 |
+| tile lookup | -36.7 | +4.5 | top clock-gate enables | -5.1 | +27.9 |
+| tile window | -3.9 | +38.8 | top stream outputs | -10.8 | +4.8 |
+| tile clock-gate enables | +27.0 | +74.2 | top decoder | +8.7 | +35.8 |
 
-| figure | release 1.4 | release 1.5 | change | goal |
+Power on the workload at TT by sign-off, counted as release 1.5 counts it (release
+1.5: run R53 at 667 ps; release 1.6: run R61 at 625 ps):
+
+| figure | release 1.5 | release 1.6 | change | goal |
 |---|---|---|---|---|
-| tile, `power_mw` | 7.564 mW | 6.094 mW | -19.4% | at most 7.19 mW |
-| block, `power_mw` | 221.81 mW | 140.81 mW | -36.5% | at most 177.4 mW |
-| SRAMs, Liberty part | 66.53 mW | 3.74 mW | | reported |
+| tile, `power_mw` | 6.094 mW | 6.473 mW | +6.2% | at most 7.19 mW |
+| block, `power_mw` | 140.81 mW | 146.50 mW | +4.0% | at most 177.4 mW |
+| top's own logic, `power_mw - macro_power_mw` | 15.94 mW | 16.97 mW | +6.5% | reported |
+| SRAMs, Liberty part | 3.74 mW | 3.85 mW | | reported |
 | SRAMs, the locked 3 mW each | 48.00 mW | 48.00 mW | | reported |
-| top's own logic, `power_mw - macro_power_mw` | 16.51 mW | 15.94 mW | -3.5% | reported |
-| tile clock network (tree, gates, flop clock pins) | 4.347 mW | 4.080 mW | | |
-| static IR drop, tile / top | 0.19% / 1.07% | 0.17% / 0.69% | | at most 1% / 2% |
-| SLVT share, tile / top | 2.7% / 4.5% | 3.2% / 3.2% | | at most 35% |
+| static IR drop, tile / top | 0.17% / 0.69% | 0.15% / 0.90% | | at most 1% / 2% |
+| SLVT share, tile / top | 3.2% / 3.2% | 3.0% / 4.1% | | at most 35% |
 
-Both goals stand in each level's own sign-off configuration. The breakdown by group
-and unit of both releases, with each lever's share, is in the run record of R52,
-whose layouts R53 built again byte for byte
-([runs/r52_release15_signoff.rst](runs/r52_release15_signoff.rst)), the reports in
-`runs/reports/power_*.txt` (release 1.5) and `runs/reports/release-1.4/` (release
-1.4), and each lever's trial against its estimate, failed trials included, in
-[runs/r50_release15_lever_trials.rst](runs/r50_release15_lever_trials.rst). The
-project's estimate of that final tile reads 6.154 mW with every register starting
-at 0 and 6.128 mW starting at 1, so the unconfigured second stream unit of tile copy
-0 moves the tile's figure by 0.026 mW (0.4%).
-
-The new gates are held by assertions bound into the RTL from `checks/` and run with
-the main bench (`make gate-checks`, 12 of 12 runs), each seen to fail on a fault of
-its own in both levels' sign-off, and by a proof that a gate passes every edge in scan
-shift ([checks/README.rst](checks/README.rst)). The registers that did not change are
-proved equal to release 1.4's RTL (`make equiv-release-1.4`, below).
-
-What the SoC must redo is in the integration notes: every mask and every view of both
-levels, nothing at the pins ([doc/integration.rst](doc/integration.rst)).
+Both goals and the period stand in each level's own sign-off configuration. What the
+SoC must redo is in the integration notes: every mask and every view of both levels,
+nothing at the pins ([doc/integration.rst](doc/integration.rst)).
 
 ## Earlier releases
 
@@ -100,14 +92,24 @@ commit out as a git worktree in `build/release-NAME/src` and runs that commit's 
 
 | release | commit | signed off by | command |
 |---|---|---|---|
+| 1.5 | 0470b91 | R53, release bars R54 | `make release-1.5` |
 | 1.4 | 121ca01 | R44, release bars R45; rebuilt by R48 with the same final DEFs | `make release-1.4` |
 | 1.3 | f350e67 | R38, release bars R38; rebuilt by R40 with the same final DEFs | `make release-1.3` |
 | 1.2 | d396e3a | R30, release bars R31 | `make release-1.2` |
 | 1.1 | 75e8204 | R24, release bars R25; rebuilt by R28 | `make release-1.1` |
 | 1.0 | d1a4281 | R20, again R27; rebuilt by R37 | `make release-1.0` |
 
-Release 1.4 is a new layout of both levels with release 1.3's function, built to draw
-less power without an RTL change: ECO 2 folded into the sources (commit 0a4f484,
+Release 1.5 is a new layout of both levels with release 1.3's function, built to draw
+less power: each line-buffer SRAM is clocked through a gate enabled by its chip
+enable (lever 9), the tile's input and bus registers load through gates (lever 7),
+the operand selects of the pre-adder, the MAC's rounding, the ALU and the lookup are
+held between loads (levers 8 and 11), and the configuration bus's last stage is kept
+once for each tile column (lever 10). It drew 6.094 mW a tile and 140.81 mW for the
+block at 667 ps (R53), against release 1.4's 7.564 and 221.81 mW; its reports are in
+`runs/reports/release-1.5`, and its power by group and unit in
+[runs/r52_release15_signoff.rst](runs/r52_release15_signoff.rst). Release 1.4 is a new
+layout of both levels with release 1.3's function, built to draw less power without
+an RTL change: ECO 2 folded into the sources (commit 0a4f484,
 `make eco2-fold-check`), clock trees of x4 to x12 buffers with the leaves aimed at
 60 ps, repair that gives spare slack back as smaller cells, and the layout stages,
 views and flat timing calculating delays one input at a time, as sign-off does, so
@@ -126,43 +128,45 @@ there.
 
 ## Targets and results
 
-Every figure is from run R53 at commit 0442351 (release 1.5) unless another run is
-named; release 1.4's figure (R44) is given in brackets where it differs. Timing is
-sign-off's at each level, where the top reads the tile's timing views, and the
-project's flat timing of both levels together (every tile copy on its own
-parasitics); the flat figures are the block's. Paths into and out of the SRAMs and
+Every figure is from run R61 at commit b7e0c78 (release 1.6, 625 ps) unless another
+run is named; release 1.5's figure (R53, 667 ps) is given in brackets where it
+differs. Timing is sign-off's at each level, where the top reads the tile's timing
+views, and the project's flat timing of both levels together (every tile copy on its
+own parasitics); the flat figures are the block's. Paths into and out of the SRAMs and
 their power rest on a typical-only model with a derate, so they are estimates.
 
 | target | specification | measured | run (commit) |
 |---|---|---|---|
-| whole sign-off, tile | SIGNOFF PASS | SIGNOFF PASS, 28 checks; 29 with `--release` (R53) | R53 (0442351) |
-| whole sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 30 checks; 31 with `--release` (R53) | R53 (0442351) |
-| power goal, tile | at most 7.19 mW (5% under release 1.4) | 6.094 mW [7.564] | R53 (0442351) |
-| power goal, block | at most 177.4 mW (20% under release 1.4) | 140.81 mW [221.81]; top's own logic 15.94 mW [16.51], SRAMs' Liberty part 3.74 mW [66.53] | R53 (0442351) |
-| function | release 1.3's | the locked bench passes (twelve runs, the workload, the four-state reset run); both routed netlists proved equal to the RTL with scan_en low; the registers that did not change proved equal to release 1.4's RTL; the gate assertions pass all twelve runs, and each fails on its fault | R53 (0442351) |
-| pins against release 1.1 | equal, so the SoC sees no change | both abstracts: same size and pin shapes in the same order (272 tile, 951 top) | R53 (0442351) |
-| spares | the plan's islands, all free | tile 336 of 336, top 504 of 504 free; reach 16.2 and 51.1 um | R53 (0442351) |
-| setup at SS, 667 ps, 5% OCV, 20 ps | slack >= 0; flat >= 0 with the derived margins | tile +7.9 ps [+3.3], top +36.1 ps [+6.2] (sign-off); block +3.2 ps [+1.2] (flat, inside a tile) | R53 (0442351) |
-| hold at FF, 8 ps | slack >= 0 | tile +9.6 ps [+7.3], top +14.3 ps [+9.0] (sign-off); block +9.7 ps [+8.1] (flat) | R53 (0442351) |
-| every crossbar pair, 256 | slack >= 0 | worst setup +38.6 ps at SS [+11.9], worst hold +52.6 ps at FF [+29.5] (flat) | R53 (0442351) |
-| clock insertion inside a tile | <= 380 ps | 191.0 ps at SS [200.4], 118.7 ps at FF [126.1] (flat) | R53 (0442351) |
-| clock insertion, port to any flop | <= 640 ps | 471.1 ps at SS [522.9], 309.5 ps at FF [343.9] (flat) | R53 (0442351) |
-| clock skew, with 5% OCV | <= 120 ps | 87.6 ps at SS [109.4], 63.2 ps at FF [77.3] (flat) | R53 (0442351) |
-| clock slew at flop clock pins, TT | <= 60 ps | tile 38.4 ps [35.1], top 28.8 ps [29.6] (sign-off) | R53 (0442351) |
-| stream throughput | <= 2.0 cycles a pixel | 2.000 (workload run of the bench) | R53 (0442351) |
-| SLVT share | <= 35% of cells | tile 3.2% [2.7%], top 3.2% [4.5%] (routed) | R53 (0442351) |
-| static IR drop, tile | <= 1% | 0.17% on the workload [0.19%], feeds at the worst position of the top's straps for this layout (0.18% with the feeds of an earlier layout, R52) | R53 (0442351) |
-| static IR drop, top | <= 2% | 0.69% on the workload [1.07%], SRAMs at their Liberty power plus 3 mW each | R53 (0442351) |
-| tile utilization at start | 68% | 68.7% at the floorplan [68.0%], inside the floorplan check's 68 +/- 1 | R53 (0442351) |
+| whole sign-off, tile | SIGNOFF PASS | SIGNOFF PASS, 28 checks | R61 (b7e0c78) |
+| whole sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 30 checks | R61 (b7e0c78) |
+| period, functional | at most 625 ps (release 1.6's goal) | 625 ps at both levels [667] | R61 (b7e0c78) |
+| power, tile | at most 7.19 mW (release 1.5's goal, the budget) | 6.473 mW [6.094] | R61 (b7e0c78) |
+| power, block | at most 177.4 mW (release 1.5's goal, the budget) | 146.50 mW [140.81]; top's own logic 16.97 mW [15.94], SRAMs' Liberty part 3.85 mW [3.74] | R61 (b7e0c78) |
+| function | release 1.5's | the locked bench passes (twelve runs, the workload, the four-state reset run); both routed netlists proved equal to the RTL with scan_en low; every register of both netlists proved equal to release 1.5's RTL; the gate and select assertions pass all twelve runs, and each fails on its fault; the scan-shift proof holds | R61 (b7e0c78) |
+| pins against release 1.1 | equal, so the SoC sees no change | both abstracts: same size and pin shapes in the same order (272 tile, 951 top) | R61 (b7e0c78) |
+| spares | the plan's islands, all free | tile 336 of 336, top 504 of 504 free; reach 16.1 and 51.1 um | R61 (b7e0c78) |
+| setup at SS, 625 ps, 5% OCV, 20 ps | slack >= 0; flat >= 0 with the derived margins | tile +3.7 ps [+7.9], top +5.5 ps [+36.1] (sign-off); block +3.6 ps [+3.2] (flat, inside a tile), +9.3 ps at the top | R61 (b7e0c78) |
+| hold at FF, 8 ps | slack >= 0 | tile +7.5 ps [+9.6], top +10.3 ps [+14.3] (sign-off); block +7.5 ps [+9.7] (flat) | R61 (b7e0c78) |
+| margins, flow against flat and sign-off | derived from the layouts, at SS and FF in both modes | largest shortfalls 0.21 / 0.11 ps in the tile, 1.38 / 1.24 ps at the top (setup / hold), under margins of 2 / 2 and 4 / 3 ps (0.32% to 0.64% of 625 ps) | R61 (b7e0c78), R59 |
+| every crossbar pair, 256 | slack >= 0 | worst setup +9.3 ps at SS [+38.6], worst hold +46.4 ps at FF [+52.6] (flat) | R61 (b7e0c78) |
+| clock insertion inside a tile | <= 380 ps | 196.2 ps at SS [191.0], 125.4 ps at FF [118.7] (flat) | R61 (b7e0c78) |
+| clock insertion, port to any flop | <= 640 ps | 515.1 ps at SS [471.1], 342.1 ps at FF [309.5] (flat) | R61 (b7e0c78) |
+| clock skew, with 5% OCV | <= 120 ps | 99.7 ps at SS [87.6], 71.9 ps at FF [63.2] (flat) | R61 (b7e0c78) |
+| clock slew at flop clock pins, TT | <= 60 ps | tile 43.1 ps [38.4], top 30.5 ps [28.8] (sign-off) | R61 (b7e0c78) |
+| stream throughput | <= 2.0 cycles a pixel | 2.000 (workload run of the bench), 800 Mpixel/s a stream | R61 (b7e0c78) |
+| SLVT share | <= 35% of cells | tile 3.0% [3.2%], top 4.1% [3.2%] (routed) | R61 (b7e0c78) |
+| static IR drop, tile | <= 1% | 0.15% on the workload [0.17%], feeds at the worst position of the top's straps for this layout | R61 (b7e0c78) |
+| static IR drop, top | <= 2% | 0.90% on the workload [0.69%], SRAMs at their Liberty power plus 3 mW each | R61 (b7e0c78) |
+| tile utilization at start | 68% | 68.5% at the floorplan [68.7%], inside the floorplan check's 68 +/- 1 | R61 (b7e0c78) |
 | channels between tiles | <= 12 um | 11.664 um | R20 (d1a4281) |
-| outline | about 1.6:1; locked die area | 555.552 x 348.570 um, 1.59:1; tile 7,850.3 um2 (at most 7,850.5), top 193,648.8 um2 (at most 193,649.0) | R53 (0442351) |
-| router violations | 0 | tile 0, top 0 | R53 (0442351) |
-| DRC and LVS | no error beyond a stock block's | both pass; DRC on 36 of 90 tile windows and 392 of 1,960 top windows | R53 (0442351) |
-| scan chains shift | every chain | 4 tile chains, 16 top chains | R53 (0442351) |
-| coverage, lines and branches | >= 90%; at or above release 1.4's | 100% at both levels | R53 (0442351) |
-| mutants caught by the main bench | >= 85% of all, >= 70% of control; at or above release 1.4's | tile 29 of 30 (96.7%) and control 19 of 20 (95.0%), as release 1.4; top 28 of 30 (93.3%) [29 of 30], a miss, and control 20 of 20 (100%) | R53 (0442351) |
-| cells | about 333,000 | 354,256 synthesized for the layouts (27,194 a tile, 27,928 top), NUM_TILES = 12; in the layouts 4,536 spares and 648 tie cells, all spares free | R53 (0442351) |
-| CI from a fresh clone | about 30 minutes | 15.6 minutes (936 s), every step passing, both final DEFs equal to R53's | R55 (0470b91) |
+| outline | about 1.6:1; locked die area | 555.552 x 348.570 um, 1.59:1; tile 7,850.3 um2 (at most 7,850.5), top 193,648.8 um2 (at most 193,649.0) | R61 (b7e0c78) |
+| router violations | 0 | tile 0, top 0 | R61 (b7e0c78) |
+| DRC and LVS | no error beyond a stock block's | both pass; DRC on 36 of 90 tile windows and 392 of 1,960 top windows | R61 (b7e0c78) |
+| scan chains shift | every chain | 4 tile chains, 16 top chains | R61 (b7e0c78) |
+| coverage, lines and branches | >= 90%; at or above release 1.5's | 100% at both levels | R61 (b7e0c78) |
+| mutants caught by the main bench | >= 85% of all, >= 70% of control; at or above release 1.5's | tile 29 of 30 (96.7%, 30 of 30 with its extra benches) and control 19 of 20 (95.0%); top 28 of 30 (93.3%) and control 20 of 20, as release 1.5 | R61 (b7e0c78) |
+| cells | about 333,000 | 350,661 synthesized for the layouts (26,896 a tile, 27,909 top), NUM_TILES = 12 | R61 (b7e0c78) |
+| CI from a fresh clone | about 30 minutes | release 1.5's: 15.6 minutes (936 s); release 1.6's is recorded in `runs/` | R55 (0470b91) |
 
 ## RTL freeze
 
@@ -176,11 +180,12 @@ ECO 1 (ALU operation 7 becomes the step) was made on release 1.0's routed tile f
 release 1.1 and folded at release 1.2 (commit 05f2ce7, `make eco1-fold-check`). ECO 2
 (reserved MODE settings and odd geometry refused) was made in metal for release 1.3
 and folded at release 1.4 (commit 0a4f484, `make eco2-fold-check`). Release 1.4 changed
-no RTL for power. Release 1.5's RTL changes are the five levers above, each with the
-line of release 1.4's power report, or for lever 10 the failing path of R44's second
-pass, that called for it (plan, section "Release 1.5 levers"). None changes a port,
-an output of the locked bench's runs, or the latency of a stream or of the
-configuration bus.
+no RTL for power. Release 1.5's RTL changes are its five levers, each with the line
+of release 1.4's power report, or for lever 10 the failing path of R44's second pass,
+that called for it (plan, section "Release 1.5 levers"). None changes a port, an
+output of the locked bench's runs, or the latency of a stream or of the configuration
+bus. Release 1.6 changes no RTL: its trial at 625 ps found no path that called for
+retiming (plan, section "Release 1.6 at 625 ps").
 
 ## Registers against release 1.4
 
@@ -219,10 +224,9 @@ target fail until the list follows it.
 0470b91), with its own list, `designs/equiv_release15.tsv`, and writes the generated
 report `runs/reports/equiv_release15.txt`. `make signoff` runs it in place of `make
 equiv-release-1.4`, which still runs by its own command. The RTL has not changed since
-release 1.5, so the list names nothing. Run at commit 69911eb on the synthesized
-netlists of that commit, the proof pairs every register: 8,014 flip-flops and 177
-clock gates of the tile and 9,131 flip-flops and 258 clock gates of the top, in about
-20 s a level. A register that a later change retimes, moves or loads otherwise must
+release 1.5, so the list names nothing. In R61, at commit b7e0c78 on release 1.6's
+netlists, synthesized for 625 ps, the proof pairs every register: 8,014 flip-flops and
+177 clock gates of the tile and 9,131 flip-flops and 258 clock gates of the top. A register that a later change retimes, moves or loads otherwise must
 be listed with its reason, as in release 1.4's list. In a scratch copy whose ALU took
 its operands by the free stream bit, the tile's proof failed on the 48 data pins of
 `alu.sample_out` (not equivalent, exit 1), and passed once the list left that
@@ -230,13 +234,14 @@ register out.
 
 ## What is closed and what is open
 
-Release 1.5 has SIGNOFF PASS at both levels from one `make signoff` in a fresh clone
-(R53) and from the release bars (R54), with every project script passing, its
-hand-off built and read back (R54), CI passing from a fresh clone (R55) and both
-power goals met: the tile at 6.094 mW against 7.19, the block at 140.81 mW against
-177.4. The configuration bus is fixed at its cause by the column copies of its last
-stage, and design review cases 44 to 49 and 55 to 61 are closed, each with its cover
-(design review, the table of release 1.5's cases).
+Release 1.6 has SIGNOFF PASS at both levels at 625 ps from one `make signoff` in a
+fresh clone (R61), with every project script passing,
+flat timing at or above zero in both modes at SS and FF, and both power budgets met:
+the tile at 6.473 mW against 7.19, the block at 146.50 mW against 177.4. The
+difference between the router's timing and sign-off's is explained and removed (R56),
+and both levels' margins are derived from release 1.6's layouts (R59, R61). Design
+review cases 63 to 73 are closed or covered, but for case 67 (design review, the
+table of release 1.6's cases).
 
 Open or thin, each written down where it belongs:
 
@@ -268,28 +273,37 @@ Open or thin, each written down where it belongs:
 - The pre-adder's select mux can glitch when the stream bit and a centre's valid
   change on the same edge. Power comes from a simulation without cell delays, so no
   figure counts glitch power.
-- The top's setup margin of 20 ps covers up to 18.94 ps by which the flow reads a
-  crossbar path better than sign-off (R53, `runs/reports/endpoint_compare.txt`). R56
-  found the cause in the router's own extraction (15.2 ps of capacitance and 3.8 ps
-  of vias on the worst path), not in the tile's view. The flow now extracts as
-  sign-off does and reads its constraints after the wires, and on R52's layouts it
-  then reads within 0.27 ps of sign-off at both levels' setup and within 0.82 ps in
-  hold ([runs/r56_router_versus_signoff.rst](runs/r56_router_versus_signoff.rst)).
-  Release 1.5's layouts were built before that fix, and the margins stay at 20 and
-  12 ps until the first layouts at 625 ps are compared. R56 proposes 3 ps of setup and
-  a 3 ps hold floor for the top from that comparison. The top's output ports read up
-  to 58 ps worse in the flow than in sign-off, and that was not taken apart.
+- The flow's timing now equals sign-off's within 0.21 ps in the tile and 0.35 ps at
+  the top on paths between registers (R59, R61), since the layouts extract their
+  wires as sign-off does. The top's output ports read up to 58 ps worse in the flow
+  than in sign-off on release 1.5's layouts (R56), which only makes the flow
+  pessimistic, and that was not taken apart.
+- Flat timing takes the top's port budgets from the hand-off's constraints, which
+  carry the mean clock arrival that the top measures with the tiles as macros, as
+  sign-off takes it. Taken over every flop of the block, the stream output port's
+  path read 8.8 ps worse (R60).
+- The 1.5 GHz grade is timed only by the hand-off's read-back of each level's views at
+  667 ps, not by sign-off or flat timing, and has 42 ps more setup on every path than
+  the signed-off 1.6 GHz grade.
+- The settling time of `scan_en` in the flow's constraints is not reported with each
+  layout (2.5 ns at SS on release 1.6's first layouts, against the 14 cycles that its
+  multicycle allows), and the multicycle rests on the SoC's protocol (design review,
+  case 67).
+- Release 1.6 keeps RTL comments that the review found wrong about the
+  `m_axisN_tready` port's loads until the next RTL change (case 65); the plan states
+  them right.
 - Power and IR drop are estimates. Each SRAM counts at what its typical-only model
   states plus the 3 mW that the locked limits add, where the specification gives
   3 mW for IR analysis (pending item lock-sram-power). Every tile copy counts at tile
   0's workload power, though six copies carry no pixel in the workload, so a gate for
   unmapped tiles would not show in sign-off's figure and was not taken. Tile 0's
-  second stream unit is never configured in the workload; its start state moves the
-  project's estimate by 0.026 mW (0.4%) (R52's layout, which R53 built again).
+  second stream unit is never configured in the workload; its start state moved the
+  project's estimate by 0.026 mW (0.4%) on release 1.5's layout (R52) and was not
+  measured again.
 - The tile's IR feeds sit where the project's vectorless grid analysis finds the
-  worst position of the top's M7 straps. Sign-off, on the workload, read 0.17% there
-  (R53) and 0.18% at the position that an earlier layout gave (R52); the other two
-  positions were not read by sign-off. All lie far under the 1% limit.
+  worst position of the top's M7 straps. Sign-off, on the workload, read 0.15% there
+  (R61); the other three positions were not read by sign-off. The vectorless analysis
+  reads 0.89% at the worst of the four, under the 1% share.
 - Paths into and out of the SRAMs rest on the same typical-only model with a 10%
   derate, so their slacks, and the block's Liberty views where an SRAM path sets
   them, are estimates. The SRAM gate adds its delay to the SRAM clock, and hold repair
@@ -311,7 +325,7 @@ Open or thin, each written down where it belongs:
   which changes that chain's length and polarity in every tile (design review, case
   29).
 - Cell counts: the requirements estimate 25,000 cells a tile and 33,000 at the top;
-  synthesis gives 27,194 and 27,928. The locked sizes, 50,000 and 66,000, are
+  synthesis gives 26,896 and 27,909. The locked sizes, 50,000 and 66,000, are
   ceilings at twice each estimate, and the size check passes against them.
 - The equivalence proofs hold scan_en low and leave the scan outputs to the shift
   simulation; the spare flops are free registers of the proofs.
@@ -333,8 +347,8 @@ does not list.
 | target | what it does |
 |---|---|
 | `make ci` | the test command above |
-| `make signoff` | release 1.5: both levels' layouts with views and GDS, the whole sign-off of the tile, then the top, then the project's own scripts: routed-netlist equivalence, scan shift, flat timing with the two reports, four-state reset, the bench with the gate assertions, the scan-shift proof, SLVT share, floorplan, spare census, each level's power sources against its final layout, the abstracts' pins against release 1.1's, the power breakdown, the endpoint comparison and the registers against release 1.5's RTL; fails at the end if any part failed |
-| `make release-1.4`, `make release-1.3`, `make release-1.2`, `make release-1.1`, `make release-1.0` | an earlier release from its commit, in `build/release-NAME/` |
+| `make signoff` | release 1.6: both levels' layouts with views and GDS, the whole sign-off of the tile, then the top, then the project's own scripts: routed-netlist equivalence, scan shift, flat timing with the two reports and its check against zero, four-state reset, the bench with the gate assertions, the scan-shift proof, SLVT share, floorplan, spare census, each level's power sources against its final layout, the abstracts' pins against release 1.1's, the power breakdown, the endpoint comparison and the registers against release 1.5's RTL; fails at the end if any part failed |
+| `make release-1.5`, `make release-1.4`, `make release-1.3`, `make release-1.2`, `make release-1.1`, `make release-1.0` | an earlier release from its commit, in `build/release-NAME/` |
 | `make eco1-fold-check`, `make eco2-fold-check` | the commit that folded each ECO against the release before it with the ECO's patches applied |
 | `make power-estimate POWER_STAGE=4_clock` | a layout stage's power on the workload at TT, from a simulation of its netlist (`POWER_LEVEL=isp_top` with `POWER_TILE_MW` for the top) |
 | `make power-breakdown` | each level's sign-off power by group, kind, unit and flavour, and the clock gates' duty, into `runs/reports/` |
@@ -349,9 +363,10 @@ does not list.
 | `make equiv-release-1.4` | proves the registers of both synthesized netlists equal to release 1.4's RTL, paired by name, and writes `runs/reports/equiv_release14.txt` |
 | `make equiv-release-1.5` | the same against release 1.5's RTL, with `designs/equiv_release15.tsv`, and writes `runs/reports/equiv_release15.txt` |
 | `make scan-shift` | shifts every scan chain of the routed netlists in simulation |
-| `make flat-timing` | times both levels flat at SS and FF in both modes and writes the crossbar pair and insertion reports to `runs/reports/` |
-| `make handoff` | collects, for each level, the GDS, routed netlist, SPEF, LEF abstract, Liberty at SS, TT and FF and self-contained SDC files by mode, with both reports, the spare census and the hand-off note, in `build/handoff/` |
-| `make handoff-check` | reads the hand-off back: each level's LEF and Liberty timed in a small wrapper with the hand-off SDC at each corner, the GDS against the LEF's size and pins, the SDC without the sign-off command |
+| `make flat-timing` | times both levels flat at SS and FF in both modes, with the top's port budgets from the hand-off's constraints, writes the crossbar pair and insertion reports to `runs/reports/`, and fails where a run's worst setup or hold is under zero |
+| `make slack-groups GROUP_STAGES="3_place 4_clock"` | each level's worst setup and hold by group of endpoints at the stages named, with what limits each group's worst path, in `build/groups/` |
+| `make handoff` | collects, for each level, the GDS, routed netlist, SPEF, LEF abstract, Liberty at SS, TT and FF and self-contained SDC files by mode and grade (`LEVEL_func.sdc` at 625 ps, `LEVEL_func667.sdc` at 667 ps, `LEVEL_shift.sdc`), with both reports, the spare census and the hand-off note, in `build/handoff/` |
+| `make handoff-check` | reads the hand-off back: each level's LEF and Liberty timed in a small wrapper with the hand-off SDC of each mode and grade at each corner, the GDS against the LEF's size and pins, the SDC without the sign-off command |
 | `make tile-picture`, `make top-picture` | the placed tile, the final tile with its spare islands highlighted, and the routed top |
 | `make tile-clock-census`, `make top-clock-census` | every clock sink of a level's final layout at SS, grouped by its chain of clock cells from the port |
 
@@ -380,7 +395,7 @@ other. `make signoff RUN=NAME` names the run in the flat timing reports.
 | `eco/` | the patches of ECO 1 (release 1.1) and ECO 2 (release 1.3), both now folded into the sources |
 | `tb/` | the locked testbench: the top-level bench, the tile's tag and write-with-apply benches, the four-state reset and scan shift benches, own simulation models, and the pending list |
 | `tests/faults/` | the sign-off faults of the main configurations |
-| `checks/` | assertions on release 1.5's clock gates and selects, bound into the RTL for the bench runs and named by the faults of both configurations, and the scan-shift proof of the gate |
+| `checks/` | assertions on the clock gates and selects of releases 1.5 and 1.6, bound into the RTL for the bench runs and named by the faults of both configurations, and the scan-shift proof of the gate |
 | `constraints/` | SDC by level and mode |
 | `flow/` | the layout flow: setup, floorplan, grid, placement with the spare islands, clock, routing and the final stage per level |
 | `signoff/` | sign-off configuration and the locked limits |
