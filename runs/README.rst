@@ -131,6 +131,10 @@ R60    0fecfd9     both      make signoff, PASS  +3.7      0        +7.5     0  
 R61    b7e0c78     both      make signoff, PASS  +3.7      0        +7.5     0         0      5,693 tile,  `r61_release16_signoff.rst`_
                              release 1.6, one                                                 8,053 top
                              pass
+R62    b7e0c78     both      release bars and    +3.7      0        +7.5     0         0      5,693 tile,  `r62_release16_bars_and_handoff.rst`_
+                             hand-off, PASS                                                   8,053 top
+R64    234eac5     both      CI, fresh clone     +3.7      0        +7.5     --        0      5,693 tile,  `r64_ci_fresh_clone.rst`_
+                                                                                              8,053 top
 =====  ==========  ========  ==================  ========  =======  =======  ========  =====  ===========  ==============================
 
 R03's -5.8 ps is a scan path from the west to the east end timed at 667 ps, and its
@@ -213,6 +217,8 @@ tile's (the top's: +19.0 and +8.9 ps).
 .. _r59_release16_margins.rst: r59_release16_margins.rst
 .. _r60_release16_signoff_first.rst: r60_release16_signoff_first.rst
 .. _r61_release16_signoff.rst: r61_release16_signoff.rst
+.. _r62_release16_bars_and_handoff.rst: r62_release16_bars_and_handoff.rst
+.. _r64_ci_fresh_clone.rst: r64_ci_fresh_clone.rst
 
 R40 rebuilt release 1.3 from its commit, with the same final DEFs as R38; its
 figures are sign-off's. R41's figures are the flat block's on release 1.3 after the

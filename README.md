@@ -19,16 +19,17 @@ crossbar.
 
 ## Release 1.6
 
-Release 1.6 is the 1.6 GHz grade. Its sources and flow are those of commit b7e0c78,
+Release 1.6 is commit 234eac5, the 1.6 GHz grade. Its sources and flow are those of commit b7e0c78,
 which one `make signoff` from a fresh clone signed off at both levels at 625 ps, with
-every project script passing, in one pass with no fix between (run R61). The commits after b7e0c78 change records
-and documents only. The pass before, R60, also passed every check, but
+every project script passing, in one pass with no fix between (run R61); the release bars (`signoff run --release`)
+passed at both levels (R62). The commits after b7e0c78 change records and documents
+only. `make handoff` built release 1.6 at 234eac5 with the constraints of both grades,
+and its read-back timed both at every corner (R62). CI from a fresh clone at 234eac5
+passed in 18.8 minutes (R64). The pass before, R60, also passed every check, but
 its flat timing read -3.3 ps on a stream output port's path, which no check judged;
 flat timing now takes the port budgets from the top's own mean clock arrival, as
-sign-off does, and fails under zero, and the whole pass ran again (R61). The release bars
-(`signoff run --release`), the hand-off of both grades, CI from a fresh clone and the
-rebuild of release 1.5 from its commit (`make release-1.5`) are recorded in `runs/`
-as they are run.
+sign-off does, and fails under zero, and the whole pass ran again (R61). The rebuild of release 1.5 from its commit (`make release-1.5`) is recorded in
+`runs/` (R63).
 
 It is a new layout of both levels with release 1.5's function and RTL, release 1.1's
 pins, the locked outline and the locked bench. Both levels were first laid out at
@@ -137,9 +138,9 @@ their power rest on a typical-only model with a derate, so they are estimates.
 
 | target | specification | measured | run (commit) |
 |---|---|---|---|
-| whole sign-off, tile | SIGNOFF PASS | SIGNOFF PASS, 28 checks | R61 (b7e0c78) |
-| whole sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 30 checks | R61 (b7e0c78) |
-| period, functional | at most 625 ps (release 1.6's goal) | 625 ps at both levels [667] | R61 (b7e0c78) |
+| whole sign-off, tile | SIGNOFF PASS | SIGNOFF PASS, 28 checks; 29 with `--release` | R61 (b7e0c78), R62 |
+| whole sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 30 checks; 31 with `--release` | R61 (b7e0c78), R62 |
+| period, functional | at most 625 ps (release 1.6's goal) | 625 ps at both levels [667]; the hand-off's read-back times the same views at 667 ps too, with 42.0 ps more setup | R61 (b7e0c78), R62 |
 | power, tile | at most 7.19 mW (release 1.5's goal, the budget) | 6.473 mW [6.094] | R61 (b7e0c78) |
 | power, block | at most 177.4 mW (release 1.5's goal, the budget) | 146.50 mW [140.81]; top's own logic 16.97 mW [15.94], SRAMs' Liberty part 3.85 mW [3.74] | R61 (b7e0c78) |
 | function | release 1.5's | the locked bench passes (twelve runs, the workload, the four-state reset run); both routed netlists proved equal to the RTL with scan_en low; every register of both netlists proved equal to release 1.5's RTL; the gate and select assertions pass all twelve runs, and each fails on its fault; the scan-shift proof holds | R61 (b7e0c78) |
@@ -166,7 +167,7 @@ their power rest on a typical-only model with a derate, so they are estimates.
 | coverage, lines and branches | >= 90%; at or above release 1.5's | 100% at both levels | R61 (b7e0c78) |
 | mutants caught by the main bench | >= 85% of all, >= 70% of control; at or above release 1.5's | tile 29 of 30 (96.7%, 30 of 30 with its extra benches) and control 19 of 20 (95.0%); top 28 of 30 (93.3%) and control 20 of 20, as release 1.5 | R61 (b7e0c78) |
 | cells | about 333,000 | 350,661 synthesized for the layouts (26,896 a tile, 27,909 top), NUM_TILES = 12 | R61 (b7e0c78) |
-| CI from a fresh clone | about 30 minutes | release 1.5's: 15.6 minutes (936 s); release 1.6's is recorded in `runs/` | R55 (0470b91) |
+| CI from a fresh clone | about 30 minutes | 18.8 minutes (1,130 s), 23 steps passing, both final DEFs equal to R61's [15.6] | R64 (234eac5) |
 
 ## RTL freeze
 
@@ -235,8 +236,9 @@ register out.
 ## What is closed and what is open
 
 Release 1.6 has SIGNOFF PASS at both levels at 625 ps from one `make signoff` in a
-fresh clone (R61), with every project script passing,
-flat timing at or above zero in both modes at SS and FF, and both power budgets met:
+fresh clone (R61) and from the release bars (R62), with every project script passing,
+its hand-off built for both grades and read back (R62), CI passing from a fresh clone
+(R64), flat timing at or above zero in both modes at SS and FF, and both power budgets met:
 the tile at 6.473 mW against 7.19, the block at 146.50 mW against 177.4. The
 difference between the router's timing and sign-off's is explained and removed (R56),
 and both levels' margins are derived from release 1.6's layouts (R59, R61). Design
