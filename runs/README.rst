@@ -133,6 +133,8 @@ R61    b7e0c78     both      make signoff, PASS  +3.7      0        +7.5     0  
                              pass
 R62    b7e0c78     both      release bars and    +3.7      0        +7.5     0         0      5,693 tile,  `r62_release16_bars_and_handoff.rst`_
                              hand-off, PASS                                                   8,053 top
+R63    0470b91     both      make release-1.5,   +7.9      0        +9.6     0         0      5,693 tile,  `r63_release15_rebuilt.rst`_
+                             PASS (second run)                                                8,135 top
 R64    234eac5     both      CI, fresh clone     +3.7      0        +7.5     --        0      5,693 tile,  `r64_ci_fresh_clone.rst`_
                                                                                               8,053 top
 =====  ==========  ========  ==================  ========  =======  =======  ========  =====  ===========  ==============================
@@ -218,6 +220,7 @@ tile's (the top's: +19.0 and +8.9 ps).
 .. _r60_release16_signoff_first.rst: r60_release16_signoff_first.rst
 .. _r61_release16_signoff.rst: r61_release16_signoff.rst
 .. _r62_release16_bars_and_handoff.rst: r62_release16_bars_and_handoff.rst
+.. _r63_release15_rebuilt.rst: r63_release15_rebuilt.rst
 .. _r64_ci_fresh_clone.rst: r64_ci_fresh_clone.rst
 
 R40 rebuilt release 1.3 from its commit, with the same final DEFs as R38; its

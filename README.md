@@ -28,8 +28,8 @@ and its read-back timed both at every corner (R62). CI from a fresh clone at 234
 passed in 18.8 minutes (R64). The pass before, R60, also passed every check, but
 its flat timing read -3.3 ps on a stream output port's path, which no check judged;
 flat timing now takes the port budgets from the top's own mean clock arrival, as
-sign-off does, and fails under zero, and the whole pass ran again (R61). The rebuild of release 1.5 from its commit (`make release-1.5`) is recorded in
-`runs/` (R63).
+sign-off does, and fails under zero, and the whole pass ran again (R61). Release 1.5 was rebuilt once from its commit by `make release-1.5`, and both final
+DEFs equal R53's (R63).
 
 It is a new layout of both levels with release 1.5's function and RTL, release 1.1's
 pins, the locked outline and the locked bench. Both levels were first laid out at
@@ -93,7 +93,7 @@ commit out as a git worktree in `build/release-NAME/src` and runs that commit's 
 
 | release | commit | signed off by | command |
 |---|---|---|---|
-| 1.5 | 0470b91 | R53, release bars R54 | `make release-1.5` |
+| 1.5 | 0470b91 | R53, release bars R54; rebuilt by R63 with the same final DEFs | `make release-1.5` |
 | 1.4 | 121ca01 | R44, release bars R45; rebuilt by R48 with the same final DEFs | `make release-1.4` |
 | 1.3 | f350e67 | R38, release bars R38; rebuilt by R40 with the same final DEFs | `make release-1.3` |
 | 1.2 | d396e3a | R30, release bars R31 | `make release-1.2` |
@@ -243,7 +243,7 @@ the tile at 6.473 mW against 7.19, the block at 146.50 mW against 177.4. The
 difference between the router's timing and sign-off's is explained and removed (R56),
 and both levels' margins are derived from release 1.6's layouts (R59, R61). Design
 review cases 63 to 73 are closed or covered, but for case 67 (design review, the
-table of release 1.6's cases).
+table of release 1.6's cases). Release 1.5 was rebuilt once from its commit (R63).
 
 Open or thin, each written down where it belongs:
 
