@@ -2,7 +2,7 @@ R44 release 1.4 sign-off
 ========================
 
 ``make signoff RUN=R44 SIGNOFF_FLAGS=--record`` in a fresh clone (``/work/r44``, its
-``build/`` a link to an empty folder) beside ``../shared``, so that the lock check
+``build/`` a link to an empty folder) beside the locked limits, so that the lock check
 runs, on 2026-12-22. It took three passes in the same clone and build.
 
 Pass 1, commit f0492ba: both levels laid out, and the top's final clock report

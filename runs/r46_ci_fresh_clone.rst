@@ -3,7 +3,7 @@ R46 CI from a fresh clone at release 1.4
 
 ``bash .ci/run`` with ``CI=true``, an empty HOME, a bare environment (``env -i`` with
 the system PATH and the Python of the machine's tools) and an empty ``build/``, in a
-fresh clone at commit 121ca01 beside ``../shared``, on 2026-12-22, with R44's clone
+fresh clone at commit 121ca01 beside the locked limits, on 2026-12-22, with R44's clone
 idle. Every step passed, and the whole script, package installation included, took
 736 seconds (12.3 minutes), inside the 30-minute aim. The package step found every
 package installed and changed nothing.
