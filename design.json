@@ -62,7 +62,10 @@
       "+test=alu,step,reserved",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=random +seed=3"
+      "+test=random +seed=3",
+      "+test=tile_high_registers",
+      "+test=refusal_flag",
+      "+test=scan_reset"
     ],
     "timescale": "1ns/1ps"
   },

@@ -686,6 +686,9 @@ module isp_tb;
         "reserved": test_reserved();
         "geometry": test_geometry();
         "random": test_random();
+        "tile_high_registers": test_tile_high_registers();
+        "refusal_flag": test_refusal_flag();
+        "scan_reset": test_scan_reset();
         default: fail($sformatf("unknown test %s", tests[i]));
       endcase
     finish_run();

@@ -1556,3 +1556,217 @@
         fail($sformatf("stream %0d: err_format set without a format error", s));
     end
   endtask
+
+  // TILE REGISTERS ABOVE THE KNOTS
+
+  // Drops the beats that a failed section leaves, so that the next one compares from its own first beat
+  task automatic drop_unmatched(int s);
+    logic [47:0] data;
+    logic last;
+    logic user;
+    observed[s].delete();
+    skipping[s] = 1'b0;
+    while (model.expected_count(s) > 0)
+      model.pop_expected(s, data, last, user);
+  endtask
+
+  // Geometry reaches a tile only from unit 48, as register 128 + n, so a tile packet
+  // at register 128 or above names no register. Each section writes one such packet
+  // between the first and second of three frames; stream 0 runs tile 1 and stream 1
+  // tile 10, each a 5x5 window in bypass.
+  task automatic test_tile_high_registers();
+    int tile [2] = '{1, 10};
+    int first [4] = '{128, 129, 130, REG_KNOT};
+    logic [15:0] word [3] = '{16'h000E, 16'h0008, 16'h000E};
+    string name [4] = '{"register 128", "register 129", "register 130", "a knot packet run on to register 129"};
+    logic [15:0] words [$];
+    tile_setting setting [2];
+    stream_chain chain [2];
+    int base [2];
+
+    clear_flags_seen();
+    for (int s = 0; s < 2; s++) begin
+      setting[s] = new();
+      setting[s].window = WINDOW_5X5;
+      chain[s] = tile_chain(tile[s], setting[s]);
+      send_tile(s, tile[s], setting[s]);
+      send_selects(s, chain[s]);
+    end
+
+    for (int k = 0; k < 4; k++) begin
+      for (int s = 0; s < 2; s++) begin
+        base[s] = output_frames[s];
+        words.delete();
+        if (first[k] == REG_KNOT) begin
+          // the knots, 0xFFFF in registers 97 to 127, then 10 and 6 at registers 128 and 129
+          for (int n = 0; n < 33; n++)
+            words.push_back(setting[s].knot[n]);
+          for (int n = 97; n < 128; n++)
+            words.push_back(16'hFFFF);
+          words.push_back(16'd10);
+          words.push_back(16'd6);
+        end else begin
+          words.push_back(word[k]);
+        end
+        send_geometry(s, 12, 4, 12);
+        send_frame(s, noise(12, 4, 16));
+        send_packet(s, tile[s], first[k], words);
+        send_frame(s, noise(12, 4, 16));
+        send_frame(s, noise(12, 4, 16));
+      end
+      wait_quiet(20000);
+
+      for (int s = 0; s < 2; s++) begin
+        if (output_frames[s] != base[s] + 3)
+          fail($sformatf("stream %0d: %0d frames out around a write to tile %0d %s, expected 3", s,
+                         output_frames[s] - base[s], tile[s], name[k]));
+        check_output_size(s, 12, 4, $sformatf("after a write to tile %0d %s", tile[s], name[k]));
+        if (!outputs_matched(s))
+          drop_unmatched(s);
+      end
+    end
+
+    for (int s = 0; s < 2; s++)
+      if (format_seen[s] || overflow_seen[s])
+        fail($sformatf("stream %0d raised an error flag", s));
+  endtask
+
+  // REFUSED BINDING FLAG
+
+  bit watch_format [2] = '{default: 1'b0};
+  longint format_low_from [2] = '{default: -1};
+
+  // Fails once for each run of cycles in which err_format is low on a watched stream
+  task automatic watch_format_flags();
+    while (!finished) begin
+      step();
+      for (int s = 0; s < 2; s++) begin
+        if (watch_format[s] && err_format[s] !== 1'b1 && format_low_from[s] < 0)
+          format_low_from[s] = cycle;
+        if (format_low_from[s] >= 0 && (err_format[s] === 1'b1 || !watch_format[s])) begin
+          fail($sformatf("err_format[%0d] low in cycles %0d to %0d, after stream %0d's frame start in cycle %0d",
+                         s, format_low_from[s], cycle - 1, s, last_frame_start_cycle[s]));
+          format_low_from[s] = -1;
+        end
+      end
+    end
+  endtask
+
+  task automatic wait_format_set(int s, int limit, string when);
+    longint start;
+    start = cycle;
+    while (err_format[s] !== 1'b1 && cycle - start < limit)
+      step();
+    if (err_format[s] !== 1'b1)
+      fail($sformatf("err_format[%0d] not set within %0d cycles %s", s, limit, when));
+  endtask
+
+  // Stream 0 owns channel 0 and stream 1 asks for it at every apply. From the first
+  // refusal on, err_format[1] must be high in every cycle, since each later apply
+  // refuses the binding again and a set in the cycle of the clear wins.
+  task automatic test_refusal_flag();
+    stream_chain chain [2];
+    input_beat_t refused [$];
+    int mark;
+    int starts;
+    int base [2];
+
+    clear_flags_seen();
+    for (int s = 0; s < 2; s++)
+      base[s] = output_frames[s];
+    fork
+      watch_format_flags();
+    join_none
+
+    // stream 0 takes free channel 0
+    chain[0] = new();
+    chain[0].add_channel(0);
+    send_setup(0, chain[0], 8, 4, 22);
+    send_frame(0, noise(8, 4, 16));
+    wait_quiet(20000);
+    check_format_flag(0, 0, "after binding free channel 0");
+
+    // stream 1 asks for channel 0 at three applies
+    chain[1] = new();
+    send_bind(1, 0, 1'b1);
+    send_selects(1, chain[1]);
+    send_geometry(1, 8, 4, 1);
+    starts = frame_starts_accepted[1];
+    for (int f = 0; f < 3; f++)
+      send_frame(1, noise(8, 4, 16));
+    wait_frame_starts(1, starts + 1);
+    wait_format_set(1, 100, "of the first apply with a refused binding");
+    watch_format[1] = 1'b1;
+    wait_quiet(20000);
+    check_format_flag(1, 1, "after three applies with a refused binding");
+    if (frame_starts_accepted[1] != starts + 3)
+      fail($sformatf("stream 1: %0d frame starts taken, expected 3", frame_starts_accepted[1] - starts));
+
+    // WIDTH 7 refused just after stream 0's frame start, while stream 1 is refused on
+    mark = input_queue[0].size();
+    send_packet(0, UNIT_GEOMETRY, REG_WIDTH, '{16'd7});
+    take_beats(0, mark, refused);
+    starts = frame_starts_accepted[0];
+    send_frame_with(0, noise(8, 4, 16), 0, refused);
+    send_frame(0, noise(8, 4, 16));
+    for (int f = 0; f < 2; f++)
+      send_frame(1, noise(8, 4, 16));
+    wait_frame_starts(0, starts + 1);
+    wait_format_set(0, 100, "of a refused WIDTH just after the frame start");
+    watch_format[0] = 1'b1;
+    wait_quiet(20000);
+    watch_format[0] = 1'b0;
+    step();
+    check_format_flag(0, 1, "after the apply that follows a refused WIDTH");
+    send_frame(0, noise(8, 4, 16));
+    wait_quiet(20000);
+    check_format_flag(0, 0, "after the second apply that follows a refused WIDTH");
+    check_format_flag(1, 1, "after five applies with a refused binding");
+    watch_format[1] = 1'b0;
+
+    if (output_frames[0] - base[0] != 4 || output_frames[1] - base[1] != 5)
+      fail($sformatf("frames out %0d and %0d, expected 4 and 5", output_frames[0] - base[0],
+                     output_frames[1] - base[1]));
+    if (overflow_seen[0] || overflow_seen[1])
+      fail("err_overflow set");
+  endtask
+
+  // SCAN SHIFT IN RESET
+  // The shift mode holds rst_n low, the stream inputs idle and the receivers ready,
+  // with scan_en high from ten cycles after the fall of rst_n to ten cycles before
+  // its rise. The function after it must be whole.
+  task automatic test_scan_reset();
+    stream_chain chain [2];
+    int base [2];
+
+    wait_reset_done();
+    step(20);
+    for (int s = 0; s < 2; s++)
+      if (!inputs_sent(s) || out_ready[s] !== 1'b1)
+        fail($sformatf("stream %0d not idle before the scan shift", s));
+    rst_n = 1'b0;
+    step(10);
+    scan_en = 1'b1;
+    step(40);
+    scan_en = 1'b0;
+    step(10);
+    rst_n = 1'b1;
+    wait_reset_done();
+    clear_flags_seen();
+
+    chain[0] = camera_chain(0, 0, 1, 2, 0);
+    chain[1] = camera_chain(1, 11, 10, 9, 3);
+    for (int s = 0; s < 2; s++) begin
+      base[s] = output_frames[s];
+      send_setup(s, chain[s], 24, 8);
+      send_frame(s, scene(24, 8, s));
+    end
+    wait_quiet(20000);
+    for (int s = 0; s < 2; s++) begin
+      if (output_frames[s] != base[s] + 1)
+        fail($sformatf("stream %0d: %0d frames out after the scan shift, expected 1", s, output_frames[s] - base[s]));
+      check_output_size(s, 24, 8, "after the scan shift");
+      if (format_seen[s] || overflow_seen[s])
+        fail($sformatf("stream %0d raised an error flag after the scan shift", s));
+    end
+  endtask
