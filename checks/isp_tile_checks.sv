@@ -36,6 +36,7 @@ module isp_tile_register_checks (
 
   bit   reset_seen = 1'b0;
   logic checking;
+  bit [1:0] scan_seen = 2'b11;  // scan enable at the last two edges
 
   always @(posedge clk) begin
     if (reset_n === 1'b0) begin
@@ -43,7 +44,13 @@ module isp_tile_register_checks (
     end
   end
 
-  assign checking = reset_seen && reset_n === 1'b1 && scan_en === 1'b0;
+  // An assertion compares edges up to two back, and with scan enable high at
+  // any of them every gate was open, so those cycles are left out.
+  always @(posedge clk) begin
+    scan_seen <= {scan_seen[0], scan_en !== 1'b0};
+  end
+
+  assign checking = reset_seen && reset_n === 1'b1 && scan_en === 1'b0 && scan_seen == 2'b00;
 
   // SHADOWS
   // Beside them, the registers' own values and the enables that the plan gives them,
@@ -203,6 +210,7 @@ module isp_tile_preadd_checks (
 
   bit   reset_seen = 1'b0;
   logic checking;
+  bit [1:0] scan_seen = 2'b11;  // scan enable at the last two edges
 
   always @(posedge clk) begin
     if (reset_n === 1'b0) begin
@@ -210,7 +218,11 @@ module isp_tile_preadd_checks (
     end
   end
 
-  assign checking = reset_seen && reset_n === 1'b1 && test_enable === 1'b0;
+  always @(posedge clk) begin
+    scan_seen <= {scan_seen[0], test_enable !== 1'b0};
+  end
+
+  assign checking = reset_seen && reset_n === 1'b1 && test_enable === 1'b0 && scan_seen == 2'b00;
 
   logic load2;
   logic load3;
@@ -292,6 +304,7 @@ module isp_tile_mac_checks (
 
   bit   reset_seen = 1'b0;
   logic checking;
+  bit [1:0] scan_seen = 2'b11;  // scan enable at the last two edges
 
   always @(posedge clk) begin
     if (reset_n === 1'b0) begin
@@ -299,7 +312,11 @@ module isp_tile_mac_checks (
     end
   end
 
-  assign checking = reset_seen && reset_n === 1'b1 && test_enable === 1'b0;
+  always @(posedge clk) begin
+    scan_seen <= {scan_seen[0], test_enable !== 1'b0};
+  end
+
+  assign checking = reset_seen && reset_n === 1'b1 && test_enable === 1'b0 && scan_seen == 2'b00;
 
   logic load7;
   logic load8;
@@ -353,6 +370,7 @@ module isp_tile_alu_checks (
 
   bit   reset_seen = 1'b0;
   logic checking;
+  bit [1:0] scan_seen = 2'b11;  // scan enable at the last two edges
 
   always @(posedge clk) begin
     if (reset_n === 1'b0) begin
@@ -360,7 +378,11 @@ module isp_tile_alu_checks (
     end
   end
 
-  assign checking = reset_seen && reset_n === 1'b1 && test_enable === 1'b0;
+  always @(posedge clk) begin
+    scan_seen <= {scan_seen[0], test_enable !== 1'b0};
+  end
+
+  assign checking = reset_seen && reset_n === 1'b1 && test_enable === 1'b0 && scan_seen == 2'b00;
 
   logic load9;
   logic sample_before;
@@ -427,6 +449,7 @@ module isp_tile_lookup_checks (
 
   bit   reset_seen = 1'b0;
   logic checking;
+  bit [1:0] scan_seen = 2'b11;  // scan enable at the last two edges
 
   always @(posedge clk) begin
     if (reset_n === 1'b0) begin
@@ -434,7 +457,11 @@ module isp_tile_lookup_checks (
     end
   end
 
-  assign checking = reset_seen && reset_n === 1'b1 && test_enable === 1'b0;
+  always @(posedge clk) begin
+    scan_seen <= {scan_seen[0], test_enable !== 1'b0};
+  end
+
+  assign checking = reset_seen && reset_n === 1'b1 && test_enable === 1'b0 && scan_seen == 2'b00;
 
   bit loaded = 1'b0;
 
@@ -481,6 +508,7 @@ module isp_tile_window_checks (
 
   bit   reset_seen = 1'b0;
   logic checking;
+  bit [1:0] scan_seen = 2'b11;  // scan enable at the last two edges
 
   always @(posedge clk) begin
     if (reset_n === 1'b0) begin
@@ -488,7 +516,11 @@ module isp_tile_window_checks (
     end
   end
 
-  assign checking = reset_seen && reset_n === 1'b1 && test_enable === 1'b0;
+  always @(posedge clk) begin
+    scan_seen <= {scan_seen[0], test_enable !== 1'b0};
+  end
+
+  assign checking = reset_seen && reset_n === 1'b1 && test_enable === 1'b0 && scan_seen == 2'b00;
 
   bit centre_shape_reported = 1'b0;
 

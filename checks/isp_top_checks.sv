@@ -22,6 +22,7 @@ module isp_linebuf_sram_checks #(
   // Two edges with reset, so that the chip enables and the gates' latches are known
   bit [1:0] reset_seen = 2'b00;
   logic     checking;
+  bit [1:0] scan_seen = 2'b11;  // scan enable at the last two edges
 
   always @(posedge clk) begin
     if (reset === 1'b1) begin
@@ -29,7 +30,13 @@ module isp_linebuf_sram_checks #(
     end
   end
 
-  assign checking = reset_seen == 2'b11 && scan_en === 1'b0;
+  // An assertion compares edges up to two back, and with scan enable high at
+  // any of them every gate was open, so those cycles are left out.
+  always @(posedge clk) begin
+    scan_seen <= {scan_seen[0], scan_en !== 1'b0};
+  end
+
+  assign checking = reset_seen == 2'b11 && scan_en === 1'b0 && scan_seen == 2'b00;
 
   logic [SLOTS-1:0][BANKS-1:0] access;         // chip enable at the last edge
   logic [SLOTS-1:0][BANKS-1:0] access_before;  // and at the edge before it
@@ -121,6 +128,7 @@ module isp_cfg_column_checks #(
 
   bit [1:0] reset_seen = 2'b00;
   logic     checking;
+  bit [1:0] scan_seen = 2'b11;  // scan enable at the last two edges
 
   always @(posedge clk) begin
     if (reset === 1'b1) begin
@@ -128,7 +136,11 @@ module isp_cfg_column_checks #(
     end
   end
 
-  assign checking = reset_seen == 2'b11 && scan_en === 1'b0;
+  always @(posedge clk) begin
+    scan_seen <= {scan_seen[0], scan_en !== 1'b0};
+  end
+
+  assign checking = reset_seen == 2'b11 && scan_en === 1'b0 && scan_seen == 2'b00;
 
   logic [NUM_TILES-1:0] write_shadow;
   logic                 apply_shadow;

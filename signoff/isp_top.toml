@@ -113,6 +113,22 @@ max = 177.4
 patch = "tests/faults/odd_geometry_taken_back.patch"
 fails = "bench"
 
+# Release 1.7's mends, each taken back: a tile write to register 128 or 129 and the
+# refused binding's flag must fail the main bench, and the assertions after a scan
+# shift must fire in the bench with the checks bound in
+[[fault]]
+patch = "tests/faults/tile_high_register_taken_back.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/refusal_clear_taken_back.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/scan_qualifier_taken_back.patch"
+command = "make bench BENCH_LIST=checks/isp_checks.f"
+says = "a clock edge without an access"
+
 # Release 1.5's SRAM clock gates and bus column stages, each broken. The assertions
 # in checks/ must name each one in the simulator's run of the bench with the checks
 # bound in, because the design check refuses a bench that binds into the design. The

@@ -116,6 +116,7 @@ module isp_cfg_decoder #(
   logic [7:0]         target_unit;
   logic [7:0]         target_register;
   logic               tile_unit;
+  logic               tile_register;
   logic               geometry_unit;
   logic               width_outside;
   logic               height_outside;
@@ -127,6 +128,7 @@ module isp_cfg_decoder #(
   assign target_unit = unit[stream];
   assign target_register = register_pointer[stream][7:0];
   assign tile_unit = (target_unit < 8'(NUM_TILES));
+  assign tile_register = !target_register[7];
   assign geometry_unit = (target_unit == GEOMETRY_UNIT) & (target_register < 8'd3);
 
   // An odd WIDTH or HEIGHT is refused as one out of range is (release 1.3): the
@@ -136,9 +138,10 @@ module isp_cfg_decoder #(
   assign geometry_refused = data_word & geometry_unit & (width_outside | height_outside);
   assign geometry_write = data_word & geometry_unit & !(width_outside | height_outside);
 
-  // Geometry reaches every tile as register 128 + n.
+  // Geometry reaches every tile as register 128 + n, so a tile packet's own
+  // writes stop below 128 and never alias it.
   for (genvar t = 0; t < NUM_TILES; t++) begin : g_tile_strobe
-    assign strobe[t] = (data_word & tile_unit & (target_unit[3:0] == t)) | geometry_write;
+    assign strobe[t] = (data_word & tile_unit & tile_register & (target_unit[3:0] == t)) | geometry_write;
   end
 
   assign strobe[NUM_TILES] = data_word & (target_unit == CHANNEL_UNIT);

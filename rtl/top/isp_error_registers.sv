@@ -70,22 +70,34 @@ module isp_error_registers (
   end
 
   // FLAGS
-  // The stream's apply clears its flags, and a set in the same cycle wins. An
-  // apply that carries a refused WIDTH or HEIGHT sets err_format again.
+  // A channel refuses a binding two cycles after the apply reaches it here, so
+  // the clear waits two cycles to meet that set. Sets of those two cycles are
+  // kept across the late clear, because they belong to the new frame.
   for (genvar s = 0; s < 2; s++) begin : g_stream
-    logic clear;
-    logic refused_again;
+    logic       clear;
+    logic       format_raised;
+    logic [1:0] clear_delay;
+    logic [1:0] format_history;
+    logic [1:0] overflow_history;
+    logic       late_clear;
 
     assign clear = cfg_apply & (cfg_stream == s);
-    assign refused_again = clear & cfg_refused;
+    assign format_raised = format_set[s] | (clear & cfg_refused);
+    assign late_clear = clear_delay[1];
 
     always_ff @(posedge clk) begin
       if (reset) begin
+        clear_delay <= 2'b00;
+        format_history <= 2'b00;
+        overflow_history <= 2'b00;
         err_format[s] <= 1'b0;
         err_overflow[s] <= 1'b0;
       end else begin
-        err_format[s] <= (err_format[s] & !clear) | format_set[s] | refused_again;
-        err_overflow[s] <= (err_overflow[s] & !clear) | overflow_set[s];
+        clear_delay <= {clear_delay[0], clear};
+        format_history <= {format_history[0], format_raised};
+        overflow_history <= {overflow_history[0], overflow_set[s]};
+        err_format[s] <= (err_format[s] & !late_clear) | format_raised | (late_clear & (|format_history));
+        err_overflow[s] <= (err_overflow[s] & !late_clear) | overflow_set[s] | (late_clear & (|overflow_history));
       end
     end
   end
