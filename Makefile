@@ -20,9 +20,9 @@ TOP_SOURCES := $(call design_field,design.json,files)
 TILE_SOURCES := $(call design_field,designs/isp_tile.json,files)
 
 # RELEASE
-# The sources build release 1.6; earlier releases are rebuilt from their own commits
+# The sources build release 1.7; earlier releases are rebuilt from their own commits
 # (see EARLIER RELEASES)
-RELEASE := 1.6
+RELEASE := 1.7
 REL_SOURCE :=
 REL_SOURCES_READY :=
 REL_TILE_DESIGN := designs/isp_tile.json
@@ -166,7 +166,7 @@ equiv-final-top: $(FLAT)/inputs/isp_top.v build/isp_top/synth/isp_top.v $(REL_SO
 # paired one to one by name. Each release's list names the registers and pins that
 # changed since that release, each left out or renamed with its reason. Generated
 # files, committed: the reports.
-EQUIV_RELEASES := 1.4 1.5
+EQUIV_RELEASES := 1.4 1.5 1.6
 EQUIV_RELEASE_GOALS := $(addprefix equiv-release-,$(EQUIV_RELEASES))
 equiv_release_dir = build/equiv-release-$(1)
 equiv_release_list = designs/equiv_release$(subst .,,$(1)).tsv
@@ -587,7 +587,7 @@ signoff: release-layouts $(REL_SOURCES_READY)
 	$(MAKE) --no-print-directory abstract-check || failed="$$failed abstract-check"; \
 	$(MAKE) --no-print-directory power-breakdown || failed="$$failed power-breakdown"; \
 	$(MAKE) --no-print-directory endpoint-compare || failed="$$failed endpoint-compare"; \
-	$(MAKE) --no-print-directory equiv-release-1.5 || failed="$$failed equiv-release-1.5"; \
+	$(MAKE) --no-print-directory equiv-release-1.6 || failed="$$failed equiv-release-1.6"; \
 	if [[ -n $$failed ]]; then echo "signoff: failed:$$failed"; exit 1; fi
 
 # HAND-OFF
@@ -693,13 +693,13 @@ eco2-fold-check:
 # there on an empty build folder. Its scripts name the commit, so the checkout must be
 # a git worktree, not a bare copy of the files. Each goal's log and exit status go to
 # build/release-NAME.
-RELEASE_COMMITS := 1.0:d1a4281 1.1:75e8204 1.2:d396e3a 1.3:f350e67 1.4:121ca01 1.5:0470b91
+RELEASE_COMMITS := 1.0:d1a4281 1.1:75e8204 1.2:d396e3a 1.3:f350e67 1.4:121ca01 1.5:0470b91 1.6:234eac5
 RELEASE_GOALS := signoff handoff handoff-check
 release_commit = $(patsubst $(1):%,%,$(filter $(1):%,$(RELEASE_COMMITS)))
 
-.PHONY: release-1.0 release-1.1 release-1.2 release-1.3 release-1.4 release-1.5
+.PHONY: release-1.0 release-1.1 release-1.2 release-1.3 release-1.4 release-1.5 release-1.6
 
-release-1.0 release-1.1 release-1.2 release-1.3 release-1.4 release-1.5: release-%:
+release-1.0 release-1.1 release-1.2 release-1.3 release-1.4 release-1.5 release-1.6: release-%:
 	git worktree remove --force build/release-$*/src 2>/dev/null || true
 	rm -rf build/release-$*
 	git worktree prune
