@@ -112,9 +112,14 @@ and the power estimate were not run, and no layout was changed.
        already out of reset and leave as valid output.
      - medium
      - The synchronized reset is stretched and reaches every unit through the same
-       number of register stages, so every unit is in reset in a common cycle.
-     - reset (a one-cycle pulse in mid-traffic, and a transfer in the first cycle
-       that tready is high)
+       number of register stages, so every unit is in reset in a common cycle. The
+       block runs on for seven cycles after the fall, so every reset must sample
+       ``rst_n`` low on at least seven edges, and this case's one-cycle low is outside
+       that rule.
+     - reset (a reset of twelve edges in mid-traffic and a transfer in cycle 22, the
+       first cycle that tready is high; a one-cycle pulse in mid-traffic, outside the
+       rule, after which no output leaves from cycle 10 until a new frame and the next
+       two frames match the model with no flag set)
    * - DR-8
      - Stream 1 uses channel 1. A stream 0 packet binds channel 1 to stream 0, and at
        stream 0's apply (stream 1's row 700) the channel starts writing stream 0's

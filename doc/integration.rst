@@ -427,12 +427,13 @@ Reset
 be asserted and released in any phase of ``clk``. The synchronized reset is stretched
 to at least 16 cycles and then reaches every unit through the same number of register
 stages, the register at each tile's ``rst_n`` pin included. Every unit therefore
-leaves reset in the same cycle, even after a pulse of one cycle. There is no reset of
-one stream alone.
+leaves reset in the same cycle. There is no reset of one stream alone.
 
 The block runs on for seven cycles after the first edge that samples ``rst_n`` low,
-before the reset reaches the units. At power-up ``rst_n`` must therefore be sampled
-low on at least seven edges. Counting cycle 0 as in *Lyskamm-ISP interface*, section "Reset",
+before the reset reaches the units. Every reset, not only the one at power-up, must
+therefore sample ``rst_n`` low on at least seven edges, because after a shorter one
+``s_axisN_tready`` can be high in the first cycles after the release and the beats
+taken then are discarded. Counting cycle 0 as in *Lyskamm-ISP interface*, section "Reset",
 ``s_axisN_tready`` stays low up to and including cycle 21 after ``rst_n`` is sampled
 high, and a beat offered in cycle 22 is taken. While any unit is in reset,
 ``s_axisN_tready``, ``m_axisN_tvalid``, ``err_format`` and ``err_overflow`` are low.
@@ -535,8 +536,8 @@ Errors
 ``err_format`` and ``err_overflow`` are levels, one bit per stream. Each is set by the
 events that the interface note lists and stays set until its stream's next apply,
 which comes just before that stream's next frame start. To keep a record across
-frames, the SoC samples them at the end of each frame or holds them in a register of
-its own.
+frames, the SoC holds them in a register of its own, since the next apply can clear a
+flag before the frame's last beats leave the output FIFO.
 
 Scan
 ----

@@ -143,21 +143,24 @@ Reset
 
 ``rst_n`` passes a two-flop synchronizer. The synchronized reset is stretched so that
 it is asserted for at least 16 cycles, and then reaches every unit through the same
-number of register stages. Every unit therefore leaves reset in the same cycle, even
-after a pulse of one cycle.
+number of register stages. Every unit therefore leaves reset in the same cycle.
 
 Let cycle 0 be the cycle after the first rising edge at which ``rst_n`` is sampled
 high. ``s_axisN_tready`` is low up to and including cycle 21, and may be high from
 cycle 22 on. A beat offered in cycle 22 is taken. The reset takes seven edges to
 reach the units. Counting the cycle after the first edge that samples ``rst_n`` low as
 cycle 1, the block runs on through cycle 7, and its outputs are low from cycle 8. A
-beat taken in those seven cycles is discarded by the reset. At power-up ``rst_n``
-must therefore be sampled low on at least seven edges. While any unit is in reset,
-``s_axisN_tready``, ``m_axisN_tvalid``, ``err_format`` and ``err_overflow`` are low.
-Reset returns every register to the value given below, frees both line-buffer
-channels and discards every pixel in flight. After reset each input stage drops
-pixel beats until a frame start. A reset of one stream alone does not exist: there
-is one reset for the block.
+beat taken in those seven cycles is discarded by the reset. Every reset, not only the
+one at power-up, must therefore sample ``rst_n`` low on at least seven edges. After a
+shorter reset of N low edges, ``s_axisN_tready`` can be high in cycles 0 to 6 - N,
+and the beats taken then are discarded. A reset that begins before cycle 22 of the one
+before prolongs it, and ``s_axisN_tready`` is then low up to and including cycle 21
+after the last release. While any unit is in reset, ``s_axisN_tready``,
+``m_axisN_tvalid``, ``err_format`` and ``err_overflow`` are low. Reset returns
+every register to the value given below, frees both line-buffer channels and
+discards every pixel in flight. After reset each input stage drops pixel beats until
+a frame start. A reset of one stream alone does not exist: there is one reset for
+the block.
 
 Input stage
 -----------
@@ -205,18 +208,23 @@ during that frame have passed since then, and the apply command for the stream h
 Once the drain has run out, the stage issues the apply: it is in the decoder's
 output register in a cycle a of the other stream's slot, and pixel (0, 0) is in the
 stage's output register in cycle a+5, a slot of its own stream. After reset there is no previous frame,
-so the first frame start waits only for the apply.
+so the first frame start waits only for the apply. A frame start that waits only for
+its apply and is taken at the port in cycle p has its apply in cycle a = p + 4 or
+p + 5. Of two such frame starts the earlier one is therefore applied first, and of two
+taken in the same cycle either may be applied first.
 
 The vertical blanking that a stream needs is therefore DRAIN slots plus four slots
-between the last pixel of one frame and the frame start of the next. A sensor with
-less blanking sees ``tready`` low.
+between the last pixel of one frame and the frame start of the next, so pixel (0, 0)
+of the next frame leaves the input stage DRAIN + 4 slots after the last pixel of the
+frame before. A sensor with less blanking sees ``tready`` low.
 
 Configuration
 -------------
 
-A configuration packet is a run of configuration beats that ends with ``tlast``. Its
-first word is a header, and the words after it are written to consecutive registers
-of the unit that the header names:
+A configuration packet is a run of configuration beats that ends with ``tlast``. Pixel
+beats between its beats do not end a packet. Its first word is a header, and the
+words after it are written to consecutive registers of the unit that the header
+names:
 
 ===========  ========================
 header bits  meaning
@@ -235,9 +243,9 @@ unit              registers
 ================  ============================================
 
 Writes to any other unit or register are ignored, and so are the words of a
-packet that run past register 255. A select that names a source beyond
-NUM_TILES + 3 carries nothing. A packet writes the pending
-registers of the stream that it arrived on. The decoder sends writes and apply
+packet that run past register 255. Bits outside a register's fields are ignored. A
+select that names a source beyond NUM_TILES + 3 carries nothing. A packet writes the
+pending registers of the stream that it arrived on. The decoder sends writes and apply
 commands in order, one a cycle, on a pipelined broadcast bus, four cycles deep to
 every unit, so an
 apply can never overtake a write issued before it. At its stream's apply, every unit
@@ -262,10 +270,12 @@ at once, and it is set again at the stream's next apply. The output compressor c
 2 x 2 blocks, so the geometry must be even. Odd values are refused from release 1.3
 on; releases 1.0 to 1.2 take them. The tiles keep their own range check, and since
 the top forwards no refused value to them, an odd value never reaches a tile.
-DRAIN must cover the time from the input stage's last pixel of a frame to that
-pixel's arrival at the output stage: the chain's hop and unit latencies in slots,
-two rows of WIDTH for each line-buffer channel in it, two slots for each 5x5 tile
-and one for each 3x3 tile.
+DRAIN must cover every branch that the stream's selects form from its input stage,
+and the longest branch counts. A branch runs from the input stage's last pixel of a
+frame to that pixel's arrival at the output stage, or at the output register of the
+branch's last unit where the branch does not reach the output stage. Its length is
+its hop and unit latencies in slots, two rows of WIDTH for each line-buffer channel
+in it, two slots for each 5x5 tile and one for each 3x3 tile.
 
 The two streams' applies never share a cycle, since each is issued in the other
 stream's slot.
@@ -398,7 +408,8 @@ row y-2 at column x: sample j is row y-4+j, with rows reflected about the edge (
 -1 is row 1, row -2 is row 2, row HEIGHT is row HEIGHT-2, row HEIGHT+1 is row
 HEIGHT-3). Rows 0 and 1 give nothing. After the last pixel of a frame the channel
 makes two flush rows of WIDTH pixels in its stream's next slots, which give centre
-rows HEIGHT-2 and HEIGHT-1. A free channel passes nothing.
+rows HEIGHT-2 and HEIGHT-1. A free channel passes nothing, and an owned one passes
+nothing of the other stream.
 
 A channel serves one two-dimensional pass of one stream at any width up to 4096. At
 4K widths both streams can each have one pass, or one stream two.
@@ -414,15 +425,17 @@ FIFO, and counts pixels against WIDTH and HEIGHT to set ``m_axisN_tuser`` on pix
 ``err_overflow`` is set. The stage counts pixels as they enter its FIFO and keeps
 tuser and tlast with each entry, so an apply while the FIFO still holds the
 previous frame does not move the marks. Output starts again with the next frame, so a frame is
-sent whole or visibly cut short, never shifted. With ``tready`` low for 64 cycles at
-the full rate nothing is lost.
+sent whole or visibly cut short, never shifted. The stage offers a beat in every cycle
+in which it holds one, so it sends one beat a cycle while ``m_axisN_tready`` is high.
+With ``tready`` low for 64 cycles at the full rate nothing is lost.
 
 Errors
 ------
 
 ``err_format`` and ``err_overflow`` are set by the events above and stay set until
 the stream's next apply, which comes just before its next frame start. A set in the
-same cycle as the clear wins.
+same cycle as the clear wins. A flag rises within three cycles of the event that sets
+it, and a refused binding sets ``err_format`` in the cycle of the clear.
 
 Where requests meet
 -------------------

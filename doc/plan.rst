@@ -206,11 +206,13 @@ the framing of later frames.
 A stream's settings change only while its pipeline is empty. After a frame's last
 pixel the input stage waits the stream's drain time (the configuration register
 DRAIN), issues the apply, and releases the next frame start once the apply has
-reached every unit. The drain must cover the chain's latency, including the flush
-rows of line-buffer channels and the window shifts of tiles. The interface note
-gives the rule for DRAIN and the vertical blanking that follows from it. A sensor
-with less blanking is held off with ``tready`` low, and the integration notes give the
-blanking of the 4K mapping.
+reached every unit. The drain must cover the longest branch that the stream's selects
+form from its input stage, including the flush rows of line-buffer channels and the
+window shifts of tiles. A branch that does not reach the output stage counts too,
+because a unit that is still flushing at the apply spoils the next frame that passes
+through it. The interface note gives the rule for DRAIN and the vertical blanking
+that follows from it. A sensor with less blanking is held off with ``tready`` low,
+and the integration notes give the blanking of the 4K mapping.
 
 Errors
 ------
@@ -236,9 +238,9 @@ Reset
 ``rst_n`` enters a two-flop synchronizer behind the wrapper ``isp_sync`` at the west
 end. The synchronized reset is stretched and then distributed through a register
 tree with the same number of stages to every unit, including the register at each
-tile's ``rst_n`` pin, so that every unit enters and leaves reset in the same cycle even
-after a one-cycle pulse. The interface note gives the stretch and the cycle from which
-``s_axisN_tready`` may be high. There is one reset for the block.
+tile's ``rst_n`` pin, so that every unit enters and leaves reset in the same cycle.
+The interface note gives the stretch, the seven low edges that every reset needs and
+the cycle from which ``s_axisN_tready`` may be high. There is one reset for the block.
 
 Every register is reset synchronously, but not every flop needs a reset gate of its
 own. Valid bits, counters, state and the error flags have a reset term. Context and
