@@ -52,7 +52,7 @@
     "seconds": 30,
     "plusargs": [
       "+test=workload",
-      "+test=reset",
+      "+test=reset,tile_high_registers,refusal_flag,scan_reset",
       "+test=frames",
       "+test=framing,geometry",
       "+test=borders",
@@ -62,10 +62,7 @@
       "+test=alu,step,reserved",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=random +seed=3",
-      "+test=tile_high_registers",
-      "+test=refusal_flag",
-      "+test=scan_reset"
+      "+test=random +seed=3"
     ],
     "timescale": "1ns/1ps"
   },

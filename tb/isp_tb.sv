@@ -70,7 +70,7 @@ module isp_tb;
 
   // RESET TRACKING
   bit in_reset = 1'b1;
-  longint fall_cycle = 1;
+  longint fall_cycle = 1;            // first edge that samples rst_n low with scan_en low
   int since_release = -1000;         // cycle number after the release, -1 at the release edge
   bit reset_guard = 1'b1;            // from the fall until the model is reset
   bit await_frame_start [2] = '{default: 1'b1};
@@ -277,6 +277,10 @@ module isp_tb;
         reset_guard = 1'b1;
         reset_count++;
       end
+      // Every scan flop shifts while scan_en is high, so the reset pipeline holds
+      // shifted data and the reset counts from the next edge with scan_en low
+      if (scan_en === 1'b1)
+        fall_cycle = cycle + 1;
       since_release = -1000;
     end else if (in_reset) begin
       in_reset = 1'b0;

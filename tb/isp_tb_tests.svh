@@ -1584,6 +1584,8 @@
     stream_chain chain [2];
     int base [2];
 
+    apply_reset(12);
+    wait_reset_done();
     clear_flags_seen();
     for (int s = 0; s < 2; s++) begin
       setting[s] = new();
@@ -1671,6 +1673,8 @@
     int starts;
     int base [2];
 
+    apply_reset(12);
+    wait_reset_done();
     clear_flags_seen();
     for (int s = 0; s < 2; s++)
       base[s] = output_frames[s];
@@ -1739,6 +1743,7 @@
     stream_chain chain [2];
     int base [2];
 
+    apply_reset(12);
     wait_reset_done();
     step(20);
     for (int s = 0; s < 2; s++)
