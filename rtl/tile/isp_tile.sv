@@ -111,13 +111,14 @@ module isp_tile (
   // A valid pixel must arrive in its own stream's slot. Registers start at random
   // in simulation, and the seven registers of the reset pipeline can start low
   // without a reset of the units that feed the link. The check therefore waits for
-  // eight cycles of reset in a row, which only the stretched reset gives. The
-  // qualifier feeds only the assertion, and synthesis drops it.
+  // eight cycles of reset in a row, which only the stretched reset gives. A scan
+  // shift loads every register, so the check stops with scan_en and waits for the
+  // reset after it. The qualifier feeds only the assertion, and synthesis drops it.
   logic [3:0] reset_cycles = 4'd0;
   logic       checking = 1'b0;
 
   always_ff @(posedge clk) begin
-    if (reset_n) begin
+    if (reset_n || scan_en) begin
       reset_cycles <= 4'd0;
     end else if (reset_cycles != 4'd8) begin
       reset_cycles <= reset_cycles + 4'd1;
@@ -125,7 +126,9 @@ module isp_tile (
   end
 
   always_ff @(posedge clk) begin
-    if (reset_cycles == 4'd8) begin
+    if (scan_en) begin
+      checking <= 1'b0;
+    end else if (reset_cycles == 4'd8) begin
       checking <= 1'b1;
     end
   end
