@@ -29,18 +29,18 @@ isp_tile-eco2,timed_endpoints,32478
 isp_tile-eco2,wire_length_um,180785
 isp_top,bench_cycles,49850
 isp_top,bench_cycles_per_pixel,2
-isp_top,cell_area_um2,8052.64
+isp_top,cell_area_um2,8302.51
 isp_top,core_area_um2,80173.7
 isp_top,die_area_um2,193649
 isp_top,excepted_endpoints,0
 isp_top,exceptions,2
-isp_top,hold_slack_ns,0.010291
+isp_top,hold_slack_ns,0.00953
 isp_top,period_ns,0.625
-isp_top,power_mw,146.497
-isp_top,setup_slack_ns,0.005479
-isp_top,synth_cells,27909
-isp_top,timed_endpoints,44404
-isp_top,wire_length_um,960027
+isp_top,power_mw,147.619
+isp_top,setup_slack_ns,0.00972
+isp_top,synth_cells,27968
+isp_top,timed_endpoints,44452
+isp_top,wire_length_um,956388
 isp_top-eco2,bench_cycles,49850
 isp_top-eco2,bench_cycles_per_pixel,2
 isp_top-eco2,cell_area_um2,8329.73
