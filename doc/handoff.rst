@@ -7,15 +7,16 @@ team gets the views of both levels, so that the top can be timed flat as well as
 through its own model. ``make handoff`` collects them from the final layouts into
 ``build/handoff/``, and ``make handoff-check`` reads them back.
 
-The current release is 1.6, the 1.6 GHz grade: a new layout of both levels that closes
-at 625 ps, with release 1.5's function, pins equal to release 1.1's and the locked
-outline. Its RTL is release 1.5's. Every mask and every view is new, and the same views
-serve the 1.5 GHz grade with its own constraints (section "Constraints").
-``release.txt`` in the folder names the release and the commit. Earlier releases are
-built from their own commits: ``make release-1.5``, ``make release-1.4``, ``make
-release-1.3``, ``make release-1.2``, ``make release-1.1`` and ``make release-1.0`` check
-the commit out into ``build/release-NAME/src`` and run its own sign-off, hand-off and
-hand-off check there.
+The current release is 1.7, the 1.6 GHz grade: release 1.6 with three mends of its
+function (integration notes, section "Release 1.7"), pins equal to release 1.1's and
+the locked outline. The tile's final layout is byte for byte release 1.6's, and the
+top is a new layout, so the top's masks and views are new. The same views serve the
+1.5 GHz grade with its own constraints (section "Constraints"). ``release.txt`` in the
+folder names the release and the commit. Earlier releases are built from their own
+commits: ``make release-1.6``, ``make release-1.5``, ``make release-1.4``, ``make
+release-1.3``, ``make release-1.2``, ``make release-1.1`` and ``make release-1.0``
+check the commit out into ``build/release-NAME/src`` and run its own sign-off,
+hand-off and hand-off check there.
 
 Files
 -----
@@ -138,7 +139,7 @@ through a TIELOx1 of the island and every output open. The flops' clock pins are
 the level's clock tree, and the flops are on no scan chain. Spare gates, ties and tie
 nets are dont_touch, and the flops are not.
 
-Releases 1.4 to 1.6 lay the islands of release 1.2's plan again, and every spare is
+Releases 1.4 to 1.7 lay the islands of release 1.2's plan again, and every spare is
 free. Release 1.3 had taken five into use for ECO 2; those gates are now in the
 sources.
 

@@ -10,10 +10,64 @@ interface note (*Lyskamm-ISP interface*), the block's sizes and budgets are deri
 in the plan (*Lyskamm-ISP plan*), and the views are described in the hand-off note
 (*Lyskamm-ISP hand-off*). These notes say what the SoC must provide and what it gets.
 
-The current release is 1.6. The figures in the sections after the release sections
+The current release is 1.7. The figures in the sections after the release sections
 are from run R19, the sign-off of both levels at commit 8ac0a6c, which release 1.0
 (run R20) repeated byte for byte, unless a figure names another run. Releases 1.1 to
-1.6 move the figures that their sections name.
+1.7 move the figures that their sections name.
+
+Release 1.7
+-----------
+
+Release 1.7 is release 1.6 with three mends, at the same 625 ps and 667 ps grades.
+Run R66 signed it off.
+
+- A tile packet that names register 128 or 129, or runs on past the knots into them,
+  is ignored. In release 1.6 it set the tile's WIDTH or HEIGHT, so later frames came
+  out shifted with their edges reflected wrongly.
+- A binding that a channel refuses again at every apply holds ``err_format`` high in
+  every cycle. In release 1.6 the flag fell for two cycles at each apply after the
+  first refusal. Both flags now clear two cycles later than in release 1.6, and a
+  flag raised in those two cycles stays set.
+- The project's own assertions no longer fire after a scan shift. They are not in
+  the layout.
+
+What the SoC must redo:
+
+- Nothing at the pins. Both abstracts keep release 1.1's size and pin shapes (``make
+  abstract-check``), and the ports keep their function and budgets.
+- The tile is unchanged: its final layout is byte for byte release 1.6's, so its
+  masks and views stay. The top is a new layout, so every mask of the top level is
+  new.
+- Load the top's new GDS, Liberty, netlist, SPEF and SDC, and run the SoC's timing,
+  DRC, LVS and IR analysis around the block again. The mean clock arrivals in the
+  hand-off SDC files are the new layout's.
+- Software that samples the flags should hold them in a register of its own, as the
+  section "Errors" says.
+
+Figures that moved, release 1.6 (R61) against release 1.7 (R66):
+
+==============================================  ===============  ===============
+figure                                          release 1.6      release 1.7
+==============================================  ===============  ===============
+power on the workload, block                    146.50 mW        147.62 mW
+power, top's own logic                          16.97 mW         18.09 mW
+setup at SS, sign-off, top                      +5.5 ps          +9.7 ps
+hold at FF, sign-off, top                       +10.3 ps         +9.5 ps
+hold at FF, flat, top                           +10.3 ps         +9.5 ps
+worst crossbar pair, setup SS / hold FF, flat   +9.3 / +46.4     +11.1 / +46.4 ps
+clock insertion, port to any flop, SS / FF      515.1 / 342.1    500.9 / 331.3 ps
+clock skew, SS / FF, flat                       99.7 / 71.9      104.3 / 70.2 ps
+clock slew at flop pins, TT, top                30.5 ps          32.1 ps
+static IR drop, top                             0.90%            1.53%
+SLVT share, top                                 4.1%             7.2%
+==============================================  ===============  ===============
+
+The tile's figures are release 1.6's. The top's clock tree ahead of the gates has 381
+cells where release 1.6's had 286, which draws 0.86 mW more and moves the insertion
+and skew. The top's worst static drop, 10.7 mV, sits at one clock leaf buffer at (380.3,
+187.4) um, at the end of the short rows in the 10 um gap between channel 1's two
+slot-0 SRAMs. Its neighbours 1 um away read 1 mV less, and the drop averages 0.56 mV
+over the top.
 
 Release 1.6
 -----------
@@ -572,7 +626,9 @@ shift  1            10 ns        shift, every scan mux passes its scan input
 
 To shift, the SoC holds ``scan_en`` high and clocks ``clk`` at 100 MHz. With
 ``scan_en`` high a scan flop ignores its D input and every clock gate is open, so the
-whole tree runs. The shift bench holds ``rst_n`` low and every functional input idle,
+whole tree runs. The reset's synchronizer and pipeline shift too, so the SoC holds
+``rst_n`` low through the shift and on at least seven edges after ``scan_en`` falls,
+as for any reset, and the block's outputs mean nothing until then. The shift bench holds ``rst_n`` low and every functional input idle,
 feeds each chain from its ``scan_in`` bit and compares ``scan_out``, sampled before
 each rising edge, one chain length later.
 

@@ -63,7 +63,7 @@ scan_out          out  4      scan chain outputs
 ================  ===  =====  ==============================================
 
 Geometry writes (unit 48) reach every tile with ``cfg_valid`` high and address
-128 + register.
+128 + register. Writes to the tile's own unit reach it only for registers under 128.
 
 At the tile's pins, link, configuration and reset inputs arrive 300 ps after the
 mean clock arrival, and link outputs are due 400 ps before the next one, each with a

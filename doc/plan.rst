@@ -185,7 +185,9 @@ on. Writes and apply commands share one pipelined broadcast bus, so an apply can
 overtake a write issued before it. The bus has one write strobe per tile and per top
 unit, and the same depth to every unit, so that an apply reaches every unit in the
 same cycle. Its stages are placed along the spine so that none spans more than a hop
-cycle does.
+cycle does. Geometry writes reach every tile on its own strobe as address 128 +
+register, so a tile's strobe rises for its own unit only at registers under 128, and a
+packet that names or runs on to a higher register of a tile writes nothing there.
 
 At its stream's apply every unit copies that stream's pending registers to its
 active registers in one cycle. In the hardware the active copy is a second register
@@ -230,7 +232,11 @@ end:
 
 The flags are sticky and are cleared by their stream's apply. A flag raised in the
 same cycle as the clear stays set, which is how a refused binding survives the frame
-start that refused it.
+start that refused it. A channel's refusal reaches the flag register two cycles after
+the apply does, through the channel's bus receiver and its refusal register, so the
+register delays each stream's clear by two cycles to meet it. Every set of those two
+cycles is kept across the delayed clear, because it belongs to the new frame, and the
+other stream's apply two cycles later has its own delayed clear.
 
 Reset
 -----

@@ -70,14 +70,14 @@ min = 96.6595
 max = 96.6605
 
 # SPEED GRADE
-# Release 1.6 is the 1.6 GHz grade. The same layout serves the 1.5 GHz grade too
+# Releases 1.6 and 1.7 are the 1.6 GHz grade. The same layout serves the 1.5 GHz grade too
 [[goal]]
 figure = "period_ns"
 max = 0.625
 
 # POWER
 # Release 1.5's goal, at least 5% under release 1.4's 7.564 mW on the workload (run R44),
-# stays release 1.6's budget at 625 ps
+# stays the budget at 625 ps
 [[goal]]
 figure = "power_mw"
 max = 7.19

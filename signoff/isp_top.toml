@@ -92,14 +92,14 @@ min = 348.5695
 max = 348.5705
 
 # SPEED GRADE
-# Release 1.6 is the 1.6 GHz grade. The same layout serves the 1.5 GHz grade too
+# Releases 1.6 and 1.7 are the 1.6 GHz grade. The same layout serves the 1.5 GHz grade too
 [[goal]]
 figure = "period_ns"
 max = 0.625
 
 # POWER
 # Release 1.5's goal, the block at least 20% under release 1.4's 221.805 mW on the
-# workload (run R44), stays release 1.6's budget at 625 ps. It is counted as release
+# workload (run R44), stays the budget at 625 ps. It is counted as release
 # 1.4 counts it, with each tile at tile copy 0's power and each SRAM at its Liberty
 # view plus the locked figure
 [[goal]]
