@@ -13,76 +13,63 @@ configuration decoder.
 
 <img src="doc/images/isp_top_routed.png" width="420" alt="Routed isp_top: twelve tiles in two rows around the spine">
 
-The routed top of release 1.6 (run R61, commit b7e0c78), 555.6 x 348.6 um, wires on M5
+The routed top of release 1.7 (run R66, commit 67a0883), 555.6 x 348.6 um, wires on M5
 to M7: tiles north and south, the spine with the SRAM pairs west and east of the
 crossbar.
 
-## Release 1.6
+## Release 1.7
 
-Release 1.6 is commit 234eac5, the 1.6 GHz grade. Its sources and flow are those of commit b7e0c78,
-which one `make signoff` from a fresh clone signed off at both levels at 625 ps, with
-every project script passing, in one pass with no fix between (run R61); the release bars (`signoff run --release`)
-passed at both levels (R62). The commits after b7e0c78 change records and documents
-only. `make handoff` built release 1.6 at 234eac5 with the constraints of both grades,
-and its read-back timed both at every corner (R62). CI from a fresh clone at 234eac5
-passed in 18.8 minutes (R64). The pass before, R60, also passed every check, but
-its flat timing read -3.3 ps on a stream output port's path, which no check judged;
-flat timing now takes the port budgets from the top's own mean clock arrival, as
-sign-off does, and fails under zero, and the whole pass ran again (R61). Release 1.5 was rebuilt once from its commit by `make release-1.5`, and both final
-DEFs equal R53's (R63).
+Release 1.7 is release 1.6 with three mends, at 625 ps. Its sources and flow are
+those of commit 67a0883, which `make signoff` in a fresh clone signed off at both
+levels, with every project script passing (run R66); the release bars (`signoff run
+--release`) passed at both levels on R66's build, and `make handoff` built both grades
+and read them back (R67). The pass before, R65 at commit 341b967, failed at the top:
+the bench had fifteen runs where sign-off allows twelve, and the scan shift test
+failed on the scan-stitched netlist (the run record has both causes and fixes).
 
-It is a new layout of both levels with release 1.5's function and RTL, release 1.1's
-pins, the locked outline and the locked bench. Both levels were first laid out at
-625 ps with release 1.5's flow (R57): the tile closed, and the top's final stage
-stopped 2.2 ps inside its margin on the `m_axisN_tready` port's path into the output
-FIFO's clock gates. What changed (plan, section "Release 1.6 at 625 ps"):
+- A tile packet that names register 128 or 129, or runs on past the knots into them,
+  is ignored: the decoder strobes a tile for its own unit only below register 128.
+  Geometry still reaches every tile from unit 48 as 128 + register.
+- A binding that a channel refuses again at every apply holds `err_format` high in
+  every cycle: the error registers delay each stream's clear by two cycles, to the
+  cycle of the channel's refusal, and keep every set of those two cycles.
+- The assertions of `checks/` leave out every cycle whose compared edges had
+  `scan_en` high, and the slot assertions of the tile, the line buffer and the output
+  stage stop with `scan_en` and wait for the reset after a shift. These feed no
+  layout.
 
-- The top's repair may spend 10% of area for 1% of the period (lever 12, R58), where
-  the router's default price stopped it with the top's cells on a tenth of its core.
-- The tile is synthesized at high effort (lever 13, R58): at medium its 625 ps
-  netlist filled 69.3% of the frozen core at the floorplan, over the plan's 68 +/- 1%;
-  at high it fills 68.5%.
-- The layouts extract their wires for timing as sign-off does and read their
-  constraints after the wires. The router's own extraction had read the top's
-  crossbar paths up to 18.94 ps better than sign-off (R56), which the top's 20 ps
-  margin covered. The margins are derived anew from release 1.6's first layouts (R59):
-  the tile aims 2 ps past zero with a 2 ps hold floor, the top 4 ps with a 3 ps floor.
-- The SRAM's setup and hold times take its 10% derate, the tile's drop analysis fails
-  over its 1% share, and both follow the period (design review, cases 63 and 66).
-- The hand-off carries the constraints of both grades (`LEVEL_func.sdc` at 625 ps,
-  `LEVEL_func667.sdc` at 667 ps), and its check times both.
-- The scan-shift proof runs in `make signoff` and CI (`make formal`), and the ALU's and
-  the lookup's selects are held by assertions in `make gate-checks`.
+Each mend has a test in the top-level bench that failed on release 1.6's sources:
+`tile_high_registers`, `refusal_flag` and `scan_reset` (the last with the checks
+bound in), which run after the reset test in its run. Three faults of the top's sign-off configuration take each mend
+back and must fail (`tests/faults/*_taken_back.patch`). The testbench's top-level
+files (`tb/isp_tb.sv`, `tb/isp_tb_tests.svh`, `tb/isp_tb_pkg.sv`) are open for these
+tests; the rest of `tb/` stays locked.
 
-Worst setup by group in ps at SS, release 1.5's final layouts read at 625 ps (R57)
-against release 1.6's (R61), in each level's own reading:
+The tile's final layout is byte for byte release 1.6's (final DEF sha256
+b544fca131ff), since its mend is in an assertion that synthesis drops. The
+top is a new layout. Release 1.6 (R61) against release 1.7 (R66), each by sign-off
+unless flat:
 
-| group | before | after | group | before | after |
-|---|---|---|---|---|---|
-| tile pre-adder | -38.3 | +3.6 | top tile to crossbar | -4.9 | +7.3 |
-| tile MAC lanes | -38.8 | +4.0 | top crossbar to tile | +61.5 | +65.3 |
-| tile rounding, saturation | -36.9 | +6.0 | top into SRAMs | +67.8 | +64.4 |
-| tile ALU | -37.9 | +5.4 | top line buffers | -7.9 | +20.1 |
-| tile lookup | -36.7 | +4.5 | top clock-gate enables | -5.1 | +27.9 |
-| tile window | -3.9 | +38.8 | top stream outputs | -10.8 | +4.8 |
-| tile clock-gate enables | +27.0 | +74.2 | top decoder | +8.7 | +35.8 |
+| figure | release 1.6 | release 1.7 | goal |
+|---|---|---|---|
+| setup at SS, tile / top | +3.7 / +5.5 ps | +3.7 / +9.7 ps | >= 0 |
+| hold at FF, tile / top | +7.5 / +10.3 ps | +7.5 / +9.5 ps | >= 0 |
+| flat setup / hold, block | +3.6 / +7.5 ps | +3.6 / +7.5 ps | >= 0 |
+| worst crossbar pair, setup SS / hold FF (flat) | +9.3 / +46.4 ps | +11.1 / +46.4 ps | >= 0 |
+| power, block | 146.50 mW | 147.62 mW | at most 177.4 mW |
+| power, top's own logic | 16.97 mW | 18.09 mW | reported |
+| clock insertion, port to any flop, SS (flat) | 515.1 ps | 500.9 ps | at most 640 ps |
+| clock skew, SS (flat) | 99.7 ps | 104.3 ps | at most 120 ps |
+| static IR drop, top | 0.90% | 1.53% | at most 2% |
+| SLVT share, top | 4.1% | 7.2% | at most 35% |
+| cells synthesized, top | 27,909 | 27,968 | reported |
 
-Power on the workload at TT by sign-off, counted as release 1.5 counts it (release
-1.5: run R53 at 667 ps; release 1.6: run R61 at 625 ps):
-
-| figure | release 1.5 | release 1.6 | change | goal |
-|---|---|---|---|---|
-| tile, `power_mw` | 6.094 mW | 6.473 mW | +6.2% | at most 7.19 mW |
-| block, `power_mw` | 140.81 mW | 146.50 mW | +4.0% | at most 177.4 mW |
-| top's own logic, `power_mw - macro_power_mw` | 15.94 mW | 16.97 mW | +6.5% | reported |
-| SRAMs, Liberty part | 3.74 mW | 3.85 mW | | reported |
-| SRAMs, the locked 3 mW each | 48.00 mW | 48.00 mW | | reported |
-| static IR drop, tile / top | 0.17% / 0.69% | 0.15% / 0.90% | | at most 1% / 2% |
-| SLVT share, tile / top | 3.2% / 3.2% | 3.0% / 4.1% | | at most 35% |
-
-Both goals and the period stand in each level's own sign-off configuration. What the
-SoC must redo is in the integration notes: every mask and every view of both levels,
-nothing at the pins ([doc/integration.rst](doc/integration.rst)).
+The top's clock tree ahead of the gates has 381 cells against 286, which draws
+0.86 mW more and moves the insertion and skew. The worst static drop sits at one
+clock leaf buffer at the end of the short rows between channel 1's two slot-0 SRAMs,
+1 mV below its neighbours (integration notes, section "Release 1.7"). What the SoC
+must redo is the top's masks and views, nothing at the pins
+([doc/integration.rst](doc/integration.rst)).
 
 ## Earlier releases
 
@@ -93,12 +80,21 @@ commit out as a git worktree in `build/release-NAME/src` and runs that commit's 
 
 | release | commit | signed off by | command |
 |---|---|---|---|
+| 1.6 | 234eac5 | R61, release bars R62 | `make release-1.6` |
 | 1.5 | 0470b91 | R53, release bars R54; rebuilt by R63 with the same final DEFs | `make release-1.5` |
 | 1.4 | 121ca01 | R44, release bars R45; rebuilt by R48 with the same final DEFs | `make release-1.4` |
 | 1.3 | f350e67 | R38, release bars R38; rebuilt by R40 with the same final DEFs | `make release-1.3` |
 | 1.2 | d396e3a | R30, release bars R31 | `make release-1.2` |
 | 1.1 | 75e8204 | R24, release bars R25; rebuilt by R28 | `make release-1.1` |
 | 1.0 | d1a4281 | R20, again R27; rebuilt by R37 | `make release-1.0` |
+
+Release 1.6 is the 1.6 GHz grade: a new layout of both levels at 625 ps with release
+1.5's function and RTL, where the top's repair may trade area for period, the tile
+is synthesized at high effort, and the layouts extract their wires as sign-off does,
+with margins derived from its first layouts (plan, section "Release 1.6 at 625 ps").
+Its hand-off carries the constraints of both grades (`LEVEL_func.sdc` at 625 ps,
+`LEVEL_func667.sdc` at 667 ps). It drew 6.473 mW a tile and 146.50 mW for the block
+(R61); its reports are in `runs/reports/release-1.6`.
 
 Release 1.5 is a new layout of both levels with release 1.3's function, built to draw
 less power: each line-buffer SRAM is clocked through a gate enabled by its chip
@@ -129,45 +125,45 @@ there.
 
 ## Targets and results
 
-Every figure is from run R61 at commit b7e0c78 (release 1.6, 625 ps) unless another
-run is named; release 1.5's figure (R53, 667 ps) is given in brackets where it
-differs. Timing is sign-off's at each level, where the top reads the tile's timing
-views, and the project's flat timing of both levels together (every tile copy on its
-own parasitics); the flat figures are the block's. Paths into and out of the SRAMs and
+Every figure is from run R66 at commit 67a0883 (release 1.7, 625 ps) unless another
+run is named; release 1.6's figure (R61) is given in brackets where it differs.
+Timing is sign-off's at each level, where the top reads the tile's timing views, and
+the project's flat timing of both levels together (every tile copy on its own
+parasitics); the flat figures are the block's. Paths into and out of the SRAMs and
 their power rest on a typical-only model with a derate, so they are estimates.
 
 | target | specification | measured | run (commit) |
 |---|---|---|---|
-| whole sign-off, tile | SIGNOFF PASS | SIGNOFF PASS, 28 checks; 29 with `--release` | R61 (b7e0c78), R62 |
-| whole sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 30 checks; 31 with `--release` | R61 (b7e0c78), R62 |
-| period, functional | at most 625 ps (release 1.6's goal) | 625 ps at both levels [667]; the hand-off's read-back times the same views at 667 ps too, with 42.0 ps more setup | R61 (b7e0c78), R62 |
-| power, tile | at most 7.19 mW (release 1.5's goal, the budget) | 6.473 mW [6.094] | R61 (b7e0c78) |
-| power, block | at most 177.4 mW (release 1.5's goal, the budget) | 146.50 mW [140.81]; top's own logic 16.97 mW [15.94], SRAMs' Liberty part 3.85 mW [3.74] | R61 (b7e0c78) |
-| function | release 1.5's | the locked bench passes (twelve runs, the workload, the four-state reset run); both routed netlists proved equal to the RTL with scan_en low; every register of both netlists proved equal to release 1.5's RTL; the gate and select assertions pass all twelve runs, and each fails on its fault; the scan-shift proof holds | R61 (b7e0c78) |
-| pins against release 1.1 | equal, so the SoC sees no change | both abstracts: same size and pin shapes in the same order (272 tile, 951 top) | R61 (b7e0c78) |
-| spares | the plan's islands, all free | tile 336 of 336, top 504 of 504 free; reach 16.1 and 51.1 um | R61 (b7e0c78) |
-| setup at SS, 625 ps, 5% OCV, 20 ps | slack >= 0; flat >= 0 with the derived margins | tile +3.7 ps [+7.9], top +5.5 ps [+36.1] (sign-off); block +3.6 ps [+3.2] (flat, inside a tile), +9.3 ps at the top | R61 (b7e0c78) |
-| hold at FF, 8 ps | slack >= 0 | tile +7.5 ps [+9.6], top +10.3 ps [+14.3] (sign-off); block +7.5 ps [+9.7] (flat) | R61 (b7e0c78) |
-| margins, flow against flat and sign-off | derived from the layouts, at SS and FF in both modes | largest shortfalls 0.21 / 0.11 ps in the tile, 1.38 / 1.24 ps at the top (setup / hold), under margins of 2 / 2 and 4 / 3 ps (0.32% to 0.64% of 625 ps) | R61 (b7e0c78), R59 |
-| every crossbar pair, 256 | slack >= 0 | worst setup +9.3 ps at SS [+38.6], worst hold +46.4 ps at FF [+52.6] (flat) | R61 (b7e0c78) |
-| clock insertion inside a tile | <= 380 ps | 196.2 ps at SS [191.0], 125.4 ps at FF [118.7] (flat) | R61 (b7e0c78) |
-| clock insertion, port to any flop | <= 640 ps | 515.1 ps at SS [471.1], 342.1 ps at FF [309.5] (flat) | R61 (b7e0c78) |
-| clock skew, with 5% OCV | <= 120 ps | 99.7 ps at SS [87.6], 71.9 ps at FF [63.2] (flat) | R61 (b7e0c78) |
-| clock slew at flop clock pins, TT | <= 60 ps | tile 43.1 ps [38.4], top 30.5 ps [28.8] (sign-off) | R61 (b7e0c78) |
-| stream throughput | <= 2.0 cycles a pixel | 2.000 (workload run of the bench), 800 Mpixel/s a stream | R61 (b7e0c78) |
-| SLVT share | <= 35% of cells | tile 3.0% [3.2%], top 4.1% [3.2%] (routed) | R61 (b7e0c78) |
-| static IR drop, tile | <= 1% | 0.15% on the workload [0.17%], feeds at the worst position of the top's straps for this layout | R61 (b7e0c78) |
-| static IR drop, top | <= 2% | 0.90% on the workload [0.69%], SRAMs at their Liberty power plus 3 mW each | R61 (b7e0c78) |
-| tile utilization at start | 68% | 68.5% at the floorplan [68.7%], inside the floorplan check's 68 +/- 1 | R61 (b7e0c78) |
+| whole sign-off, tile | SIGNOFF PASS | SIGNOFF PASS, 28 checks; 29 with `--release` | R66 (67a0883), R67 |
+| whole sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 30 checks; 31 with `--release` | R66 (67a0883), R67 |
+| period, functional | at most 625 ps (release 1.6's goal) | 625 ps at both levels; the hand-off's read-back times the same views at 667 ps too | R66 (67a0883), R67 |
+| power, tile | at most 7.19 mW (release 1.5's goal, the budget) | 6.473 mW | R66 (67a0883) |
+| power, block | at most 177.4 mW (release 1.5's goal, the budget) | 147.62 mW [146.50]; top's own logic 18.09 mW [16.97], SRAMs' Liberty part 3.85 mW | R66 (67a0883) |
+| function | release 1.6's, with release 1.7's three mends | the bench passes (twelve runs, the workload, the four-state reset run); both routed netlists proved equal to the RTL with scan_en low; every register of both netlists proved equal to release 1.6's RTL but the 28 of the top that the mends change; the gate and select assertions pass all twelve runs, and each fails on its fault; each mend taken back fails; the scan-shift proof holds | R66 (67a0883) |
+| pins against release 1.1 | equal, so the SoC sees no change | both abstracts: same size and pin shapes in the same order (272 tile, 951 top) | R66 (67a0883) |
+| spares | the plan's islands, all free | tile 336 of 336, top 504 of 504 free; reach 16.1 and 51.1 um | R66 (67a0883) |
+| setup at SS, 625 ps, 5% OCV, 20 ps | slack >= 0; flat >= 0 with the derived margins | tile +3.7 ps, top +9.7 ps [+5.5] (sign-off); block +3.6 ps (flat, inside a tile), +11.1 ps at the top [+9.3] | R66 (67a0883) |
+| hold at FF, 8 ps | slack >= 0 | tile +7.5 ps, top +9.5 ps [+10.3] (sign-off); block +7.5 ps (flat) | R66 (67a0883) |
+| margins, flow against flat and sign-off | derived from the layouts, at SS and FF in both modes | largest shortfalls 0.21 / 0.12 ps in the tile, 0.21 / 1.52 ps at the top (setup / hold), under margins of 2 / 2 and 4 / 3 ps | R66 (67a0883), R59 |
+| every crossbar pair, 256 | slack >= 0 | worst setup +11.1 ps at SS [+9.3], worst hold +46.4 ps at FF (flat) | R66 (67a0883) |
+| clock insertion inside a tile | <= 380 ps | 196.9 ps at SS [196.2], 126.2 ps at FF [125.4] (flat) | R66 (67a0883) |
+| clock insertion, port to any flop | <= 640 ps | 500.9 ps at SS [515.1], 331.3 ps at FF [342.1] (flat) | R66 (67a0883) |
+| clock skew, with 5% OCV | <= 120 ps | 104.3 ps at SS [99.7], 70.2 ps at FF [71.9] (flat) | R66 (67a0883) |
+| clock slew at flop clock pins, TT | <= 60 ps | tile 43.1 ps, top 32.1 ps [30.5] (sign-off) | R66 (67a0883) |
+| stream throughput | <= 2.0 cycles a pixel | 2.000 (workload run of the bench), 800 Mpixel/s a stream | R66 (67a0883) |
+| SLVT share | <= 35% of cells | tile 3.0%, top 7.2% [4.1%] (routed) | R66 (67a0883) |
+| static IR drop, tile | <= 1% | 0.15% on the workload, feeds at the worst position of the top's straps for this layout | R66 (67a0883) |
+| static IR drop, top | <= 2% | 1.53% on the workload [0.90%], SRAMs at their Liberty power plus 3 mW each | R66 (67a0883) |
+| tile utilization at start | 68% | 68.5% at the floorplan, inside the floorplan check's 68 +/- 1 | R66 (67a0883) |
 | channels between tiles | <= 12 um | 11.664 um | R20 (d1a4281) |
-| outline | about 1.6:1; locked die area | 555.552 x 348.570 um, 1.59:1; tile 7,850.3 um2 (at most 7,850.5), top 193,648.8 um2 (at most 193,649.0) | R61 (b7e0c78) |
-| router violations | 0 | tile 0, top 0 | R61 (b7e0c78) |
-| DRC and LVS | no error beyond a stock block's | both pass; DRC on 36 of 90 tile windows and 392 of 1,960 top windows | R61 (b7e0c78) |
-| scan chains shift | every chain | 4 tile chains, 16 top chains | R61 (b7e0c78) |
-| coverage, lines and branches | >= 90%; at or above release 1.5's | 100% at both levels | R61 (b7e0c78) |
-| mutants caught by the main bench | >= 85% of all, >= 70% of control; at or above release 1.5's | tile 29 of 30 (96.7%, 30 of 30 with its extra benches) and control 19 of 20 (95.0%); top 28 of 30 (93.3%) and control 20 of 20, as release 1.5 | R61 (b7e0c78) |
-| cells | about 333,000 | 350,661 synthesized for the layouts (26,896 a tile, 27,909 top), NUM_TILES = 12 | R61 (b7e0c78) |
-| CI from a fresh clone | about 30 minutes | 18.8 minutes (1,130 s), 23 steps passing, both final DEFs equal to R61's [15.6] | R64 (234eac5) |
+| outline | about 1.6:1; locked die area | 555.552 x 348.570 um, 1.59:1; tile 7,850.3 um2 (at most 7,850.5), top 193,648.8 um2 (at most 193,649.0) | R66 (67a0883) |
+| router violations | 0 | tile 0, top 0 | R66 (67a0883) |
+| DRC and LVS | no error beyond a stock block's | both pass; DRC on 36 of 90 tile windows and 392 of 1,960 top windows | R66 (67a0883) |
+| scan chains shift | every chain | 4 tile chains, 16 top chains | R66 (67a0883) |
+| coverage, lines and branches | >= 90% | top 100%; tile 99.5% of lines and 99.3% of branches [100%], short by the branch that clears the slot assertion's qualifier with scan_en, which the tile's own benches never raise | R66 (67a0883) |
+| mutants caught by the main bench | >= 85% of all, >= 70% of control; at or above release 1.6's | tile 29 of 30 (96.7%, 30 of 30 with its extra benches) and control 19 of 20 (95.0%); top 28 of 30 (93.3%) and control 20 of 20, as release 1.6 | R66 (67a0883) |
+| cells | about 333,000 | 350,720 synthesized for the layouts (26,896 a tile, 27,968 top [27,909]), NUM_TILES = 12 | R66 (67a0883) |
+| CI from a fresh clone | about 30 minutes | release 1.6: 18.8 minutes, 23 steps passing (R64, 234eac5); release 1.7: not yet run at this commit | R64 |
 
 ## RTL freeze
 
@@ -184,9 +180,10 @@ and folded at release 1.4 (commit 0a4f484, `make eco2-fold-check`). Release 1.4 
 no RTL for power. Release 1.5's RTL changes are its five levers, each with the line
 of release 1.4's power report, or for lever 10 the failing path of R44's second pass,
 that called for it (plan, section "Release 1.5 levers"). None changes a port, an
-output of the locked bench's runs, or the latency of a stream or of the configuration
+output of release 1.4's bench runs, or the latency of a stream or of the configuration
 bus. Release 1.6 changes no RTL: its trial at 625 ps found no path that called for
-retiming (plan, section "Release 1.6 at 625 ps").
+retiming (plan, section "Release 1.6 at 625 ps"). Release 1.7's RTL changes are its
+three mends, each with the bench test that failed before it.
 
 ## Registers against release 1.4
 
@@ -219,31 +216,44 @@ target fail until the list follows it.
 | isp_top | the SRAM clock gates, and the SRAMs' clock pins | new gates. The clock pins are tied to `clk` in both designs, so the other SRAM pins are compared |
 | isp_top | the tiles' `cfg_apply`, `cfg_stream`, `cfg_addr` and `cfg_data` pins | driven by the column copies |
 
-## Registers against release 1.5
+## Registers against releases 1.5 and 1.6
 
 `make equiv-release-1.5` makes the same proof against release 1.5's RTL (commit
 0470b91), with its own list, `designs/equiv_release15.tsv`, and writes the generated
-report `runs/reports/equiv_release15.txt`. `make signoff` runs it in place of `make
-equiv-release-1.4`, which still runs by its own command. The RTL has not changed since
-release 1.5, so the list names nothing. In R61, at commit b7e0c78 on release 1.6's
-netlists, synthesized for 625 ps, the proof pairs every register: 8,014 flip-flops and
-177 clock gates of the tile and 9,131 flip-flops and 258 clock gates of the top. A register that a later change retimes, moves or loads otherwise must
-be listed with its reason, as in release 1.4's list. In a scratch copy whose ALU took
-its operands by the free stream bit, the tile's proof failed on the 48 data pins of
-`alu.sample_out` (not equivalent, exit 1), and passed once the list left that
-register out.
+report `runs/reports/equiv_release15.txt`; its list names nothing, since releases 1.5
+and 1.6 share their RTL. `make equiv-release-1.6` proves against release 1.6's RTL
+(commit 234eac5), and `make signoff` runs it in place of the others, which still run
+by their own commands. Its list, `designs/equiv_release16.tsv`, leaves out what
+release 1.7's mends change, each with its reason:
+
+| level | left out | reason |
+|---|---|---|
+| isp_top | the decoder's stage 0 tile strobes, `stage_strobe[0]` to `stage_strobe[11]` | no longer raised by a tile write at register 128 or above |
+| isp_top | `err_format`, `err_overflow` | cleared two cycles after the apply, with the sets of those cycles kept |
+| isp_top | `clear_delay`, `format_history`, `overflow_history` of each stream | new |
+
+In R66, at commit 67a0883, the proof pairs every register of the tile (8,014
+flip-flops and 177 clock gates) and proves 9,115 flip-flops and 258 clock gates of
+the top, with the 28 flip-flops of the list left out, and writes
+`runs/reports/equiv_release16.txt`. A register that a later change retimes, moves or
+loads otherwise must be listed with its reason. In a scratch copy whose ALU took its
+operands by the free stream bit, the tile's proof against release 1.5 failed on the 48
+data pins of `alu.sample_out` (not equivalent, exit 1), and passed once the list left
+that register out.
 
 ## What is closed and what is open
 
-Release 1.6 has SIGNOFF PASS at both levels at 625 ps from one `make signoff` in a
-fresh clone (R61) and from the release bars (R62), with every project script passing,
-its hand-off built for both grades and read back (R62), CI passing from a fresh clone
-(R64), flat timing at or above zero in both modes at SS and FF, and both power budgets met:
-the tile at 6.473 mW against 7.19, the block at 146.50 mW against 177.4. The
-difference between the router's timing and sign-off's is explained and removed (R56),
-and both levels' margins are derived from release 1.6's layouts (R59, R61). Design
-review cases 63 to 73 are closed or covered, but for case 67 (design review, the
-table of release 1.6's cases). Release 1.5 was rebuilt once from its commit (R63).
+Release 1.7 has SIGNOFF PASS at both levels at 625 ps from `make signoff` in a fresh
+clone (R66) and from the release bars (R67), with every project script passing, its
+hand-off built for both grades and read back (R67), flat timing at or above zero in both modes at SS and FF, and both power
+budgets met: the tile at 6.473 mW against 7.19, the block at 147.62 mW against 177.4.
+Its three mends each have a test that failed on release 1.6's sources and a fault
+that takes the mend back and fails. The difference between the router's timing and
+sign-off's is explained and removed (R56), and both levels' margins are derived from
+release 1.6's layouts (R59) and hold on release 1.7's (R66). Design review cases 63
+to 73 are closed or covered, but for case 67 (design review, the table of release
+1.6's cases). Release 1.5 was rebuilt once from its commit (R63); release 1.6 has not
+been rebuilt by `make release-1.6`.
 
 Open or thin, each written down where it belongs:
 
@@ -251,20 +261,33 @@ Open or thin, each written down where it belongs:
   against 29. The new survivor inverts bit 0 of tile 11's stream-0 window shape. It
   changes that tile's sums, but the configuration of the bench's runs masks them at
   the ALU's maximum and the output format, so no output differs. The assertion
-  `centre_shape` in `checks/` catches it (it fails four of the twelve runs with the
-  bit forced), but sign-off's campaign runs the locked bench without the checks, so
-  the figure stays 28 of 30. The clock-gate inversion mutant survives at the top as
-  in every release (design review, case 16), and the tile's main bench misses one
-  mutant that its extra benches catch. The bench is locked, so they are listed here,
-  not mended.
+  `centre_shape` in `checks/` catches it (it fails four of release 1.6's twelve runs
+  with the bit forced), but sign-off's campaign runs the bench without the checks,
+  so the figure stays 28 of 30. The clock-gate inversion mutant survives at the top
+  as in every release (design review, case 16), and the tile's main bench misses one
+  mutant that its extra benches catch. The top-level bench's files were opened for
+  the tests of release 1.7's mends alone, and the rest of `tb/` is locked, so these
+  are listed here, not mended.
+- Release 1.7's tests leave gaps. `scan_reset` does not try the tile's assertion
+  modules, because the tile is still in reset when `scan_en` falls. No test places
+  the other stream's apply two cycles after an apply that refuses a binding, so each
+  stream's own delayed clear rests on the RTL as written; the refused WIDTH of
+  `refusal_flag` passed on release 1.6's sources too. The bench's reset test still
+  drives a one-cycle pulse and a five-edge reset, which the interface now puts
+  outside its seven-edge rule; the bench judges them by that rule's timing.
+- The tile's coverage is 99.5% of lines and 99.3% of branches, against release 1.6's
+  100% and the 90% limit. The one branch missed clears the qualifier of the tile's
+  slot assertion while `scan_en` is high. It exists only in simulation, and the
+  tile's own benches, which are locked, never raise `scan_en`; the top's bench takes
+  it in `scan_reset`. No exclusion was added for it.
 - Sign-off's design check refuses a `bind` in the bench, so the gate assertions run
   outside sign-off's bench: by `make gate-checks` (in `make signoff` and CI) and by
   the `[[fault]]` entries of both configurations, which require each fault to fail
   the bench with its assertion. Sign-off's gate-level runs and mutants go without them.
 - The MAC's rounding select is not held by an assertion: the checks hold its stream
   register, and a shift and mode taken back to the free stream bit give the same
-  results and pass all 12 runs of `make gate-checks` (`checks/README.rst`, section
-  "Not covered"). The selects of the
+  results and pass all 12 runs of release 1.6's `make gate-checks` (`checks/README.rst`,
+  section "Not covered"). The selects of the
   ALU and the lookup are held in every cycle by `alu_select` and `lookup_select`, each
   seen to fail on its fault. The checks do not run on the gate-level netlists.
 - Scan shift through the new gates rests on a k-induction proof of one register behind
@@ -291,9 +314,9 @@ Open or thin, each written down where it belongs:
   layout (2.5 ns at SS on release 1.6's first layouts, against the 14 cycles that its
   multicycle allows), and the multicycle rests on the SoC's protocol (design review,
   case 67).
-- Release 1.6 keeps RTL comments that the review found wrong about the
-  `m_axisN_tready` port's loads until the next RTL change (case 65); the plan states
-  them right.
+- The RTL keeps comments that the review found wrong about the `m_axisN_tready`
+  port's loads (case 65), since release 1.7's change holds only its three mends; the
+  plan states them right.
 - Power and IR drop are estimates. Each SRAM counts at what its typical-only model
   states plus the 3 mW that the locked limits add, where the specification gives
   3 mW for IR analysis (pending item lock-sram-power). Every tile copy counts at tile
@@ -327,7 +350,7 @@ Open or thin, each written down where it belongs:
   which changes that chain's length and polarity in every tile (design review, case
   29).
 - Cell counts: the requirements estimate 25,000 cells a tile and 33,000 at the top;
-  synthesis gives 26,896 and 27,909. The locked sizes, 50,000 and 66,000, are
+  synthesis gives 26,896 and 27,968. The locked sizes, 50,000 and 66,000, are
   ceilings at twice each estimate, and the size check passes against them.
 - The equivalence proofs hold scan_en low and leave the scan outputs to the shift
   simulation; the spare flops are free registers of the proofs.
@@ -349,8 +372,8 @@ does not list.
 | target | what it does |
 |---|---|
 | `make ci` | the test command above |
-| `make signoff` | release 1.6: both levels' layouts with views and GDS, the whole sign-off of the tile, then the top, then the project's own scripts: routed-netlist equivalence, scan shift, flat timing with the two reports and its check against zero, four-state reset, the bench with the gate assertions, the scan-shift proof, SLVT share, floorplan, spare census, each level's power sources against its final layout, the abstracts' pins against release 1.1's, the power breakdown, the endpoint comparison and the registers against release 1.5's RTL; fails at the end if any part failed |
-| `make release-1.5`, `make release-1.4`, `make release-1.3`, `make release-1.2`, `make release-1.1`, `make release-1.0` | an earlier release from its commit, in `build/release-NAME/` |
+| `make signoff` | release 1.7: both levels' layouts with views and GDS, the whole sign-off of the tile, then the top, then the project's own scripts: routed-netlist equivalence, scan shift, flat timing with the two reports and its check against zero, four-state reset, the bench with the gate assertions, the scan-shift proof, SLVT share, floorplan, spare census, each level's power sources against its final layout, the abstracts' pins against release 1.1's, the power breakdown, the endpoint comparison and the registers against release 1.6's RTL; fails at the end if any part failed |
+| `make release-1.6`, `make release-1.5`, `make release-1.4`, `make release-1.3`, `make release-1.2`, `make release-1.1`, `make release-1.0` | an earlier release from its commit, in `build/release-NAME/` |
 | `make eco1-fold-check`, `make eco2-fold-check` | the commit that folded each ECO against the release before it with the ECO's patches applied |
 | `make power-estimate POWER_STAGE=4_clock` | a layout stage's power on the workload at TT, from a simulation of its netlist (`POWER_LEVEL=isp_top` with `POWER_TILE_MW` for the top) |
 | `make power-breakdown` | each level's sign-off power by group, kind, unit and flavour, and the clock gates' duty, into `runs/reports/` |
@@ -363,7 +386,7 @@ does not list.
 | `make endpoint-compare` | each level's final endpoints as the flow, sign-off and flat timing read them, at SS and FF in both modes; fails where a derived margin exceeds the flow's; writes `runs/reports/endpoint_compare.txt` |
 | `make equiv-final` | proves each level's routed, scan-stitched netlist equal to the RTL |
 | `make equiv-release-1.4` | proves the registers of both synthesized netlists equal to release 1.4's RTL, paired by name, and writes `runs/reports/equiv_release14.txt` |
-| `make equiv-release-1.5` | the same against release 1.5's RTL, with `designs/equiv_release15.tsv`, and writes `runs/reports/equiv_release15.txt` |
+| `make equiv-release-1.5`, `make equiv-release-1.6` | the same against release 1.5's or 1.6's RTL, with `designs/equiv_release15.tsv` or `designs/equiv_release16.tsv`, and writes `runs/reports/equiv_release15.txt` or `equiv_release16.txt` |
 | `make scan-shift` | shifts every scan chain of the routed netlists in simulation |
 | `make flat-timing` | times both levels flat at SS and FF in both modes, with the top's port budgets from the hand-off's constraints, writes the crossbar pair and insertion reports to `runs/reports/`, and fails where a run's worst setup or hold is under zero |
 | `make slack-groups GROUP_STAGES="3_place 4_clock"` | each level's worst setup and hold by group of endpoints at the stages named, with what limits each group's worst path, in `build/groups/` |
@@ -395,8 +418,8 @@ other. `make signoff RUN=NAME` names the run in the flat timing reports.
 | `rtl/` | SystemVerilog, one module per file: `tile/`, `top/`, and the wrappers in `common/` |
 | `model/` | the bit-exact reference model and its known-answer test |
 | `eco/` | the patches of ECO 1 (release 1.1) and ECO 2 (release 1.3), both now folded into the sources |
-| `tb/` | the locked testbench: the top-level bench, the tile's tag and write-with-apply benches, the four-state reset and scan shift benches, own simulation models, and the pending list |
-| `tests/faults/` | the sign-off faults of the main configurations |
+| `tb/` | the testbench: the top-level bench (its three files open, the rest of `tb/` locked), the tile's tag and write-with-apply benches, the four-state reset and scan shift benches, own simulation models, and the pending list |
+| `tests/faults/` | the sign-off faults of the main configurations, release 1.7's mends taken back among them |
 | `checks/` | assertions on the clock gates and selects of releases 1.5 and 1.6, bound into the RTL for the bench runs and named by the faults of both configurations, and the scan-shift proof of the gate |
 | `constraints/` | SDC by level and mode |
 | `flow/` | the layout flow: setup, floorplan, grid, placement with the spare islands, clock, routing and the final stage per level |
