@@ -143,6 +143,10 @@ R65    341b967     both      make signoff, FAIL  +3.7      0        +7.5     0  
                              scan run
 R66    67a0883     both      make signoff, PASS  +3.7      0        +7.5     0         0      5,693 tile,  `r66_release17_signoff.rst`_
                              release 1.7                                                      8,303 top
+R67    67a0883,    both      release bars and    +3.7      0        +7.5     0         0      5,693 tile,  `r67_release17_bars_and_handoff.rst`_
+       73c11fe               hand-off, PASS                                                   8,303 top
+R68    73c11fe     both      CI, fresh clone     +3.7      0        +7.5     --        0      5,693 tile,  `r68_ci_fresh_clone.rst`_
+                                                                                              8,303 top
 =====  ==========  ========  ==================  ========  =======  =======  ========  =====  ===========  ==============================
 
 R03's -5.8 ps is a scan path from the west to the east end timed at 667 ps, and its
@@ -230,6 +234,8 @@ tile's (the top's: +19.0 and +8.9 ps).
 .. _r64_ci_fresh_clone.rst: r64_ci_fresh_clone.rst
 .. _r65_release17_signoff_first.rst: r65_release17_signoff_first.rst
 .. _r66_release17_signoff.rst: r66_release17_signoff.rst
+.. _r67_release17_bars_and_handoff.rst: r67_release17_bars_and_handoff.rst
+.. _r68_ci_fresh_clone.rst: r68_ci_fresh_clone.rst
 
 R40 rebuilt release 1.3 from its commit, with the same final DEFs as R38; its
 figures are sign-off's. R41's figures are the flat block's on release 1.3 after the
@@ -242,6 +248,6 @@ record. R57's figures are the tile's by sign-off's slack check and the top's fin
 stage, R58's range over its trials by sign-off's slack check, and R59's are the worse
 of the two levels by sign-off's slack check, setup and hold the tile's. R60's and
 R61's are the worse of the two levels by sign-off, setup and hold the tile's, and so
-are R65's and R66's.
+are R65's to R68's.
 
 The project's own checks have their records in ``checks/``.

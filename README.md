@@ -19,11 +19,13 @@ crossbar.
 
 ## Release 1.7
 
-Release 1.7 is release 1.6 with three mends, at 625 ps. Its sources and flow are
-those of commit 67a0883, which `make signoff` in a fresh clone signed off at both
+Release 1.7 is commit 73c11fe: release 1.6 with three mends, at 625 ps. Its sources
+and flow are those of commit 67a0883, which `make signoff` in a fresh clone signed off at both
 levels, with every project script passing (run R66); the release bars (`signoff run
 --release`) passed at both levels on R66's build, and `make handoff` built both grades
-and read them back (R67). The pass before, R65 at commit 341b967, failed at the top:
+and read them back at 73c11fe (R67). CI from a fresh clone at 73c11fe passed in 16.9
+minutes (R68). The commits after 67a0883 change records, documents and comments of
+the sign-off configuration only. The pass before, R65 at commit 341b967, failed at the top:
 the bench had fifteen runs where sign-off allows twelve, and the scan shift test
 failed on the scan-stitched netlist (the run record has both causes and fixes).
 
@@ -163,7 +165,7 @@ their power rest on a typical-only model with a derate, so they are estimates.
 | coverage, lines and branches | >= 90% | top 100%; tile 99.5% of lines and 99.3% of branches [100%], short by the branch that clears the slot assertion's qualifier with scan_en, which the tile's own benches never raise | R66 (67a0883) |
 | mutants caught by the main bench | >= 85% of all, >= 70% of control; at or above release 1.6's | tile 29 of 30 (96.7%, 30 of 30 with its extra benches) and control 19 of 20 (95.0%); top 28 of 30 (93.3%) and control 20 of 20, as release 1.6 | R66 (67a0883) |
 | cells | about 333,000 | 350,720 synthesized for the layouts (26,896 a tile, 27,968 top [27,909]), NUM_TILES = 12 | R66 (67a0883) |
-| CI from a fresh clone | about 30 minutes | release 1.6: 18.8 minutes, 23 steps passing (R64, 234eac5); release 1.7: not yet run at this commit | R64 |
+| CI from a fresh clone | about 30 minutes | 16.9 minutes (1,016 s), 23 steps passing, both final DEFs equal to R66's [18.8] | R68 (73c11fe) |
 
 ## RTL freeze
 
@@ -245,7 +247,8 @@ that register out.
 
 Release 1.7 has SIGNOFF PASS at both levels at 625 ps from `make signoff` in a fresh
 clone (R66) and from the release bars (R67), with every project script passing, its
-hand-off built for both grades and read back (R67), flat timing at or above zero in both modes at SS and FF, and both power
+hand-off built for both grades and read back (R67), CI passing from a fresh clone
+(R68), flat timing at or above zero in both modes at SS and FF, and both power
 budgets met: the tile at 6.473 mW against 7.19, the block at 147.62 mW against 177.4.
 Its three mends each have a test that failed on release 1.6's sources and a fault
 that takes the mend back and fails. The difference between the router's timing and
